@@ -267,6 +267,11 @@ arrives                                         reset. The shadow word may or
                                                 may not have been written
 SWAP while SWAP_PENDING is set                  SLVERR, nothing is done (also
                                                 CLEAR_ERROR in the same write)
+SWAP or CLEAR_ERROR while the core domain is    OKAY. SWAP stays requested,
+in reset                                        since the swap state is kept
+                                                through a core reset, and
+                                                ORDER_ERROR is cleared by the
+                                                reset in any case
 SWAP in the cycle of a slot start beat          taken at that beat only if the
                                                 rule of the swap above allows
 CLEAR_ERROR in the cycle of an order error      the error wins and ORDER_ERROR

@@ -1,0 +1,191 @@
+Thirlmere-CCF design review
+===========================
+
+The review of the plan worked concrete cases through the requirements and the
+plan and reported each fault that it could show with a failing case. The plan
+was then fixed. A second review of the plan found four
+more faults in the sequencer, the swap, the resets and the order errors. The
+tables give the failing case, its severity, the fix and what covers it. The
+named runs are testbench runs, and every run compares every output beat with
+the reference model.
+
+The review of the plan
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - At the 16-chain load the sequencer is idle when chain 0's row 31 beat
+       lands, so its block reads IB0 while the row 31 beats of chains 4, 8 and
+       12 still have to be written there, which one hold register cannot
+       absorb.
+     - serious
+     - A round starts only once its last beat (chain 15, row 31) is written,
+       and N is derived again as 1008.
+     - ``workload`` (no stall at 7 beats in 10 cycles), ``saturation``, the
+       sequencer's hold bound assertion
+   * - DR-2
+     - With N = 992, at 7 beats in 10 cycles an output beat follows its input
+       beat by 1417 or 1418 cycles, so the latency is not constant in cycles.
+     - serious
+     - Latency is specified in samples (126 per chain). N = 1008 is a multiple
+       of 7 and of 16, so it is also constant in cycles at 7 in 10 and 16 in
+       23, and the one-cycle variation at 4096 in 5875 is stated.
+     - ``workload`` (latency spread 0 cycles, on RTL and on the routed
+       netlist), ``cadence`` (sample latency at the exact rate)
+   * - DR-3
+     - History reads produce no output, so with valid alone gating the window
+       the first outputs of every block mix the previous chain's samples
+       into the new chain.
+     - serious
+     - A word bit for all 36 reads enables the window and stage clock gates,
+       an output bit for the 32 main reads qualifies the write, the window
+       holds five words, and the tap register has its own load enable.
+     - ``workload`` and ``gains`` (back-to-back blocks of different chains and
+       taps)
+   * - DR-4
+     - When both resets rise on one edge the register side sees no
+       ``cfg_clk`` edge while in reset, keeps its power-up state and leaves
+       ``s_axi_bvalid`` unknown.
+     - serious
+     - The register reset is stretched until two ``cfg_clk`` rising edges
+       have passed with the divider running.
+     - ``both_reset``, the four-state check
+   * - DR-5
+     - After a core reset in mid-round, or a lost beat, beats are filed under
+       the wrong chain and no slot start ever lands on row 0, so a requested
+       swap is never taken.
+     - serious
+     - After a core reset, an order error or a slot start off row 0, beats are
+       discarded until a chain 0 slot start beat, which restarts round 0 with
+       zero history and a primed-again output.
+     - ``core_reset`` (random row and chain), ``errors`` (dropped beat)
+   * - DR-6
+     - Both banks are undefined at power-on, so the first slot filters with
+       unknown taps, and a core reset alone would return the bank select to
+       TB0 and put freshly loaded taps live in mid-slot.
+     - serious
+     - Only a reset of both domains clears the bank select and the swap
+       state, and a swap requested before the first slot is taken at the slot
+       start that ends resynchronization.
+     - ``workload`` (swap before traffic, first slot checked), ``core_reset``
+       (with a loaded shadow bank)
+   * - DR-7
+     - An AXI ready register sees the core reset a cycle after the core logic,
+       so a shadow write is answered OKAY after its target was reset, and
+       ``in_ready`` is still high as the input logic resets.
+     - serious
+     - Every port closes at least one cycle of its own clock before the logic
+       behind it takes reset and opens only after the logic has left it.
+     - ``core_reset``, ``cfg_reset``, ``reset_axi`` (a reset in every cycle of
+       an AXI write and of a command crossing to the core)
+   * - DR-8
+     - A divider balanced with the 380 ps core tree is clocked at 320 ps or
+       later, and the 200 ps that follow it reach the ``cfg_clk`` sinks at
+       about 520 ps against the 450 ps limit.
+     - serious
+     - The divider takes its clock from the trunk's first tap and is left out
+       of ``core_clk``'s skew group, and the hold padding from ``core_clk`` to
+       ``cfg_clk`` is budgeted.
+     - the project's clock report at SS
+   * - DR-9
+     - A chain's row 0 beat of the next round arrives before the chain reads
+       its taps for the current round, so with one register per chain chains
+       2 to 15 take the next round's gain, and the new bank at a swap.
+     - minor
+     - Gain and bank tag are kept for each chain and round parity.
+     - ``gains`` (a gain change on every chain at a round boundary),
+       ``workload`` (swap)
+   * - DR-10
+     - After a swap the old bank is the shadow while older blocks still read
+       it, so an AXI shadow access can meet a tap read on the single port.
+     - minor
+     - Tap commands are answered with SLVERR while SWAP_PENDING is set.
+     - ``axi`` (shadow access during a pending swap, taps unchanged)
+   * - DR-11
+     - The planned arithmetic gives 22,000 to 32,000 lane cells at TAPS = 6
+       against 60,000 expected, and a north row with both tap banks (207 µm)
+       is wider than the die below about 42,000 cells.
+     - minor
+     - TAPS is set at the first synthesis, probably at 8, and the planned size
+       corrected if still off. TB0 and TB1 are split between the rows (about
+       185 µm each). The cell ceiling stays at twice the planned size, and the
+       machine's limit of about 110,000 cells is stated.
+     - the first synthesis run record, the floorplan check
+   * - DR-12
+     - The macro Liberty already gives 3.8 mW per macro, so adding the assumed
+       3 mW per macro counts about 6.8 mW.
+     - minor
+     - No macro power is added, and the Liberty figure (an estimate) stands.
+     - the power and IR report
+
+A second review of the plan
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-13
+     - If the input pauses between rounds, block 0's tap word is read during
+       the previous round's last block, before the round's first beat has
+       given its gain and bank.
+     - serious
+     - Block 0's tap read waits until the round's chain 0 row 0 beat has been
+       taken.
+     - ``gains``
+   * - R-14
+     - A core reset or resynchronization just after a swap drops the blocks
+       that would have ended the drain, so SWAP_PENDING stays set and tap
+       commands get SLVERR with no old block left.
+     - minor
+     - The swap state is split into requested and draining. A core reset or
+       resynchronization ends draining, and a requested swap stays requested.
+     - ``swap_reset``
+   * - R-15
+     - With both resets asserted, the divider can stop ``cfg_clk`` while the
+       AXI readys are still high, so a write is accepted and never stored.
+     - serious
+     - The AXI readys close before the register reset, and the divider is
+       held only after the register side has taken reset.
+     - ``both_reset``, ``reset_axi``, the four-state check
+   * - R-16
+     - An order error resynchronizes the output at once and withdraws a beat
+       that is waiting for ``out_ready``.
+     - serious
+     - Beats owed for input taken before the error are delivered first, and
+       ``in_ready`` stays low meanwhile.
+     - ``errors``
+
+Wording of the plan
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W-1
+     - The plan said that a write meeting a history read follows the read,
+       but the four history reads of a block hold such a write for up to four
+       cycles, and the next write to that buffer can then wait one cycle.
+     - minor
+     - The specification states both bounds (four cycles, then one), and the
+       sequencer asserts them in place of a one-cycle bound.
+     - ``workload``, ``saturation``, the sequencer's hold bound assertion

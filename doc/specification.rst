@@ -1,0 +1,668 @@
+Thirlmere-CCF specification
+===========================
+
+Thirlmere-CCF is the calibration correction filter of one quarter of the
+receive path. It takes the beats of 16 receive chains from the down-converter,
+filters every chain with a complex FIR whose taps are chosen by chain and
+receiver gain state, and passes the corrected beats to the beamformer in the
+order in which they arrived. It is built in ASAP7 for 1.41 GHz (``core_clk``,
+709 ps) and placed and routed flat as one level, ``ccf``, whose top module has
+the same name. It holds about 80,000 cells and 14 SRAM macros.
+
+What you see at the ports and in the registers is given in the Thirlmere-CCF
+interface. This page gives the structure behind it, the floorplan and the
+clocking, and the budgets that sign-off holds the block to. RTL freeze is not
+yet declared, so the outline is not yet part of the locked limits.
+
+TAPS, the number of complex taps per chain, is a parameter from 3 to 8. It is
+set at the first synthesis to bring the block nearest 80,000 cells, and the RTL
+default is 8. Throughput and latency do not depend on it.
+
+Data flow
+---------
+
+A beat holds two consecutive complex samples of one chain. Sixteen chains at
+122.88 Msps need 983 Mbeat/s, which is 69.7% of the cycles of ``core_clk``. The
+chains arrive in a fixed order, chain 0 first, one beat each. Sixteen beats
+form a row, and 32 rows form a round of 512 beats, which holds one block of 64
+samples (32 beats) for every chain. A slot starts at row 0 of a round.
+
+The beat passes the input port registers and is written into one of eight
+input buffers (IB0 to IB7). When a round is complete, the block sequencer reads
+it back one chain at a time, 36 words a block, into the sample window. Two
+lanes compute an even and an odd output sample every cycle from the window and
+the chain's tap set, and the rounded results are written into one of four
+output buffers (OB0 to OB3). The read-out takes them from there in input
+order, one for every beat that the input takes, and offers them on the output
+stream. The datapath runs west to east across the die.
+
+From the input buffer read address to the output buffer write nothing stalls.
+``in_ready`` is the only back-pressure, and it falls only for the cases that
+the interface lists (core reset, a stalled output, a buffer guard, an order
+error).
+
+Resynchronization
+^^^^^^^^^^^^^^^^^
+
+The input keeps a row and chain counter and checks every beat against it. After
+a core reset, and after an order error, the input is out of step. It takes and
+discards every beat until a chain 0 beat with ``in_slot_start`` arrives, which
+becomes row 0 of round 0. The round counter (two bits) restarts there, the
+history of round 0 reads as zero, and the output is primed again by 1008 beats.
+A slot start off row 0, or a beat of the wrong chain, is an order error, so a
+single lost beat is caught at the next beat.
+
+At an order error, blocks that have not been computed are dropped (the
+sequencer's ``seq_abort``), but beats that the output already owes are
+delivered first. ``in_ready`` stays low until they have left, because the new
+stream would otherwise write over them in the output buffers.
+
+Input buffers
+-------------
+
+Round r of chain c goes into IB(m) with m = 4·(r mod 2) + (c mod 4), at
+word address {c[3:2], r[1], row[4:0]}. The eight buffers form two sets of four
+by round parity. While the sequencer reads round r from one set, round r+1 is
+written into the other, so main reads and writes never meet on one macro.
+
+Each block also reads the last four words (rows 28 to 31) of the chain's
+previous block as history. These reads fall in the set that is being written.
+Four consecutive beats go to four different buffers, and every beat takes at
+least one cycle, so at most one write meets the four history reads of a block.
+The write hold register resolves it:
+
+* The read always wins. A write that meets the history reads of its buffer
+  waits in the hold register until those four reads have ended, which is at
+  most four cycles.
+* The next write to the same buffer comes at least four beats later and can
+  meet the held write as it leaves. The held write goes first, and the new one
+  waits in the hold register for at most one cycle.
+
+No other write ever waits, and the hold register never makes ``in_ready``
+fall. The sequencer asserts both bounds. The input may not start round r+2
+before the sequencer has finished reading round r. The first output guard
+below implies this, so it needs no guard of its own.
+
+Output buffers
+--------------
+
+Round r of chain c is written into OB(2·(r mod 2) + c[3]) at word address
+{c[2:0], row[4:0]}. The datapath writes round r into one pair while the
+read-out drains round r−1 from the other. The read-out reads in input order
+(round, row, chain), so within a row it alternates between the two buffers of
+the pair.
+
+Output beat k is offered once input beat k + N has been taken, with N = 1008.
+Two guards keep the pairs apart:
+
+First guard
+  The read-out never reads round r before its last block has been written.
+  The last beat of round r is input beat 512r + 511. From the moment it is
+  taken, the round needs 585 cycles until its last output buffer write: one
+  cycle to write the beat, 576 cycles of reads and 8 pipeline edges. The
+  read-out starts round r at input beat 512r + 1008, which is 497 beats later.
+  At an input share p those beats take 497/p cycles, so the guard holds for p
+  up to 497/585, that is 85% of cycles over a round. Above that, ``in_ready``
+  holds the input back.
+
+Second guard
+  The read-out has finished round r−1 before the writes of round r+1 begin.
+  Its last read of round r−1 follows input beat 512r − 1 + 1008 = 512r + 1007.
+  The first write of round r+1 follows input beat 512r + 1023 (chain 15, row
+  31 of round r+1) by 13 cycles: one to write the beat, four history reads and
+  8 pipeline edges. The read-out needs one of those cycles for its own read,
+  so the margin is 16 beats plus 12 cycles at every rate. The read-out lags
+  when ``out_ready`` is low, so ``in_ready`` falls while beats are owed, and
+  fewer than 16 beats are ever owed.
+
+At 85% a round of input takes 602 cycles against the sequencer's 576, so
+complete rounds never queue at the sequencer, and at 69.7% the sequencer is
+idle for about 155 cycles of every round (731 cycles of input at 7 beats in
+10 cycles).
+
+Choice of N
+^^^^^^^^^^^
+
+N must be a multiple of 16, so that every chain's output follows its own
+input by a whole number of that chain's beats. A smaller N lowers the first
+guard's limit, and a larger one reduces the second guard's margin.
+
+An earlier version of the plan used N = 992 (31 rows), which fails on two counts. Once a round
+waits for its last beat (DR-1 in the Thirlmere-CCF design review), 992 leaves
+only 481 beats against 585 cycles, and the first guard then holds only to 82%.
+And since 992 is not a multiple of 7, the latency at 7 beats in 10 cycles is
+992·10/7 = 1417.1 cycles, so it takes two values (DR-2).
+
+N = 1008 is 63 rows and a multiple of both 7 and 16. Every sample leaves
+exactly 126 samples of its own chain after it arrived. In cycles, the latency
+is the time the input takes to deliver 1008 beats plus the fixed delay of the
+read-out. It is exactly constant for any cadence whose period in beats divides
+1008 (1440 cycles plus that delay at 7 beats in 10 cycles, 1449 plus that delay
+at 16 in 23). At the down-converter's exact cadence of 4096 beats in 5875
+cycles, 1008 beats take 1445.8 cycles, so the latency varies by one cycle. The
+next multiple of 112, 1120, would leave the second guard 96 beats short, and
+the one before, 896, would hold the first guard only to 66%.
+
+Block sequencer
+---------------
+
+The sequencer starts round r once the last beat of the round (chain 15, row
+31) has been written into its input buffer, a held write included. It then runs
+the 16 blocks of the round back to back, chain 0 first, 36 cycles each, so a
+round takes 576 cycles. Starting earlier would put main reads on a buffer that
+row 31 is still writing (DR-1).
+
+Block (c, r) reads in cycles k = 0 to 35:
+
+=========  ======================  ===============================  ===========
+Cycle k    Buffer                  Address                          Use
+=========  ======================  ===============================  ===========
+0 to 3     IB(4·((r+1) mod 2)      {c[3:2], (r−1)[1], 28 + k}       history
+           + c mod 4)
+4 to 35    IB(4·(r mod 2)          {c[3:2], r[1], k − 4}            main
+           + c mod 4)
+=========  ======================  ===============================  ===========
+
+In round 0 after resynchronization the history words are replaced by zero
+(``win_zero``). The word bit is set for all 36 reads and the output bit for the
+32 main reads.
+
+The tap word of a block is read once, during the block before it, from the
+bank that the block is tagged with, at address {chain, gain}. The read waits
+until the current block has loaded its own taps, so that the next-tap register
+is free. Block 0 of round r+1 is read during block 15 of round r only if the
+chain 0 row 0 beat of round r+1 has already been taken, and otherwise as soon
+as it is. Its gain and bank are not known before that beat (R-13). Round r+1
+cannot start until 511 beats after that beat, so the wait never delays a block.
+
+Gain and bank tag
+^^^^^^^^^^^^^^^^^
+
+A block takes the gain state of its row 0 beat, and it is tagged with the bank
+that is active at that beat, after any swap that the beat itself takes. The
+sequencer keeps gain and tag for each chain and round parity (16 × 2 entries).
+Chain c's row 0 beat of round r+1 arrives about c beats into the round, while
+round r is being processed, and chain c's tap read for round r comes about
+36·(c−1) cycles into that processing. One entry per chain would give chains 2
+to 15 the next round's gain (DR-9). Round r+2 cannot arrive before round r has
+been read, so two entries are enough.
+
+Tap banks and swap
+------------------
+
+The two tap banks TB0 and TB1 are 64 words of 256 bits. The word at
+{chain[3:0], gain[1:0]} holds taps 0 to 7, tap t with I in bits 24t+11..24t
+and Q in bits 24t+23..24t+12. Bits 255..192 are written as zero, and only taps
+below TAPS are used. One bank is active and read by the sequencer, and the
+other is the shadow. The macro has no write mask, so the register side collects
+a whole word in the eight staging registers and writes it with one command.
+
+The swap logic has three states, and STATUS.SWAP_PENDING is set in the two
+that are not idle:
+
+==========  ==============================  ====================================
+State       Entered                         Left
+==========  ==============================  ====================================
+idle        reset of both domains, or the   a SWAP write (to requested)
+            end of draining
+requested   a SWAP write while idle         the next chain 0 slot start beat
+                                            taken in step, which flips the bank
+                                            select (to draining)
+draining    the swap is taken               the first tap read from the new
+                                            bank, or a core reset or
+                                            resynchronization (to idle)
+==========  ==============================  ====================================
+
+A core reset or a resynchronization drops every block that still uses the old
+bank, so a taken swap completes at once (R-14). A requested swap has not been
+taken yet and stays requested. The bank select and the requested state are
+reset only by a reset of both domains (``both_rst``), so a reset of one domain
+never changes the live taps (DR-6). In normal operation draining lasts until
+the tap read of block 0 of the slot's first round, about 550 cycles after the
+slot start beat.
+
+While SWAP_PENDING is set, tap commands are refused with SLVERR, because the
+old blocks still read the shadow macro (DR-10).
+
+Arithmetic
+----------
+
+Samples are Q1.15 and taps Q2.10. Each real product is an exact Q3.25 value of
+28 bits, and the complex sum of up to eight products fits 32 bits, Q7.25.
+Nothing is truncated before the one rounding step. The real and imaginary
+parts of lane output y[n] are
+
+* Re = Σ (h_I[t]·x_I[n−t] − h_Q[t]·x_Q[n−t])
+* Im = Σ (h_I[t]·x_Q[n−t] + h_Q[t]·x_I[n−t])
+
+with t from 0 to TAPS−1.
+
+The taps are recoded to Booth radix-4 when the next-tap register is loaded,
+after the tap bank read. A 12-bit tap gives six digits, each held as
+{negate, one, two}. The active tap register in each lane holds the digits, so
+partial product selection needs no recoding on the datapath. The subtracted
+product takes its tap's digits negated, which is exact for every tap value,
+−2048 included. Each digit selects a 17-bit multiple of a sample, so an output
+component has 12·TAPS partial products. All of them go into one carry-save
+tree, followed by one carry-propagate adder, for each of the four output
+components (I and Q of both lanes).
+
+The 32-bit sum s is rounded once at bit 10, to nearest with ties to even,
+and saturated to 16 bits:
+
+* y = (s + 0x1FF + s[10]) >> 10, shifted arithmetically
+* y is limited to the range −32768 to 32767
+
+The reference model in ``model/`` computes the same result, and the testbench
+compares every output beat with it bit for bit.
+
+Pipeline
+--------
+
+The datapath is a free-running pipeline of fixed depth. Each cycle it takes
+one word, shifts it into the window and computes two outputs. The depth is
+8 edges, of the 10 that the architecture allows, and it does not depend on
+TAPS. The two edges left over are for wire stages that placement may show.
+
+======  =======================================================  ===============
+Edge    Register                                                 Unit
+======  =======================================================  ===============
+0       input buffer read enable and address                     ccf_sequencer
+        (``ib_rd_en``, ``ib_rd_addr``)
+1       input buffer captures the address, data after 218 ps     IB macro
+        plus a 10% derate (estimate)
+2       window register, newest word from the selected buffer    ccf_window
+        (8:1 select by ``win_sel``)
+3 to 5  partial product selection and carry-save compression     ccf_lane
+6       carry-propagate sum, 32-bit I and Q                      ccf_lane
+7       round and saturate, which is the output buffer write     ccf_round
+        data register
+8       output buffer captures the write                         OB macro
+======  =======================================================  ===============
+
+Two control bits travel beside the data. The word bit enables the window
+shift and every stage's clock gate. The output bit qualifies the output buffer
+write at edge 7. Both are needed because the history reads must enter the
+window without producing output (DR-3). The sequencer launches the word bit
+aligned to edge 1 (``win_shift``) and delays its own write control to edge 7
+(``ob_wr_en``, ``ob_wr_macro``, ``ob_wr_addr``).
+
+The window holds five words. With w0 the newest word and s0 the earlier sample
+of a word, lane 0 takes x[n] to x[n−7] from w0.s0, w1.s1, w1.s0, w2.s1, ...,
+w4.s1, and lane 1 from w0.s1, w0.s0, w1.s1, ..., w3.s0.
+
+The active tap register is replicated for each lane and product group and is
+loaded in the first history cycle of a block (``tap_load``). No output uses
+the window in those four cycles, so the load needs only its own registered,
+replicated enable, which keeps the sequencer's logic out of the fan-out to
+every multiplier.
+
+Clocks
+------
+
+=============  ===============================================  =======  ===============
+Clock          Source                                           Period   Sinks
+=============  ===============================================  =======  ===============
+``core_clk``   port at the south-west corner                    709 ps   all but
+                                                                         ``ccf_regs``
+``cfg_clk``    generated on the buffer cell after the           1418 ps  ``ccf_regs``
+               divide-by-two flop (``u_clocks/u_cfg_buf``)
+=============  ===============================================  =======  ===============
+
+The divider flop toggles on every ``core_clk`` edge and is held at 0 only
+while both resets are asserted (see Resets). The test clock mux
+(``u_clocks/u_test_mux``) follows the buffer and selects ``core_clk`` for
+``cfg_clk`` when ``test_mode`` is high. The paths between the two clocks are
+synchronous and timed, with no synchronizers. ``cfg_clk`` reaches its sinks
+later than ``core_clk`` reaches the core sinks (450 ps against 380 ps of
+insertion), so the paths from ``core_clk`` to ``cfg_clk`` need hold padding,
+which the budget allows for.
+
+``cfg_phase`` is a ``core_clk`` register at the port. It is high in the
+``core_clk`` cycle that ends on a ``cfg_clk`` rising edge, so a master outside
+can align to ``cfg_clk``, and it stays low while ``cfg_clk`` is stopped.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are asserted asynchronously. Each is
+synchronized by two ``core_clk`` flops (``ccf_sync``) into a request, and all
+logic then resets synchronously, because the ASAP7 scan flops have no
+asynchronous reset. ``ccf_clocks`` turns the two requests into the internal
+signals below.
+
+===============  ==============================================================
+Signal           Behaviour
+===============  ==============================================================
+``core_close``   rises in the cycle after the core request and forces
+                 ``in_ready`` low
+``core_rst``     rises at least one cycle after ``core_close``. On release it
+                 falls first, and ``core_close`` falls at least one cycle later
+``cfg_close``    rises with the register request and forces the AXI ready
+                 outputs low at the next ``cfg_clk`` edge
+``cfg_rst``      rises only after a ``cfg_clk`` edge has sampled
+                 ``cfg_close``. On release it is held until the request has
+                 gone and two ``cfg_clk`` rising edges with the divider running
+                 have sampled it. ``cfg_close`` falls one ``cfg_clk`` edge
+                 after ``cfg_rst``
+``both_rst``     ``core_rst`` and ``cfg_rst`` together. Resets the bank select
+                 and the requested swap
+===============  ==============================================================
+
+The divider is held at 0 only while both requests are asserted and at least
+two ``cfg_clk`` edges have sampled ``cfg_rst``. The register side has then
+closed its ports and taken reset before its clock stops. Without that order,
+``cfg_clk`` could stop while ``s_axi_awready`` and ``s_axi_wready`` are still
+high, so a write could be accepted and lost (R-15). When both resets are
+released on one edge, the stretch of ``cfg_rst`` lets the register side see
+two clock edges in reset once the divider runs again (DR-4).
+
+======================  =======================================================
+Reset                   Effect inside the block
+======================  =======================================================
+core alone              The input closes, drops its counters and
+                        resynchronizes. The sequencer aborts (``seq_abort``),
+                        the pipeline control bits clear, the output falls
+                        silent and owed beats are lost. The tap command logic
+                        resets, a draining swap completes, and a requested swap
+                        and the bank select are kept. ``cfg_clk`` runs on and
+                        the registers are untouched.
+register alone          The AXI readys close, then ``ccf_regs`` resets
+                        (TAP_ADDR, staging registers, command handshakes). The
+                        stream, the banks and the swap state are untouched.
+both                    As both of the above, and ``both_rst`` returns the bank
+                        select to TB0 and the swap logic to idle. ``cfg_clk``
+                        stops after the register side has taken reset.
+======================  =======================================================
+
+A tap command that is crossing to the core when a reset arrives ends as the
+Thirlmere-CCF interface gives it in section Requests that meet. With a core
+reset the core either acknowledges before ``core_rst`` rises (OKAY) or answers
+with ``tap_err`` (SLVERR). With a register reset the response is lost, and the
+shadow word may or may not have been written. The core completes its side of
+the handshake when ``tap_req`` falls.
+
+Minimum length
+^^^^^^^^^^^^^^
+
+Each reset must be asserted for at least 16 ``core_clk`` cycles, with
+``core_clk`` running. The figure adds up what a reset must clear while it is
+asserted:
+
+=================================================================  ==========
+Step                                                               Cycles
+=================================================================  ==========
+two synchronizer flops                                             2
+port closed one cycle ahead of the logic                           1
+pipeline flush, 8 stages with their control bits                   8
+register reset seen by two ``cfg_clk`` rising edges                4
+margin, including an assertion that falls anywhere in a cycle      1
+total                                                              16
+=================================================================  ==========
+
+Adding the steps rather than taking the longest chain is conservative for a
+reset alone. The testbench applies every reset at exactly this length, alone
+and together.
+
+Scan
+----
+
+The modes are ``func`` and ``shift``. In ``shift``, ``core_clk`` runs at
+100 MHz, ``test_mode`` selects ``core_clk`` for ``cfg_clk`` through the test
+clock mux, and ``scan_en`` is high. There are 16 scan chains (``scan_in[15:0]``
+to ``scan_out[15:0]``). Flops are swapped for scan flops after the floorplan and
+stitched by location after global placement. No chain ends on the first stage
+of a synchronizer, so that ``scan_out`` never shows a flop that samples an
+asynchronous input directly. Every clock gate takes ``scan_en`` on its test
+enable.
+
+Units
+-----
+
+Every unit runs on ``core_clk`` and resets with ``core_rst`` unless the table
+says otherwise. The module of each unit is in its own file in ``rtl/``.
+
+=================  =================  ==========================================
+Instance           Module             Job
+=================  =================  ==========================================
+(top)              ``ccf``            port registers, instances
+``u_clocks``       ``ccf_clocks``     divider, test clock mux, ``cfg_phase``,
+                                      reset synchronizers and sequencing
+``u_regs``         ``ccf_regs``       AXI4-Lite slave on ``cfg_clk``
+                                      (``cfg_rst``, ``cfg_close``), staging,
+                                      control and status, command handshakes
+``u_input``        ``ccf_input``      order check, resynchronization, IB0 to
+                                      IB7, write hold register, row 0 record
+``u_sequencer``    ``ccf_sequencer``  round tracking, read schedule, gain and
+                                      tag store, tap read, output buffer write
+                                      control, guards for ``in_ready``
+``u_taps``         ``ccf_taps``       TB0 and TB1, shadow access, Booth recoding
+                                      into the next-tap register, swap state
+                                      (``both_rst`` for bank select and
+                                      requested swap)
+``u_window``       ``ccf_window``     five-word window, history zeroing, sample
+                                      selection for both lanes
+``u_lane0``,       ``ccf_lane``       active tap register, partial products,
+``u_lane1``                           carry-save tree, carry-propagate adders
+``u_round``        ``ccf_round``      rounding, saturation, output buffer write
+                                      data register
+``u_output``       ``ccf_output``     OB0 to OB3, priming, credits, read-out,
+                                      ``out_ready`` skid, stall and drain
+=================  =================  ==========================================
+
+The 14 macros are explicit instances, without generate loops, because the
+floorplan finds them by name. Inside every SRAM wrapper the macro is
+``u_macro``.
+
+====================================  =========================  ===============
+Instances                             Wrapper                    Macro
+====================================  =========================  ===============
+``u_input/u_ib0`` to ``u_ib7``        ``ccf_sram_256x64``        fakeram_256x64
+``u_output/u_ob0`` to ``u_ob3``       ``ccf_sram_256x64``        fakeram_256x64
+``u_taps/u_tb0``, ``u_taps/u_tb1``    ``ccf_sram_64x256``        fakeram7_64x256
+====================================  =========================  ===============
+
+Cells and macros are used only behind these wrappers:
+
+=====================  ============================================  ==========================
+Wrapper                Ports                                         Contents
+=====================  ============================================  ==========================
+``ccf_sram_256x64``    ``clk``, ``ce``, ``we``, ``addr[7:0]``,       fakeram_256x64
+                       ``wdata[63:0]``, ``rdata[63:0]``
+``ccf_sram_64x256``    ``clk``, ``ce``, ``we``, ``addr[5:0]``,       fakeram7_64x256
+                       ``wdata[255:0]``, ``rdata[255:0]``
+``ccf_clock_gate``     ``clk``, ``enable``, ``test_enable``,         ICGx1_ASAP7_75t_L
+                       ``gclk``                                      ``u_cell``, ``test_enable``
+                                                                     tied to ``scan_en``
+``ccf_clock_mux``      ``clk0``, ``clk1``, ``select``, ``clk``       one kit cell
+``ccf_sync``           ``clk``, ``d``, ``q``                         two flops, ``u_stage1``
+                                                                     and ``u_stage2``
+=====================  ============================================  ==========================
+
+The macros are single-port with no write mask, and their Liberty is typical
+only (218 ps access, 50 ps setup). Sign-off derates them by 10%, and every
+figure that rests on them is an estimate. The testbench uses the project's
+own models of both macros in ``tb/models/``. A write stores the word, a read
+returns it one edge later, ``rd_out`` holds while ``ce`` is low, and an unknown
+address with ``ce`` high reads as unknown. The kit's model of fakeram_256x64
+must not be used, because it ORs a write into the stored word.
+
+Signals between the register side and the core are levels held until the
+other side answers, and they are timed as synchronous paths:
+
+==========================================  ==========  ==========================
+Signal                                      Direction   Meaning
+==========================================  ==========  ==========================
+``tap_req``, ``tap_write``, ``tap_addr``,   to core     tap command, held until
+``tap_stage[191:0]``                                    ``tap_ack``. Stage t is in
+                                                        bits 24t+23..24t as {Q, I}
+``tap_ack``, ``tap_err``, ``tap_rdata``     to regs     four-phase answer, read
+                                                        data valid with the ack
+``swap_req``                                to core     held until ``swap_ack``
+``swap_ack``, ``swap_err``                  to regs     ``swap_err`` while
+                                                        SWAP_PENDING is set
+``clear_error``                             to core     held until taken
+``swap_pending``, ``active_bank``,          to regs     STATUS fields
+``order_error``, ``synced``, ``primed``
+==========================================  ==========  ==========================
+
+The B response of a command is offered only after the core's answer.
+
+Inside the core the main signals are:
+
+================================  ====================  =========================
+Signal                            From, to              Meaning
+================================  ====================  =========================
+``round_written``,                input, sequencer      last beat of a round is
+``round_parity``                                        in its buffer
+``row0_valid``, ``row0_chain``,   input, sequencer      gain and bank tag of a
+``row0_parity``, ``row0_gain``,                         block, taken at its row 0
+``row0_tag``                                            beat
+``slot_beat``                     input, taps           chain 0 slot start taken
+                                                        in step
+``stream_beat``, ``resync``       input, output         beat taken in step, start
+                                                        of a resynchronization
+``ib_rd_en_next``                 sequencer, input      next cycle's reads, for
+                                                        the write arbitration
+``tap_rd_en``, ``tap_rd_bank``,   sequencer, taps       active bank read
+``tap_rd_addr``
+``next_taps``,                    taps, lanes           recoded taps of the next
+``next_taps_valid``                                     block
+``win_sel``, ``win_shift``,       sequencer, window     window control
+``win_zero``
+``tap_load``                      sequencer, lanes      load the active tap
+                                                        register
+``ob_round_written``              sequencer, output     first guard
+``ob_set_free``                   output, sequencer     second guard
+``seq_abort``                     sequencer, taps       blocks dropped
+``out_stall``, ``drain_done``     output, input         ``in_ready`` conditions
+================================  ====================  =========================
+
+Floorplan
+---------
+
+The core is a rectangle of 1.6:1, long side east to west, sized so that
+cells and macros fill 62% of it at the first floorplan. For a total area A of
+cells and macros the width is √(1.6·A/0.62) and the height is the width
+divided by 1.6. The macros take 11,540 µm² (twelve 256x64 macros of
+16.72 × 42 µm and two 64x256 macros of 33.25 × 46.8 µm). The planning estimate
+of about 10,000 µm² of cells gives 236 × 147 µm. The final figures are given by
+the first synthesis, see the run records. The outline is then fixed
+at RTL freeze.
+
+::
+
+     N                       scan pins
+       +----------------------+---------+-------------+---------+
+       | IB0  IB1  IB2  IB3   |   TB0   |             | OB0 OB1 |
+       +----------------------+---------+-------------+---------+
+     W | input, hold register,   lane 0, tap read,    | read-out| E
+     in| sequencer, window       next taps, lane 1,   | port    | out
+       |                         round                | regs    |
+       +----------------------+---------+-------------+---------+
+       | IB4  IB5  IB6  IB7   |   TB1   | AXI, staging| OB2 OB3 |
+       +----------------------+---------+-------------+---------+
+     S   clock and resets at the SW corner, AXI east of the input buffers
+
+Data flows west to east along the middle band. The north row holds the input
+buffer set of even rounds and the south row that of odd rounds. Within a row
+the buffers stand in mirrored pairs, so that their 42 µm pin edges face a common
+channel of about 10 µm that opens onto the middle band. The output buffers sit
+in the east corners in the same way, with the read-out and the port registers
+between them. TB0 is placed in the north row and TB1 in the south row, each
+with its pin edge toward the middle band, so that the tap read select and the
+next-tap register lie between the two lanes at equal distance from both banks.
+Macros sit flush with the core edge.
+
+A row then holds about 147 µm of macros (four input buffers, one tap bank,
+two output buffers), which with the pin channels comes to about 185 µm. That is
+a floor on the core width. It binds only below about 1,700 µm² of cells, so it
+does not limit this block. The middle band is the core height less the two
+42 µm macro rows. The floorplan script places every macro by query from this
+plan.
+
+=========================  =======  =========================================
+Pins                       Edge     Count
+=========================  =======  =========================================
+input stream               west     73
+output stream              east     71
+AXI4-Lite                  south    106, east of the input buffers
+clock, resets,             south    4, at the south-west corner
+``cfg_phase``
+test                       north    34
+=========================  =======  =========================================
+
+Clock tree
+----------
+
+The clock enters at the south-west corner. A placed trunk of strong buffers
+carries it along the middle band to the centroid of the sinks, and the tree
+builder works below the trunk's taps. The output buffers and port registers in
+the east are about 380 µm of Manhattan distance from the clock pin, so the
+trunk's layer and buffer spacing are chosen for 380 ps of insertion delay.
+
+The divider flop takes its clock from the trunk's first tap and is left out of
+``core_clk``'s skew group (DR-8). If it were balanced with the core sinks it
+would be clocked at 320 ps or later, and the roughly 200 ps from its clock pin
+to the ``cfg_clk`` sinks (clock to output, the generated-clock cell, the test
+mux and two tree levels) would end past the 450 ps limit. From the first tap,
+the divider has about 250 ps to receive its clock.
+
+============================  ===========
+Figure at SS                  Target
+============================  ===========
+``core_clk`` insertion        380 ps
+``cfg_clk`` insertion,        450 ps
+through the divider
+skew in each clock, macros    60 ps
+included
+============================  ===========
+
+The project's clock report lists the core sinks, the ``cfg_clk`` sinks and the
+divider apart.
+
+Power grid
+----------
+
+The grid uses the ASAP7 M1 and M2 rails, M5 and M6 straps where the macros and
+the drop need them, and an M8 and M9 mesh that carries the supply pins.
+Signals stay on M1 to M7. The static drop must stay within 3% of 0.63 V
+(19 mV) on each rail at the workload's power.
+
+The macros' Liberty gives 1.345 pJ on each clock edge, which is 3.8 mW for a
+macro clocked every cycle (estimate, typical-only model). That is above the
+3 mW per macro that the requirements assume at full access, so no further
+macro power is added (DR-12).
+
+Budgets
+-------
+
+=========================  ================================================  ===========================
+Item                       Target                                            Measured by
+=========================  ================================================  ===========================
+clock periods              709 ps, 1418 ps, 10 ns in shift, at SS 0.63 V     sign-off
+                           100 C with 5% OCV, hold also at FF
+uncertainty                21 ps setup, 8 ps hold                            sign-off
+input stream               320 ps input and output delay on ``core_clk``     sign-off
+output stream              355 ps input and output delay on ``core_clk``     sign-off
+AXI4-Lite                  780 ps on ``cfg_clk``                             sign-off
+other ports                355 ps, 3.0 ns in shift                           sign-off
+input buffer read to       218 ps plus 10% and the 8:1 select within one     sign-off (estimate)
+window                     cycle
+cells                      about 80,000 at the first synthesis, ceiling      sign-off
+                           160,000
+Vt mix                     SLVT at most 32% of cells                         project script
+utilization                62% at the first floorplan                        project script
+insertion, skew            380 ps, 450 ps through the divider, 60 ps         project clock report
+datapath latency           8 cycles (at most 10), every chain and tap set    RTL constant, testbench
+end-to-end latency         126 samples every chain, constant in cycles at    testbench on RTL and the
+                           7 beats in 10 cycles, before and after a swap     routed netlist
+throughput                 no stall at 7 beats in 10 cycles, at least 70%    testbench, sequencer
+                           of cycles at saturation, blocks 36 cycles apart   assertion
+input buffer write wait    at most 4 cycles, then 1 for the next write       sequencer assertion
+reset length               16 ``core_clk`` cycles                            testbench
+scan                       16 chains                                         project script
+IR drop                    3% per rail                                       sign-off
+layers                     signals M1 to M7, supply M8 and M9                sign-off
+macro power                3.8 mW each (estimate)                            power and IR report
+=========================  ================================================  ===========================
