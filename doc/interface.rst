@@ -54,15 +54,15 @@ Port               Dir    Width  Function
 Output stream
 ^^^^^^^^^^^^^
 
-=================  =====  =====  ==============================================
-Port               Dir    Width  Function
-=================  =====  =====  ==============================================
-``out_valid``      out    1      a beat is offered
-``out_ready``      in     1      the beamformer takes the beat at this edge
-``out_data``       out    64     two filtered complex Q1.15 samples
-``out_chain``      out    4      receive chain of the beat
-``out_slot_start`` out    1      copy of the input beat's ``in_slot_start``
-=================  =====  =====  ==============================================
+==================  =====  =====  ==============================================
+Port                Dir    Width  Function
+==================  =====  =====  ==============================================
+``out_valid``       out    1      a beat is offered
+``out_ready``       in     1      the beamformer takes the beat at this edge
+``out_data``        out    64     two filtered complex Q1.15 samples
+``out_chain``       out    4      receive chain of the beat
+``out_slot_start``  out    1      copy of the input beat's ``in_slot_start``
+==================  =====  =====  ==============================================
 
 ``in_data`` and ``out_data`` carry the earlier sample of the pair in the low
 half: sample 0 I in bits 15..0, sample 0 Q in 31..16, sample 1 I in 47..32 and
