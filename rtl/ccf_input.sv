@@ -40,6 +40,10 @@ module ccf_input (
 
   localparam int HOLD_WAIT_LIMIT = 4;
 
+  // Error clear
+  logic        clear_seen;
+  logic        clear_first;
+
   // Stream position
   logic [3:0]  expect_chain;
   logic [4:0]  expect_row;
@@ -127,6 +131,17 @@ module ccf_input (
     end
   end
 
+  // Take the clear once
+  // The clear comes from cfg_clk and is high for two core cycles, so only its first cycle acts. Otherwise an error in the first cycle would be cleared in the second.
+  always_ff @(posedge clk) begin
+    if (rst)
+      clear_seen <= 1'b0;
+    else
+      clear_seen <= clear_error;
+  end
+
+  assign clear_first = clear_error & ~clear_seen;
+
   // Keep the error flags
   // An error in the cycle of a clear wins, and input stays closed until the output has delivered its owed beats.
   always_ff @(posedge clk) begin
@@ -137,7 +152,7 @@ module ccf_input (
     else begin
       if (order_fault)
         order_error <= 1'b1;
-      else if (clear_error)
+      else if (clear_first)
         order_error <= 1'b0;
       if (order_fault)
         error_hold <= 1'b1;
