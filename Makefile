@@ -1,0 +1,131 @@
+# Thirlmere-CCF build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+
+BUILD ?= build/flow
+SYNTH_DIR = $(BUILD)/synth
+ORFS_WORK = $(BUILD)/orfs
+RESULTS = $(ORFS_WORK)/results/asap7/ccf/base
+STAMPS = $(BUILD)/stamps
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_FUNC = constraints/ccf_func.sdc
+
+include tools/flow.mk
+
+.PHONY: all synth floorplan place cts route final check_floorplan vt_mix picture timing FORCE
+all: place
+
+# Inputs of each stage, hashed by content
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(SDC_FUNC)
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/ccf.v flow/config.mk $(SDC_FUNC) flow/floorplan.tcl \
+    flow/scan_insert.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
+CTS_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk
+ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk
+FINAL_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk flow/final_rc.tcl
+
+# Rewrite a stage's input hash only when its content changes, so that a
+# stage redoes on new content and never on a newer date alone.
+define hash_inputs
+	@mkdir -p $(STAMPS)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+endef
+
+# Write a stage database as DEF
+define save_def
+	CCF_ODB=$(RESULTS)/$(1).odb CCF_DEF=$(RESULTS)/$(1).def $(LAYOUT_CMD) flow/save_def.tcl
+endef
+
+# Synthesis
+$(STAMPS)/synth.hash: FORCE
+	$(call hash_inputs,$(SYNTH_INPUTS),$(DONT_USE_CELLS) $(SYNTH_LEAK_PRICE))
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_CMD) $(SYNTH_DIR) $(SDC_FUNC) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	scripts/vt_mix $(SYNTH_DIR)/ccf.v
+	@touch $@
+
+synth: $(STAMPS)/synth.done
+
+# Floorplan, from the synthesized netlist
+$(STAMPS)/floorplan.hash: $(STAMPS)/synth.done FORCE
+	$(call hash_inputs,$(FLOORPLAN_INPUTS),$(DONT_USE_CELLS))
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash
+	$(ORFS_CMD) do-yosys do-1_synth do-floorplan
+	$(call save_def,2_floorplan)
+	@touch $@
+
+floorplan: $(STAMPS)/floorplan.done
+
+# Placement, from the floorplan database
+$(STAMPS)/place.hash: $(STAMPS)/floorplan.done FORCE
+	$(call hash_inputs,$(PLACE_INPUTS),$(DONT_USE_CELLS))
+
+$(STAMPS)/place.done: $(STAMPS)/place.hash
+	$(ORFS_CMD) do-place
+	$(call save_def,3_place)
+	@touch $@
+
+place: $(STAMPS)/place.done
+
+# Clock tree, from the placed database
+$(STAMPS)/cts.hash: $(STAMPS)/place.done FORCE
+	$(call hash_inputs,$(CTS_INPUTS),$(DONT_USE_CELLS))
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash
+	$(ORFS_CMD) do-cts
+	$(call save_def,4_cts)
+	@touch $@
+
+cts: $(STAMPS)/cts.done
+
+# Routing, from the clock tree database
+$(STAMPS)/route.hash: $(STAMPS)/cts.done FORCE
+	$(call hash_inputs,$(ROUTE_INPUTS),$(DONT_USE_CELLS))
+
+$(STAMPS)/route.done: $(STAMPS)/route.hash
+	$(ORFS_CMD) do-route
+	$(call save_def,5_route)
+	@touch $@
+
+route: $(STAMPS)/route.done
+
+# Final reports and GDS, from the routed database
+$(STAMPS)/final.hash: $(STAMPS)/route.done FORCE
+	$(call hash_inputs,$(FINAL_INPUTS),$(DONT_USE_CELLS))
+
+$(STAMPS)/final.done: $(STAMPS)/final.hash
+	$(ORFS_CMD) do-finish do-gds
+	@mkdir -p $(BUILD)/final
+	cp $(RESULTS)/6_final.def $(BUILD)/final/ccf.def
+	cp $(RESULTS)/6_final.gds $(BUILD)/final/ccf.gds
+	cp $(RESULTS)/6_final.v $(BUILD)/final/ccf.v
+	@touch $@
+
+final: $(STAMPS)/final.done
+
+# Checks and reports on the placed design
+check_floorplan: $(STAMPS)/place.done
+	scripts/check_floorplan --def $(RESULTS)/3_place.def --netlist $(SYNTH_DIR)/ccf.v \
+	    --config flow/config.mk --platform $(PLATFORM_DIR)
+
+vt_mix: $(STAMPS)/synth.done
+	scripts/vt_mix $(SYNTH_DIR)/ccf.v
+
+timing: $(STAMPS)/place.done
+	CCF_LIBS='$(SLOW_LIBS)' CCF_ODB=$(RESULTS)/3_place.odb CCF_STAGE_SDC=$(RESULTS)/3_place.sdc \
+	    FLOW_HOME=$(FLOW_HOME) $(LAYOUT_CMD) flow/report_timing.tcl | tee $(BUILD)/place_timing.rpt
+
+picture: $(STAMPS)/place.done
+	CCF_DEF=$(RESULTS)/3_place.def CCF_PNG=$(BUILD)/place.png FLOW_HOME=$(FLOW_HOME) \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+
+SLOW_LIBS = $(foreach vt,L SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*)) \
+    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib

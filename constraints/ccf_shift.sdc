@@ -1,0 +1,51 @@
+# Thirlmere-CCF scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Clock
+# The test clock mux passes core_clk to the register side, so one clock
+# reaches every scan flop.
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Mode
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set data_inputs [lsearch -inline -all -not -exact [all_inputs] [get_ports core_clk]]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports core_clk]
+set_load 5 [all_outputs]
+set_load 4 [get_ports in_ready]
+set_load 20 [get_ports out_*]
+set_load 8 [get_ports -filter "direction == output" s_axi_*]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The fakeram models have a typical view only, so they carry 10% instead.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# Every port
+set core_ref [at_mean_arrival core_clk]
+set timed_inputs [lsearch -inline -all -not -exact $data_inputs [get_ports core_rst_n]]
+set timed_inputs [lsearch -inline -all -not -exact $timed_inputs [get_ports cfg_rst_n]]
+set_input_delay {*}$core_ref -max 3000 $timed_inputs
+set_input_delay {*}$core_ref -min 0 $timed_inputs
+set_output_delay {*}$core_ref -max 3000 [all_outputs]
+set_output_delay {*}$core_ref -min 0 [all_outputs]
+
+# Resets
+# The resets take an input delay of 0 only so that every input has one.
+# core_rst_n and cfg_rst_n are asynchronous and enter two-flop synchronizers,
+# so their wires are bounded to one functional period and hold is not checked.
+set resets [get_ports {core_rst_n cfg_rst_n}]
+set_input_delay {*}$core_ref 0 $resets
+set_max_delay 709 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets

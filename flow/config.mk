@@ -1,0 +1,55 @@
+# Layout settings for ccf
+
+CCF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# Design
+export PLATFORM = asap7
+export DESIGN_NAME = ccf
+export DESIGN_NICKNAME = ccf
+export SDC_FILE = $(CCF_ROOT)/constraints/ccf_func.sdc
+
+# The tree step sources the constraints again, when SDC_FILE is gone
+export CCF_SDC = $(SDC_FILE)
+
+# scan_en stays free in the layout, so that shift paths get hold repair
+export CCF_SCAN_EN_FREE = 1
+
+# Libraries
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_LIB_FILES = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
+export ADDITIONAL_LIBS = $(MACRO_LIB_FILES)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(CCF_ROOT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(CCF_ROOT)/flow/scan_insert.tcl
+export IO_CONSTRAINTS = $(CCF_ROOT)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(CCF_ROOT)/flow/macros.tcl
+
+# The row halo beside the macros is wider than half a pin channel, so that
+# the channels hold no rows and the rows beside the macros keep their taps.
+export MACRO_ROWS_HALO_X = 5.2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(CCF_ROOT)/flow/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CCF_ROOT)/flow/scan_stitch.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export POST_DETAIL_PLACE_TCL = $(CCF_ROOT)/flow/place_repair.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(CCF_ROOT)/flow/final_rc.tcl

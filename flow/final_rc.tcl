@@ -1,0 +1,6 @@
+# Supply layer resistance for the final report
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# of the final report, so they take the figures of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

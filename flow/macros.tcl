@@ -1,0 +1,110 @@
+# Macro placement for ccf
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set core_box [list $core_left $core_bottom $core_right $core_top]
+set site_width 0.054
+
+# Pin channel between facing pin edges
+set channel 10.0
+
+# Find the macros by instance name
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    # Flat names keep the hierarchy as escaped slashes
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_input/u_ib([0-7])/} $name -> index]} {
+        set macro(ib$index) $inst
+    } elseif {[regexp {^u_output/u_ob([0-3])/} $name -> index]} {
+        set macro(ob$index) $inst
+    } elseif {[regexp {^u_taps/u_tb([01])/} $name -> index]} {
+        set macro(tb$index) $inst
+    } else {
+        utl::error FLW 901 "Macro $name is not in the floorplan"
+    }
+}
+foreach key {ib0 ib1 ib2 ib3 ib4 ib5 ib6 ib7 ob0 ob1 ob2 ob3 tb0 tb1} {
+    if {![info exists macro($key)]} {
+        utl::error FLW 902 "No macro found for $key"
+    }
+}
+
+# Hooks run inside a procedure of the flow, so these take what they need as arguments
+proc macro_size {inst dbu} {
+    set master [$inst getMaster]
+    return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# Put a macro on the placement grid, flush with the north or south core edge
+proc place_on_grid {inst x row orient core dbu} {
+    lassign $core core_left core_bottom core_right core_top
+    set row_height 0.27
+    set site_width 0.054
+    lassign [macro_size $inst $dbu] width height
+    set x [expr {$core_left + floor(($x - $core_left) / $site_width + 1e-6) * $site_width}]
+    if {$row eq "north"} {
+        set y [expr {$core_bottom + floor(($core_top - $height - $core_bottom) / $row_height + 1e-6) * $row_height}]
+    } else {
+        set y $core_bottom
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    return [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+}
+
+set buffer_width [lindex [macro_size $macro(ib0) $dbu] 0]
+
+# Input buffers, west
+# Each pair is mirrored so that both pin edges face one channel, and the
+# pairs stand back to back. IB0 to IB3 hold one set, IB4 to IB7 the other.
+set pair_width [expr {2 * $buffer_width + $channel}]
+foreach {row first} {north 0 south 4} {
+    for {set pair 0} {$pair < 2} {incr pair} {
+        set left [expr {$core_left + $pair * ($pair_width + $site_width)}]
+        set right [expr {$left + $buffer_width + $channel}]
+        set west [expr {$first + 2 * $pair}]
+        set east [expr {$west + 1}]
+        set box_west [place_on_grid $macro(ib$west) $left $row MY $core_box $dbu]
+        set box_east [place_on_grid $macro(ib$east) $right $row R0 $core_box $dbu]
+        lappend channels [list [lindex $box_west 2] [lindex $box_west 1] [lindex $box_east 0] [lindex $box_west 3]]
+    }
+}
+set input_end [expr {$core_left + 2 * $pair_width + $site_width}]
+
+# Tap banks, north and south of the lanes
+# Each bank's pin edge faces a channel on its west side, so that the tap read
+# mux sits between both lanes at the same distance from either bank.
+set bank_left [expr {$input_end + $channel}]
+set box_north [place_on_grid $macro(tb0) $bank_left north R0 $core_box $dbu]
+set box_south [place_on_grid $macro(tb1) $bank_left south R0 $core_box $dbu]
+lappend channels [list $input_end [lindex $box_north 1] [lindex $box_north 0] $core_top]
+lappend channels [list $input_end $core_bottom [lindex $box_south 0] [lindex $box_south 3]]
+
+# Output buffers, east corners
+set left [expr {$core_right - $pair_width}]
+set right [expr {$core_right - $buffer_width}]
+foreach {row west east} {north 0 1 south 2 3} {
+    set box_west [place_on_grid $macro(ob$west) $left $row MY $core_box $dbu]
+    set box_east [place_on_grid $macro(ob$east) $right $row R0 $core_box $dbu]
+    lappend channels [list [lindex $box_west 2] [lindex $box_west 1] [lindex $box_east 0] [lindex $box_west 3]]
+}
+
+# Fix the macros
+foreach key [array names macro] {
+    $macro($key) setPlacementStatus FIRM
+}
+
+# Keep the placer out of the pin channels, which the macro pins need for escape
+# The row halo already removes most rows there. The blockages are soft,
+# because the end caps of the rows beside the tap banks reach into them.
+foreach box $channels {
+    lassign $box x1 y1 x2 y2
+    create_blockage -soft -region [list $x1 $y1 $x2 $y2]
+    puts [format "macros: channel %.2f %.2f %.2f %.2f (%.2f um)" $x1 $y1 $x2 $y2 [expr {$x2 - $x1}]]
+}

@@ -1,0 +1,50 @@
+# Scan flop swap for ccf
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Replace each DFFHQN by the SDFH of the same drive and Vt
+# The SDFH has two more pins than the DFFHQN, so swapMaster refuses it. A new
+# instance takes the old one's name and nets instead, and scan_en drives SE
+# at once. SI stays open until the chains are stitched after placement.
+set swapped 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL|R)$} $master_name -> drive vt]} {
+        continue
+    }
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set name [$inst getName]
+    set nets {}
+    foreach term {D CLK QN} {
+        dict set nets $term [[$inst findITerm $term] getNet]
+    }
+
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $scan_master $name]
+    dict for {term net} $nets {
+        if {$net ne "NULL"} {
+            [$scan_flop findITerm $term] connect $net
+        }
+    }
+    [$scan_flop findITerm SE] connect $scan_enable
+    incr swapped
+}
+
+# Report what is left
+set plain 0
+foreach inst [$block getInsts] {
+    if {[string match DFF* [[$inst getMaster] getName]]} {
+        incr plain
+    }
+}
+puts "scan_insert: $swapped flops swapped for scan flops, $plain plain flops left"
+if {$plain > 0} {
+    utl::error FLW 911 "$plain flops have no scan twin"
+}
+
+# Read the constraints again
+# The timer drops every exception that named a replaced flop, so the file is
+# read once more to restore them on the scan flops of the same names.
+read_sdc $::env(CCF_SDC)
