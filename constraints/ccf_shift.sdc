@@ -10,7 +10,10 @@ set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode
+# test_mode high makes the test clock mux pass core_clk to the register side.
 set_case_analysis 1 [get_ports test_mode]
+
+# scan_en high selects the scan input of every scan flop for the shift.
 set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
@@ -18,7 +21,6 @@ set data_inputs [lsearch -inline -all -not -exact [all_inputs] [get_ports core_c
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports core_clk]
 set_load 5 [all_outputs]
-set_load 4 [get_ports in_ready]
 set_load 20 [get_ports out_*]
 set_load 8 [get_ports -filter "direction == output" s_axi_*]
 

@@ -126,8 +126,8 @@ beat.
   stalled);
 * while taking the next beat would break a buffer guard, which happens only
   when beats arrive in more than 85% of the cycles over a round;
-* after an order error, until every output beat owed for the beats taken before
-  the error has been delivered.
+* after an order error, until every output beat that was due before the error
+  has been delivered.
 
 A source that offers a beat in 7 of every 10 cycles, or at the down-converter's
 rate of 4096 beats in 5875 cycles, with ``out_ready`` held high, never sees
@@ -143,10 +143,12 @@ filtered samples of input beat k, with the chain number and the slot start flag
 of that beat. Every sample therefore leaves exactly 126 samples of its own
 chain after it arrived.
 
-The output is silent (``out_valid`` low) after a reset and after every order
-error until it is primed again by 1008 beats of the new stream. At an order
-error, the beats owed for input beats taken before the error are still
-delivered, in order, and only then does the output fall silent.
+An output beat is due once its release beat (input beat k + 1008) has been
+taken. The output is silent (``out_valid`` low) after a reset and after every
+order error until it is primed again by 1008 beats of the new stream. At an
+order error, the beats that were already due are still delivered, in order,
+and only then does the output fall silent. The last 1008 beats of the old
+stream, whose release beats never came, are not delivered.
 
 ``out_valid`` never falls without a transfer, except when the core domain takes
 reset, and ``out_data``, ``out_chain`` and ``out_slot_start`` hold while
@@ -302,7 +304,7 @@ Reset                     Effect
 ========================  =====================================================
 core alone                ``in_ready`` falls at least one cycle before the
                           core logic takes reset. The input resynchronizes, the
-                          output falls silent, and owed output beats are lost.
+                          output falls silent, and due output beats are lost.
                           ORDER_ERROR clears. ACTIVE_BANK and a requested swap
                           are kept, and a taken swap completes. The registers
                           keep their values, and ``cfg_clk`` keeps running.
