@@ -152,10 +152,12 @@ stream, whose release beats never came, are not delivered.
 
 ``out_valid`` never falls without a transfer, except when the core domain takes
 reset, and ``out_data``, ``out_chain`` and ``out_slot_start`` hold while
-``out_valid`` is high and ``out_ready`` is low. With ``out_ready`` held high the
-delay in cycles from taking input beat k + 1008 to offering output beat k is
-the same for every beat, so the end-to-end latency in cycles is constant for
-any input cadence whose period in beats divides 1008.
+``out_valid`` is high and ``out_ready`` is low. With ``out_ready`` held high,
+and while no buffer guard acts, the delay from taking input beat k + 1008 to
+offering output beat k is 5 cycles for every beat, so the end-to-end latency in
+cycles is constant for any input cadence whose period in beats divides 1008.
+Above 85% of the cycles a guard can hold the first beats of a stream back, and
+``in_ready`` then throttles the input.
 
 Filter
 ------
@@ -297,7 +299,27 @@ Resets
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each must be
 held low for at least 16 ``core_clk`` cycles, with ``core_clk`` running. Each
-is synchronized inside the block, and the logic then resets synchronously.
+is synchronized inside the block by two flops, and the logic then resets
+synchronously. Counting the first rising edge of ``core_clk`` at which a reset
+input is low as edge 1 (the synchronizer may add one edge), the ports behave as
+follows.
+
+=====================================  ========================================
+Event                                  Edge
+=====================================  ========================================
+last beat taken on either stream       4, after which ``in_ready`` and
+after ``core_rst_n`` falls             ``out_valid`` are low
+core logic takes reset                 6
+last AXI transfer after                the first ``cfg_clk`` rising edge at or
+``cfg_rst_n`` falls                    after edge 3, after which the ready and
+                                       valid outputs are low
+register logic takes reset             the first ``cfg_clk`` rising edge at or
+                                       after edge 7
+=====================================  ========================================
+
+A register reset ends every AXI transaction in flight, so a transaction taken
+up to the last AXI transfer and not yet answered loses its response. The AXI
+master must therefore be reset with ``cfg_rst_n``.
 
 ========================  =====================================================
 Reset                     Effect

@@ -383,6 +383,7 @@ module ccf #(
   ccf_output u_output (
     .clk            (core_clk),
     .rst            (core_rst),
+    .close          (core_close),
     .scan_en        (scan_en),
     .ob_wdata       (ob_wdata),
     .ob_wr_en       (ob_wr_en),

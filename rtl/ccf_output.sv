@@ -3,6 +3,7 @@
 module ccf_output (
   input  logic        clk,
   input  logic        rst,
+  input  logic        close,
   input  logic        scan_en,
 
   input  logic [63:0] ob_wdata,
@@ -275,11 +276,14 @@ module ccf_output (
   assign fifo_ready = push_ptr != pop_ptr;
   assign out_load = fifo_ready & (~out_valid | out_ready);
 
+  // Withdraw the beat when the port closes for a reset, so that no transfer completes at the reset edge
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
       pop_ptr <= '0;
     end
+    else if (close)
+      out_valid <= 1'b0;
     else begin
       if (out_load)
         out_valid <= 1'b1;
