@@ -43,6 +43,7 @@
   "bench": {
     "top": "ccf_tb",
     "files": [
+      "tb/ccf_bench_pkg.sv",
       "tb/ccf_tb.sv"
     ],
     "inc": [],

@@ -1,0 +1,1849 @@
+// Thirlmere-CCF testbench
+
+`timescale 1ns/1ps
+
+module ccf_tb;
+  import ccf_bench_pkg::*;
+
+  // Register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONTROL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_TAP_ADDR = 12'h00c;
+  localparam logic [11:0] REG_TAP_COMMAND = 12'h010;
+  localparam logic [11:0] REG_TAP_STAGE = 12'h020;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] LOST = 2'b11;
+  localparam logic [31:0] SWAP_PENDING = 32'h1;
+  localparam logic [31:0] ACTIVE_BANK = 32'h2;
+  localparam logic [31:0] ORDER_ERROR_BIT = 32'h4;
+  localparam logic [31:0] SYNCED = 32'h8;
+  localparam logic [31:0] PRIMED = 32'h10;
+
+  // Source modes
+  localparam int SOURCE_OFF = 0;
+  localparam int SOURCE_RATE = 1;
+  localparam int SOURCE_ALWAYS = 2;
+  localparam int SOURCE_RANDOM = 3;
+
+  // Edges after a reset is asserted from which no handshake may complete
+  localparam int CORE_INPUT_GRACE = 3;
+  localparam int CORE_OUTPUT_GRACE = 4;
+  localparam int CFG_GRACE = 4;
+
+  // Input beats that in_ready may let through while the output is stalled
+  localparam int STALL_SKID = 16;
+
+  real period_ns = 0.709;
+  real drive_delay;
+  string test_name = "workload";
+  int seed = 1;
+  bit trace = 0;
+  longint watchdog_cycles = 60000;
+
+  logic core_clk = 0;
+  longint cycle = 0;
+  int errors = 0;
+
+  // Clock
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    drive_delay = period_ns / 4.0;
+    forever #(period_ns / 2.0) core_clk = !core_clk;
+  end
+
+  // Design under test
+  logic core_rst_n = 0;
+  logic cfg_rst_n = 0;
+  wire cfg_phase;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+  logic in_valid = 0;
+  wire in_ready;
+  logic [63:0] in_data = '0;
+  logic [3:0] in_chain = '0;
+  logic [1:0] in_gain = '0;
+  logic in_slot_start = 0;
+  wire out_valid;
+  logic out_ready = 1;
+  wire [63:0] out_data;
+  wire [3:0] out_chain;
+  wire out_slot_start;
+  logic s_axi_awvalid = 0;
+  wire s_axi_awready;
+  logic [11:0] s_axi_awaddr = '0;
+  logic s_axi_wvalid = 0;
+  wire s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  wire s_axi_bvalid;
+  logic s_axi_bready = 1;
+  wire [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 0;
+  wire s_axi_arready;
+  logic [11:0] s_axi_araddr = '0;
+  wire s_axi_rvalid;
+  logic s_axi_rready = 1;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+
+  ccf dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .cfg_phase(cfg_phase),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_data(in_data),
+    .in_chain(in_chain),
+    .in_gain(in_gain),
+    .in_slot_start(in_slot_start),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data(out_data),
+    .out_chain(out_chain),
+    .out_slot_start(out_slot_start),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp)
+  );
+
+  ccf_reference model = new(8);
+
+  // Reporting
+
+  int error_kinds[string];
+  int errors_printed = 0;
+
+  // print the first few errors of each kind
+  function automatic void fail(string message);
+    string kind;
+    kind = "";
+    for (int i = 0; i < message.len() && kind.len() < 40 && message[i] != ":"; i++)
+      if (message[i] < "0" || message[i] > "9")
+        kind = {kind, message.substr(i, i)};
+    errors++;
+    if (!error_kinds.exists(kind))
+      error_kinds[kind] = 0;
+    error_kinds[kind]++;
+    if (error_kinds[kind] <= 3 && errors_printed < 60) begin
+      errors_printed++;
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s: %s", cycle, test_name, message);
+  endfunction
+
+  task automatic finish_run();
+    repeat (4) @(posedge core_clk);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      foreach (error_kinds[kind])
+        $display("%6d x %s", error_kinds[kind], kind);
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Random numbers from one xorshift state, so that every simulator draws the same sequence
+  longint unsigned random_state = 64'h9e3779b97f4a7c15;
+
+  function automatic int unsigned random_range(int unsigned high, int unsigned low);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return low + int'((random_state >> 16) % (high - low + 1));
+  endfunction
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    random_state ^= 64'(seed) * 64'h2545f4914f6cdd1d;
+    #1;
+    repeat (watchdog_cycles) @(posedge core_clk);
+    fail("watchdog expired");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // -------------------------------------------------------------------------
+  // Monitor state
+
+  int core_low_edges = 0;
+  int cfg_low_edges = 0;
+  longint core_release_cycle = 0;
+  longint cfg_release_cycle = 0;
+  int cfg_reset_count = 0;
+  bit both_applied = 0;
+  bit settled = 0;
+  bit phase_previous = 0;
+
+  logic [5:0] mirror_tap_addr = '0;
+  logic [23:0] mirror_stage[8];
+
+  logic [11:0] accepted_addr;
+  logic [31:0] accepted_data;
+  logic [3:0] accepted_strb;
+  bit write_outstanding = 0;
+  bit read_outstanding = 0;
+  bit bvalid_previous = 0;
+  int writes_accepted = 0;
+  int writes_answered = 0;
+
+  bit hold_previous = 0;
+  logic [68:0] payload_previous;
+  bit offer_open = 0;
+  longint first_offer = 0;
+  bit missing_reported = 0;
+  longint missing_limit = 600;
+  longint progress_cycle = 0;
+  int owed_before_error = 0;
+  longint accepted_cycle = 0;
+
+  longint beats_taken = 0;
+  longint outputs_seen = 0;
+  longint first_slot_cycle = -1;
+  longint stall_cycles = 0;
+  bit measure = 0;
+  longint latency_min = 0;
+  longint latency_max = 0;
+  longint delay_min = 0;
+  longint delay_max = 0;
+  longint measured = 0;
+  bit check_skid = 0;
+  int order_errors_seen = 0;
+  int case4_hits = 0;
+  longint error_cycle = -100;
+  int swap_beats[$];
+  int slot_count = 0;
+
+  localparam int CASE_WORDS = 8192;
+
+  bit file_compare = 0;
+  logic [71:0] file_out[CASE_WORDS];
+  int file_out_count = 0;
+  int file_out_next = 0;
+
+  function automatic logic [68:0] out_payload();
+    return {out_slot_start, out_chain, out_data};
+  endfunction
+
+  function automatic logic [31:0] active_bits();
+    return model.active ? ACTIVE_BANK : 0;
+  endfunction
+
+  function automatic void apply_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb);
+    int stage;
+    logic [191:0] word;
+    if (addr[11:2] == REG_TAP_ADDR[11:2] && strb[0])
+      mirror_tap_addr = data[5:0];
+    if (addr[11:2] == REG_CONTROL[11:2] && strb[0] && data[0])
+      model.request_swap();
+    if (addr[11:2] == REG_TAP_COMMAND[11:2] && strb[0]) begin
+      if (data[0] && !data[1]) begin
+        for (int t = 0; t < 8; t++)
+          word[24*t +: 24] = mirror_stage[t];
+        model.write_shadow(mirror_tap_addr[5:2], mirror_tap_addr[1:0], word);
+      end
+      if (data[1] && !data[0]) begin
+        word = model.bank_word(!model.active, mirror_tap_addr[5:2], mirror_tap_addr[1:0]);
+        for (int t = 0; t < 8; t++)
+          mirror_stage[t] = word[24*t +: 24];
+      end
+    end
+    if (addr[11:5] == REG_TAP_STAGE[11:5]) begin
+      stage = addr[4:2];
+      for (int b = 0; b < 3; b++)
+        if (strb[b])
+          mirror_stage[stage][8*b +: 8] = data[8*b +: 8];
+    end
+  endfunction
+
+  function automatic void clear_mirror();
+    mirror_tap_addr = '0;
+    for (int t = 0; t < 8; t++)
+      mirror_stage[t] = '0;
+  endfunction
+
+  initial clear_mirror();
+
+  // -------------------------------------------------------------------------
+  // Monitor
+
+  always @(posedge core_clk) begin
+    bit cfg_edge;
+    bit core_released;
+    bit cfg_released;
+    int result;
+    output_beat_t head;
+    longint latency;
+    longint delay;
+    longint ahead;
+
+    cycle++;
+    cfg_edge = cfg_phase === 1'b1;
+
+    // track resets
+    core_released = core_rst_n && core_low_edges > 0;
+    cfg_released = cfg_rst_n && cfg_low_edges > 0;
+    core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
+    cfg_low_edges = cfg_rst_n ? 0 : cfg_low_edges + 1;
+    if (core_released)
+      core_release_cycle = cycle;
+    if (cfg_released) begin
+      cfg_release_cycle = cycle;
+      cfg_reset_count++;
+      clear_mirror();
+      write_outstanding = 0;
+      read_outstanding = 0;
+    end
+    if (core_rst_n && cfg_rst_n && cycle - core_release_cycle > 12 && cycle - cfg_release_cycle > 12)
+      settled = 1;
+
+    // print port events around resets when asked
+    if (trace && (core_low_edges > 0 || cfg_low_edges > 0 || cycle - core_release_cycle < 24 || cycle - cfg_release_cycle < 24))
+      $display("trace %0d: core_rst_n %0d (%0d) cfg_rst_n %0d (%0d) phase %0d in %0d/%0d out %0d/%0d aw %0d/%0d w %0d/%0d b %0d/%0d ar %0d/%0d r %0d/%0d",
+               cycle, core_rst_n, core_low_edges, cfg_rst_n, cfg_low_edges, cfg_phase, in_valid, in_ready,
+               out_valid, out_ready, s_axi_awvalid, s_axi_awready, s_axi_wvalid, s_axi_wready, s_axi_bvalid,
+               s_axi_bready, s_axi_arvalid, s_axi_arready, s_axi_rvalid, s_axi_rready);
+
+    // check control outputs for unknowns
+    if (settled) begin
+      if ($isunknown({in_ready, out_valid, cfg_phase, s_axi_awready, s_axi_wready, s_axi_bvalid,
+                      s_axi_arready, s_axi_rvalid}))
+        fail("control output unknown after reset");
+      if (out_valid === 1'b1 && $isunknown(out_payload()))
+        fail("out_data, out_chain or out_slot_start unknown while out_valid");
+      if (!scan_en && scan_out !== '0)
+        fail("scan_out not 0 outside scan shift");
+    end
+
+    // check that cfg_phase marks every second edge
+    if (core_rst_n && cfg_rst_n && cycle - core_release_cycle > 8 && cycle - cfg_release_cycle > 8) begin
+      if (cfg_edge == phase_previous)
+        fail("cfg_phase does not alternate");
+    end
+    phase_previous = cfg_edge;
+
+    // apply register writes when their response is first offered
+    if (s_axi_bvalid === 1'b1 && !bvalid_previous && write_outstanding && s_axi_bresp == OKAY)
+      apply_write(accepted_addr, accepted_data, accepted_strb);
+    bvalid_previous = s_axi_bvalid === 1'b1;
+
+    // follow AXI handshakes at cfg_clk edges
+    if (cfg_edge) begin
+      if (s_axi_awvalid && s_axi_wvalid && (s_axi_awready !== s_axi_wready))
+        fail("s_axi_awready and s_axi_wready differ");
+      if (s_axi_awvalid && s_axi_wvalid && s_axi_awready && s_axi_wready) begin
+        if (cfg_low_edges >= CFG_GRACE)
+          fail("AXI write taken during cfg reset");
+        if (write_outstanding || read_outstanding)
+          fail("AXI write taken before the previous response was accepted");
+        accepted_addr = s_axi_awaddr;
+        accepted_data = s_axi_wdata;
+        accepted_strb = s_axi_wstrb;
+        accepted_cycle = cycle;
+        write_outstanding = 1;
+        writes_accepted++;
+      end
+      if (s_axi_arvalid && s_axi_arready) begin
+        if (cfg_low_edges >= CFG_GRACE)
+          fail("AXI read taken during cfg reset");
+        if (write_outstanding || read_outstanding)
+          fail("AXI read taken before the previous response was accepted");
+        read_outstanding = 1;
+      end
+      if (s_axi_bvalid && s_axi_bready) begin
+        if (!write_outstanding)
+          fail("write response without a write");
+        write_outstanding = 0;
+        writes_answered++;
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        if (!read_outstanding)
+          fail("read response without a read");
+        read_outstanding = 0;
+      end
+    end
+
+    // take input beats into the reference
+    if (in_valid && in_ready === 1'b1) begin
+      if (core_low_edges >= CORE_INPUT_GRACE)
+        fail("input beat taken during core reset");
+      if (cycle - error_cycle > 2 && owed_before_error > 0)
+        fail("input beat taken while beats due before an order error are undelivered");
+      result = model.beat(in_data, in_chain, in_gain, in_slot_start, cycle);
+      beats_taken++;
+      if (result == ORDER_ERROR) begin
+        order_errors_seen++;
+        error_cycle = cycle;
+        owed_before_error = model.released.size();
+        note($sformatf("order error on chain %0d, %0d output beats due", in_chain, owed_before_error));
+        if (out_valid === 1'b1 && !out_ready)
+          case4_hits++;
+      end
+      if (result == TAKEN && in_slot_start)
+        slot_count++;
+      if (result == TAKEN && in_slot_start && first_slot_cycle < 0)
+        first_slot_cycle = cycle;
+      if (result == TAKEN && in_slot_start && swap_beats.size() < model.swaps_taken)
+        swap_beats.push_back(model.index - 1);
+    end
+    if (first_slot_cycle >= 0 && in_valid && in_ready !== 1'b1)
+      stall_cycles++;
+
+    // check output beats against the reference
+    if (out_valid === 1'b1) begin
+      if (!offer_open) begin
+        offer_open = 1;
+        first_offer = cycle;
+        if (model.released.size() == 0)
+          fail($sformatf("output beat offered that no input beat owes (chain %0d)", out_chain));
+        else if (check_skid && model.released[0].stream == model.stream) begin
+          ahead = model.index - model.released[0].index - 1;
+          if (ahead > LAG_BEATS + STALL_SKID)
+            fail($sformatf("input ran %0d beats ahead of output beat %0d", ahead, model.released[0].index));
+        end
+      end
+      if (out_ready) begin
+        if (core_low_edges >= CORE_OUTPUT_GRACE)
+          fail("output beat handed over during core reset");
+        outputs_seen++;
+        progress_cycle = cycle;
+        if (owed_before_error > 0) begin
+          owed_before_error--;
+          if (owed_before_error == 0)
+            note("beats due before the order error delivered");
+        end
+        if (model.released.size() > 0) begin
+          head = model.released.pop_front();
+          if (out_payload() !== {head.slot_start, head.chain, head.data})
+            fail($sformatf("output beat %0d of stream %0d: got chain %0d slot %0d data %016h, expected chain %0d slot %0d data %016h",
+                           head.index, head.stream, out_chain, out_slot_start, out_data,
+                           head.chain, head.slot_start, head.data));
+          if (measure) begin
+            latency = cycle - head.accept_cycle;
+            delay = first_offer - head.release_cycle;
+            if (measured == 0 || latency < latency_min)
+              latency_min = latency;
+            if (measured == 0 || latency > latency_max)
+              latency_max = latency;
+            if (measured > 0 && delay != delay_min && delay_min == delay_max)
+              note($sformatf("output beat %0d of chain %0d offered %0d cycles after input beat k + 1008, earlier beats %0d",
+                             head.index, head.chain, delay, delay_min));
+            if (measured == 0 || delay < delay_min)
+              delay_min = delay;
+            if (measured == 0 || delay > delay_max)
+              delay_max = delay;
+            measured++;
+          end
+          if (file_compare) begin
+            if (file_out_next >= file_out_count)
+              fail("more output beats than the case file holds");
+            else begin
+              if ({head.slot_start, head.chain, head.data} !== file_out[file_out_next][68:0])
+                fail($sformatf("testbench reference and Python model differ at output beat %0d", file_out_next));
+              if (out_payload() !== file_out[file_out_next][68:0])
+                fail($sformatf("output beat %0d: got %017h, case file expects %017h",
+                               file_out_next, out_payload(), file_out[file_out_next][68:0]));
+            end
+            file_out_next++;
+          end
+        end
+        offer_open = 0;
+      end
+    end
+
+    // check the output handshake rules
+    if (hold_previous && core_low_edges == 0) begin
+      if (out_valid !== 1'b1)
+        fail("out_valid fell without a transfer");
+      else if (out_payload() !== payload_previous)
+        fail("output beat changed while held by out_ready");
+    end
+    hold_previous = out_valid === 1'b1 && !out_ready;
+    payload_previous = out_payload();
+
+    // report beats that are owed but never offered
+    if (model.released.size() > 0 && core_rst_n && !missing_reported
+        && cycle - model.released[0].release_cycle > missing_limit && cycle - progress_cycle > missing_limit) begin
+      fail($sformatf("output beat %0d owed since cycle %0d was never delivered",
+                     model.released[0].index, model.released[0].release_cycle));
+      missing_reported = 1;
+    end
+
+    // apply resets to the reference once the logic takes them
+    if (core_low_edges == CORE_OUTPUT_GRACE) begin
+      model.core_reset();
+      offer_open = 0;
+      missing_reported = 0;
+      owed_before_error = 0;
+    end
+    if (core_low_edges >= CORE_OUTPUT_GRACE && cfg_low_edges >= CFG_GRACE && !both_applied) begin
+      model.both_reset();
+      both_applied = 1;
+    end
+    if (core_rst_n || cfg_rst_n)
+      both_applied = 0;
+  end
+
+  // -------------------------------------------------------------------------
+  // Input source
+
+  typedef struct {
+    input_beat_t beat;
+    int          pause_before;
+    bit          stall_output;
+  } source_entry_t;
+
+  source_entry_t source_queue[$];
+  source_entry_t presented;
+  bit holding = 0;
+  int source_mode = SOURCE_OFF;
+  int rate_num = 7;
+  int rate_den = 10;
+  int rate_credit = 0;
+  int random_pct = 70;
+  bit predict_errors = 0;
+
+  int out_ready_pct = 100;
+  int out_force_low = 0;
+
+  always @(posedge core_clk) begin
+    bit accepted;
+    bit offer;
+    accepted = in_valid && in_ready === 1'b1;
+    #(drive_delay);
+    if (accepted)
+      holding = 0;
+    if (!holding && source_mode != SOURCE_OFF) begin
+      offer = 0;
+      if (source_mode == SOURCE_RATE) begin
+        if (rate_credit < rate_den)
+          rate_credit += rate_num;
+        offer = rate_credit >= rate_den;
+      end else if (source_mode == SOURCE_ALWAYS)
+        offer = 1;
+      else if (source_mode == SOURCE_RANDOM)
+        offer = random_range(99, 0) < random_pct;
+      if (source_queue.size() > 0 && source_queue[0].pause_before > 0) begin
+        source_queue[0].pause_before--;
+        offer = 0;
+      end
+      if (offer && source_queue.size() > 0) begin
+        presented = source_queue.pop_front();
+        holding = 1;
+        if (source_mode == SOURCE_RATE)
+          rate_credit -= rate_den;
+        if (presented.stall_output || (predict_errors && model.would_error(presented.beat.chain, presented.beat.slot_start)))
+          out_force_low = 24;
+      end
+    end
+    in_valid = holding;
+    if (holding) begin
+      in_data = presented.beat.data;
+      in_chain = presented.beat.chain[3:0];
+      in_gain = presented.beat.gain[1:0];
+      in_slot_start = presented.beat.slot_start;
+    end
+
+    // drive out_ready
+    if (out_force_low > 0) begin
+      out_force_low--;
+      out_ready = 0;
+    end else
+      out_ready = random_range(99, 0) < out_ready_pct;
+  end
+
+  // -------------------------------------------------------------------------
+  // Stream generator, which runs on regardless of the block's state
+
+  int gen_round = 0;
+  int gen_row = 0;
+  int gen_chain = 0;
+  int slot_rounds = 2;
+  int gain_mode = 0;
+  int gen_gain[16];
+
+  localparam int GAIN_ZERO = 0;
+  localparam int GAIN_ALTERNATE = 1;
+  localparam int GAIN_RANDOM = 2;
+
+  function automatic logic [15:0] half_scale();
+    return 16'(random_range(32767, 0)) - 16'd16384;
+  endfunction
+
+  function automatic input_beat_t next_beat();
+    input_beat_t item;
+    if (gen_row == 0) begin
+      case (gain_mode)
+        GAIN_ALTERNATE: gen_gain[gen_chain] = 1 + (gen_round + gen_chain) % 2;
+        GAIN_RANDOM: gen_gain[gen_chain] = random_range(3, 0);
+        GAIN_ZERO: gen_gain[gen_chain] = 0;
+        default: gen_gain[gen_chain] = 0;
+      endcase
+    end
+    item.data = {half_scale(), half_scale(), half_scale(), half_scale()};
+    item.chain = gen_chain;
+    item.gain = gen_row == 0 ? gen_gain[gen_chain] : random_range(3, 0);
+    item.slot_start = gen_row == 0 && gen_chain == 0 && gen_round % slot_rounds == 0;
+    gen_chain++;
+    if (gen_chain == CHAINS) begin
+      gen_chain = 0;
+      gen_row++;
+      if (gen_row == ROWS) begin
+        gen_row = 0;
+        gen_round++;
+      end
+    end
+    return item;
+  endfunction
+
+  function automatic void push_beat(input_beat_t item, int pause_before = 0, bit stall_output = 0);
+    source_entry_t entry;
+    entry.beat = item;
+    entry.pause_before = pause_before;
+    entry.stall_output = stall_output;
+    source_queue.push_back(entry);
+  endfunction
+
+  function automatic void push_beats(int count);
+    for (int i = 0; i < count; i++)
+      push_beat(next_beat());
+  endfunction
+
+  // continue the stream to the end of the round and make the next round a slot start
+  function automatic void push_slot_start();
+    while (gen_row != 0 || gen_chain != 0)
+      push_beat(next_beat());
+    while (gen_round % slot_rounds != 0)
+      gen_round++;
+  endfunction
+
+  // jump to a new slot start, which breaks the order of a stream in step
+  function automatic void gen_next_slot();
+    if (gen_row != 0 || gen_chain != 0) begin
+      gen_row = 0;
+      gen_chain = 0;
+      gen_round++;
+    end
+    while (gen_round % slot_rounds != 0)
+      gen_round++;
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Waiting
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+    #(drive_delay);
+  endtask
+
+  localparam int WAIT_LIMIT = 20000;
+
+  task automatic wait_beats(longint count);
+    longint start = cycle;
+    while (beats_taken < count && cycle - start < WAIT_LIMIT)
+      @(posedge core_clk);
+    #(drive_delay);
+    if (beats_taken < count)
+      fail($sformatf("input beat %0d not taken", count));
+  endtask
+
+  task automatic wait_source_empty();
+    longint start = cycle;
+    while ((source_queue.size() > 0 || holding) && cycle - start < WAIT_LIMIT)
+      @(posedge core_clk);
+    #(drive_delay);
+    if (source_queue.size() > 0 || holding)
+      fail("input source stalled");
+  endtask
+
+  task automatic wait_swaps(int count);
+    longint start = cycle;
+    while (model.swaps_taken < count && cycle - start < WAIT_LIMIT)
+      @(posedge core_clk);
+    #(drive_delay);
+    if (model.swaps_taken < count)
+      fail($sformatf("swap %0d not taken", count));
+  endtask
+
+  task automatic wait_order_errors(int count);
+    longint start = cycle;
+    while (order_errors_seen < count && cycle - start < WAIT_LIMIT)
+      @(posedge core_clk);
+    #(drive_delay);
+    if (order_errors_seen < count)
+      fail($sformatf("order error %0d not seen", count));
+  endtask
+
+  task automatic wait_next_slot();
+    int count;
+    longint start = cycle;
+    count = slot_count;
+    while (slot_count == count && cycle - start < WAIT_LIMIT)
+      @(posedge core_clk);
+    #(drive_delay);
+    if (slot_count == count)
+      fail("no slot start taken");
+  endtask
+
+  task automatic wait_stream_index(int index);
+    longint start = cycle;
+    while (!(model.synced && model.index >= index) && cycle - start < WAIT_LIMIT)
+      @(posedge core_clk);
+    #(drive_delay);
+    if (!(model.synced && model.index >= index))
+      fail($sformatf("stream beat %0d not reached", index));
+  endtask
+
+  task automatic wait_drained(int limit = 3000);
+    int waited = 0;
+    while (model.released.size() > 0 && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    #(drive_delay);
+    if (model.released.size() > 0)
+      fail($sformatf("%0d owed output beats not delivered", model.released.size()));
+  endtask
+
+  // -------------------------------------------------------------------------
+  // AXI master on core_clk, acting at cfg_clk rising edges
+
+  realtime last_cfg_edge = -1.0;
+
+  task automatic cfg_edge();
+    do @(posedge core_clk); while (cfg_phase !== 1'b1);
+    last_cfg_edge = $realtime;
+  endtask
+
+  // start a transfer at the edge that ended the previous one, or else at the next edge
+  task automatic cfg_start();
+    if ($realtime != last_cfg_edge)
+      cfg_edge();
+  endtask
+
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                           output logic [1:0] resp, input bit align = 1);
+    int resets;
+    int waited;
+    if (align)
+      cfg_start();
+    else
+      @(posedge core_clk);
+    #(drive_delay);
+    s_axi_awaddr = addr;
+    s_axi_wdata = data;
+    s_axi_wstrb = strb;
+    s_axi_awvalid = 1;
+    s_axi_wvalid = 1;
+    waited = 0;
+    do begin
+      cfg_edge();
+      waited++;
+      if (waited == 3000)
+        fail($sformatf("AXI write to %03h not taken", addr));
+    end while (!(s_axi_awready === 1'b1 && s_axi_wready === 1'b1));
+    resets = cfg_reset_count;
+    #(drive_delay);
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    forever begin
+      cfg_edge();
+      if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+        resp = s_axi_bresp;
+        break;
+      end
+      if (cfg_reset_count != resets && cfg_rst_n && cycle - cfg_release_cycle > 64) begin
+        resp = LOST;
+        break;
+      end
+    end
+  endtask
+
+  task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    int resets;
+    int waited;
+    cfg_start();
+    #(drive_delay);
+    s_axi_araddr = addr;
+    s_axi_arvalid = 1;
+    waited = 0;
+    do begin
+      cfg_edge();
+      waited++;
+      if (waited == 3000)
+        fail($sformatf("AXI read of %03h not taken", addr));
+    end while (s_axi_arready !== 1'b1);
+    resets = cfg_reset_count;
+    #(drive_delay);
+    s_axi_arvalid = 0;
+    forever begin
+      cfg_edge();
+      if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
+        data = s_axi_rdata;
+        resp = s_axi_rresp;
+        break;
+      end
+      if (cfg_reset_count != resets && cfg_rst_n && cycle - cfg_release_cycle > 64) begin
+        data = 'x;
+        resp = LOST;
+        break;
+      end
+    end
+  endtask
+
+  task automatic write_reg(logic [11:0] addr, logic [31:0] data, logic [1:0] expect_resp = OKAY,
+                           logic [3:0] strb = 4'hf);
+    logic [1:0] resp;
+    axi_write(addr, data, strb, resp);
+    if (resp !== expect_resp)
+      fail($sformatf("write %08h to %03h answered %0b, expected %0b", data, addr, resp, expect_resp));
+  endtask
+
+  task automatic read_reg(logic [11:0] addr, output logic [31:0] data, input logic [1:0] expect_resp = OKAY);
+    logic [1:0] resp;
+    axi_read(addr, data, resp);
+    if (resp !== expect_resp)
+      fail($sformatf("read of %03h answered %0b, expected %0b", addr, resp, expect_resp));
+  endtask
+
+  task automatic expect_reg(logic [11:0] addr, logic [31:0] value, logic [31:0] mask = 32'hffffffff);
+    logic [31:0] data;
+    read_reg(addr, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", addr, data, value, mask));
+  endtask
+
+  task automatic expect_status(logic [31:0] value, logic [31:0] mask);
+    expect_reg(REG_STATUS, value, mask);
+  endtask
+
+  // poll STATUS until the masked bits match
+  task automatic wait_status(logic [31:0] value, logic [31:0] mask, int limit, string what);
+    logic [31:0] data;
+    longint start;
+    start = cycle;
+    forever begin
+      read_reg(REG_STATUS, data);
+      if ((data & mask) == (value & mask))
+        break;
+      if (cycle - start > limit) begin
+        fail($sformatf("STATUS %08h after %0d cycles: %s", data, limit, what));
+        break;
+      end
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Tap words
+
+  function automatic logic [191:0] random_word();
+    logic [191:0] word;
+    int span;
+    for (int f = 0; f < 16; f++) begin
+      span = f / 2 == 1 ? 1536 : (f / 2 == 0 ? 512 : 384);
+      word[12*f +: 12] = 12'(random_range(2 * span - 1, 0) - span);
+    end
+    return word;
+  endfunction
+
+  task automatic load_word(int chain, int gain, logic [191:0] word, logic [1:0] expect_resp = OKAY);
+    for (int t = 0; t < 8; t++)
+      if (mirror_stage[t] !== word[24*t +: 24])
+        write_reg(REG_TAP_STAGE + 12'(4 * t), {8'h00, word[24*t +: 24]});
+    if (mirror_tap_addr !== {chain[3:0], gain[1:0]})
+      write_reg(REG_TAP_ADDR, {26'd0, chain[3:0], gain[1:0]});
+    write_reg(REG_TAP_COMMAND, 32'h1, expect_resp);
+  endtask
+
+  // load random words for every chain and the gains in the mask
+  task automatic load_bank(logic [3:0] gains);
+    int words = 0;
+    for (int c = 0; c < CHAINS; c++)
+      for (int g = 0; g < 4; g++)
+        if (gains[g]) begin
+          load_word(c, g, random_word());
+          words++;
+        end
+    note($sformatf("%0d tap words in the shadow bank", words));
+  endtask
+
+  // read a shadow word back through the staging registers
+  task automatic read_word(int chain, int gain, output logic [191:0] word, input logic [1:0] expect_resp = OKAY);
+    logic [31:0] data;
+    write_reg(REG_TAP_ADDR, {26'd0, chain[3:0], gain[1:0]});
+    write_reg(REG_TAP_COMMAND, 32'h2, expect_resp);
+    for (int t = 0; t < 8; t++) begin
+      read_reg(REG_TAP_STAGE + 12'(4 * t), data);
+      word[24*t +: 24] = data[23:0];
+    end
+  endtask
+
+  task automatic check_word(int chain, int gain, logic [191:0] expected, string what);
+    logic [191:0] word;
+    read_word(chain, gain, word);
+    if (word !== expected)
+      fail($sformatf("%s: shadow word %0d/%0d reads %048h, expected %048h", what, chain, gain, word, expected));
+  endtask
+
+  task automatic request_swap(logic [1:0] expect_resp = OKAY);
+    write_reg(REG_CONTROL, 32'h1, expect_resp);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Resets
+
+  task automatic assert_resets(bit core, bit cfg);
+    if (core)
+      core_rst_n = 0;
+    if (cfg)
+      cfg_rst_n = 0;
+  endtask
+
+  task automatic release_resets(bit core, bit cfg);
+    if (core)
+      core_rst_n = 1;
+    if (cfg)
+      cfg_rst_n = 1;
+  endtask
+
+  // hold resets low across length rising edges, starting and ending a quarter period after an edge
+  task automatic pulse_reset(bit core, bit cfg, int length = 16);
+    @(posedge core_clk);
+    #(drive_delay);
+    assert_resets(core, cfg);
+    repeat (length) @(posedge core_clk);
+    #(drive_delay);
+    release_resets(core, cfg);
+  endtask
+
+  // power on with both resets, optionally offering a write from cycle 8 of the reset
+  task automatic start_up(bit write_in_reset);
+    logic [31:0] data;
+    logic [1:0] resp;
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    fork
+      begin
+        repeat (20) @(posedge core_clk);
+        #(drive_delay);
+        core_rst_n = 1;
+        cfg_rst_n = 1;
+      end
+      if (write_in_reset) begin
+        repeat (7) @(posedge core_clk);
+        axi_write(REG_TAP_ADDR, 32'h2b, 4'hf, resp, 0);
+        if (resp !== OKAY)
+          fail($sformatf("write offered during power-on reset answered %0b", resp));
+      end
+    join
+    if (write_in_reset) begin
+      expect_reg(REG_TAP_ADDR, 32'h2b);
+      note("write offered during power-on reset taken after it and answered");
+    end
+    read_reg(REG_ID, data);
+    if (data[31:16] !== 16'h0ccf || data[15:8] !== 8'd1 || data[7:0] < 3 || data[7:0] > 8)
+      fail($sformatf("ID reads %08h", data));
+    model.taps = data[7:0];
+    note($sformatf("ID %08h, TAPS %0d", data, model.taps));
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Case files
+
+  logic [31:0] case_params[8];
+  logic [71:0] case_in[CASE_WORDS];
+  logic [199:0] case_taps[256];
+
+  task automatic read_case(string name);
+    string prefix;
+    prefix = {"tests/cases/", name};
+    $readmemh({prefix, "_params.hex"}, case_params);
+    if (case_params[1] > CASE_WORDS || case_params[2] > CASE_WORDS || case_params[3] + case_params[4] > 256)
+      fail("case files larger than the testbench arrays");
+    $readmemh({prefix, "_in.hex"}, case_in, 0, case_params[1] - 1);
+    $readmemh({prefix, "_out.hex"}, file_out, 0, case_params[2] - 1);
+    $readmemh({prefix, "_taps.hex"}, case_taps, 0, case_params[3] + case_params[4] - 1);
+    file_out_count = case_params[2];
+    file_out_next = 0;
+    note($sformatf("case %s: TAPS %0d, %0d input beats, %0d output beats", name, case_params[0],
+                   case_params[1], case_params[2]));
+    if (case_params[0] != model.taps)
+      fail($sformatf("case files hold TAPS %0d, the design has %0d: run python3 tests/gen_cases.py --taps %0d",
+                     case_params[0], model.taps, model.taps));
+  endtask
+
+  task automatic load_case_taps(int first, int count);
+    for (int i = first; i < first + count; i++)
+      load_word(int'(case_taps[i][197:194]), int'(case_taps[i][193:192]), case_taps[i][191:0]);
+    note($sformatf("%0d tap words from the case in the shadow bank", count));
+  endtask
+
+  function automatic void push_case_beats();
+    input_beat_t item;
+    for (int i = 0; i < case_params[1]; i++) begin
+      item.data = case_in[i][63:0];
+      item.chain = case_in[i][67:64];
+      item.gain = case_in[i][69:68];
+      item.slot_start = case_in[i][70];
+      push_beat(item);
+    end
+  endfunction
+
+  function automatic void reset_measures();
+    measure = 1;
+    measured = 0;
+  endfunction
+
+  function automatic void print_latency();
+    note($sformatf("latency %0d to %0d cycles, output delay %0d to %0d cycles over %0d beats",
+                   latency_min, latency_max, delay_min, delay_max, measured));
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Runs
+
+  task automatic run_workload();
+    read_case("workload");
+    load_case_taps(0, case_params[3]);
+    request_swap();
+    expect_status(SWAP_PENDING, SWAP_PENDING | ACTIVE_BANK | SYNCED);
+    file_compare = 1;
+    reset_measures();
+    push_case_beats();
+    rate_num = 7;
+    rate_den = 10;
+    source_mode = SOURCE_RATE;
+    note("traffic at 7 beats in 10 cycles");
+
+    // load the second bank once the first swap has completed
+    wait_stream_index(1);
+    wait_status(ACTIVE_BANK, ACTIVE_BANK | SWAP_PENDING, 2000, "first swap not completed");
+    load_case_taps(case_params[3], case_params[4]);
+    wait_stream_index(case_params[5]);
+    request_swap();
+    note("second swap requested");
+    if (model.index >= case_params[6] || !model.synced)
+      fail("second swap requested too late for the case");
+
+    wait_source_empty();
+    wait_drained();
+    if (file_out_next != file_out_count)
+      fail($sformatf("%0d of %0d output beats received", file_out_next, file_out_count));
+    if (swap_beats.size() != 2 || swap_beats[0] != 0 || swap_beats[1] != case_params[6])
+      fail("swaps not taken at the case's slot starts");
+    expect_status(active_bits() | SYNCED | PRIMED, 32'h1f);
+    print_latency();
+    note($sformatf("%0d output beats compared with the Python model and the testbench reference", file_out_next));
+    $display("FIGURE stall_cycles %0d", stall_cycles);
+    $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
+    $display("FIGURE cycles %0d", cycle);
+    if (stall_cycles != 0)
+      fail("in_ready fell during the workload");
+    if (latency_max != latency_min)
+      fail("end-to-end latency not constant");
+  endtask
+
+  task automatic run_saturation();
+    longint window_start;
+    longint window_beats;
+    real load_pct;
+    load_bank(4'b0001);
+    request_swap();
+    push_beats(12 * ROUND_BEATS);
+    reset_measures();
+    source_mode = SOURCE_ALWAYS;
+    note("input offered in every cycle");
+    wait_stream_index(LAG_BEATS + ROUND_BEATS);
+    window_start = cycle;
+    window_beats = beats_taken;
+    wait_beats(beats_taken + 6 * ROUND_BEATS);
+    load_pct = 100.0 * (beats_taken - window_beats) / (cycle - window_start);
+    note($sformatf("%0d beats in %0d cycles", beats_taken - window_beats, cycle - window_start));
+    note($sformatf("in_ready low with in_valid high in %0d cycles", stall_cycles));
+    $display("FIGURE max_load_pct %0.1f", load_pct);
+    if (load_pct < 70.0)
+      fail("accepted load below 70% of cycles");
+    wait_source_empty();
+    wait_drained();
+    print_latency();
+    if (delay_max != delay_min)
+      fail("delay from input beat k + 1008 to output beat k not constant");
+  endtask
+
+  task automatic run_cadence();
+    load_bank(4'b0001);
+    request_swap();
+    push_beats(4096 + 2 * CHAINS);
+    reset_measures();
+    rate_num = 4096;
+    rate_den = 5875;
+    source_mode = SOURCE_RATE;
+    note("traffic at 4096 beats in 5875 cycles");
+    wait_source_empty();
+    wait_drained();
+    print_latency();
+    if (measured != 4096 + 2 * CHAINS - LAG_BEATS)
+      fail($sformatf("%0d output beats measured", measured));
+    if (delay_max != delay_min)
+      fail("delay from input beat k + 1008 to output beat k not constant");
+    if (latency_max - latency_min > 1)
+      fail("end-to-end latency varies by more than one cycle");
+    if (stall_cycles != 0)
+      fail("in_ready fell at the exact cadence");
+  endtask
+
+  task automatic run_stalls();
+    load_bank(4'b0110);
+    request_swap();
+    gain_mode = GAIN_ALTERNATE;
+    push_beats(6 * ROUND_BEATS);
+    check_skid = 1;
+    missing_limit = 2000;
+    rate_num = 7;
+    rate_den = 10;
+    source_mode = SOURCE_RATE;
+    note("random out_ready at 60%");
+    out_ready_pct = 60;
+    wait_stream_index(LAG_BEATS + 2 * ROUND_BEATS);
+    note("out_ready low for 300 cycles");
+    out_force_low = 300;
+    wait_cycles(400);
+    note("random out_ready at 30%");
+    out_ready_pct = 30;
+    wait_source_empty();
+    out_ready_pct = 100;
+    wait_drained(2000);
+    note($sformatf("%0d output beats checked", outputs_seen));
+  endtask
+
+  task automatic inject_error(int kind);
+    input_beat_t item;
+    item = next_beat();
+    case (kind)
+      0: item.chain = (item.chain + 5) % CHAINS;
+      1: item = next_beat();
+      default: item.slot_start = 1;
+    endcase
+    push_beat(item, 0, 1);
+  endtask
+
+  task automatic run_errors();
+    read_case("errors");
+    load_case_taps(0, case_params[3]);
+    request_swap();
+    file_compare = 1;
+    predict_errors = 1;
+    push_case_beats();
+    rate_num = 7;
+    rate_den = 10;
+    source_mode = SOURCE_RATE;
+    note("order error case from the Python model");
+    wait_source_empty();
+    wait_drained();
+    if (file_out_next != file_out_count)
+      fail($sformatf("%0d of %0d output beats received", file_out_next, file_out_count));
+    note($sformatf("%0d order errors, %0d output beats compared with the case", order_errors_seen, file_out_next));
+    expect_status(ORDER_ERROR_BIT | SYNCED | PRIMED, ORDER_ERROR_BIT | SYNCED | PRIMED);
+    write_reg(REG_CONTROL, 32'h2);
+    expect_status(SYNCED | PRIMED, ORDER_ERROR_BIT | SYNCED | PRIMED);
+    file_compare = 0;
+
+    // errors while the output is held by out_ready
+    for (int kind = 0; kind < 3; kind++) begin
+      gen_next_slot();
+      push_beats(LAG_BEATS + 40 + random_range(400, 0));
+      inject_error(kind);
+      push_beats(2 * CHAINS + random_range(30, 0));
+      wait_source_empty();
+      wait_drained();
+      if (kind == 1)
+        expect_status(ORDER_ERROR_BIT, ORDER_ERROR_BIT | SYNCED | PRIMED);
+      note($sformatf("error kind %0d with the output held: due beats delivered", kind));
+    end
+    if (case4_hits == 0)
+      fail("no order error met a held output beat");
+    note($sformatf("%0d order errors met a held output beat", case4_hits));
+
+    // resynchronize once more and check the output primes again
+    gen_next_slot();
+    push_beats(LAG_BEATS + 64);
+    wait_source_empty();
+    wait_drained();
+    expect_status(SYNCED | PRIMED, SYNCED | PRIMED);
+  endtask
+
+  task automatic run_gains();
+    load_bank(4'b0110);
+    request_swap();
+    gain_mode = GAIN_ALTERNATE;
+    slot_rounds = 3;
+    rate_num = 7;
+    rate_den = 10;
+    source_mode = SOURCE_RATE;
+
+    // pause 700 cycles ahead of round 2, which is no slot start
+    push_beats(2 * ROUND_BEATS);
+    push_beat(next_beat(), 700);
+    push_beats(ROUND_BEATS - 1);
+    note("gain change on every chain at each round, pause ahead of round 2");
+    wait_stream_index(1);
+    wait_status(ACTIVE_BANK, ACTIVE_BANK | SWAP_PENDING, 2000, "first swap not completed");
+    load_bank(4'b0110);
+    wait_stream_index(2 * ROUND_BEATS + 1);
+    request_swap();
+
+    // pause ahead of the slot start that takes the swap
+    push_beat(next_beat(), 700);
+    push_beats(3 * ROUND_BEATS - 1);
+    wait_source_empty();
+    wait_drained();
+    if (swap_beats.size() != 2 || swap_beats[1] != 3 * ROUND_BEATS)
+      fail("second swap not taken at round 3");
+    note($sformatf("%0d output beats checked across the swap", outputs_seen));
+  endtask
+
+  task automatic run_axi();
+    logic [31:0] data;
+    logic [1:0] write_resp;
+    logic [1:0] read_resp;
+    logic [191:0] word;
+    logic [191:0] other;
+    longint write_cycle;
+    longint read_cycle;
+
+    // reset values
+    expect_reg(REG_CONTROL, 0);
+    expect_reg(REG_STATUS, 0);
+    expect_reg(REG_TAP_ADDR, 0);
+    expect_reg(REG_TAP_COMMAND, 0);
+    for (int t = 0; t < 8; t++)
+      expect_reg(REG_TAP_STAGE + 12'(4 * t), 0);
+    note("reset values");
+
+    // unnamed bits, byte strobes and ignored address bits
+    write_reg(REG_TAP_ADDR, 32'hffffffff);
+    expect_reg(REG_TAP_ADDR, 32'h3f);
+    write_reg(REG_TAP_STAGE + 12'h8, 32'hffffffff);
+    expect_reg(REG_TAP_STAGE + 12'h8, 32'h00ffffff);
+    write_reg(REG_TAP_STAGE + 12'h8, 32'h12345678, OKAY, 4'b0010);
+    expect_reg(REG_TAP_STAGE + 12'h8, 32'h00ff56ff);
+    write_reg(REG_TAP_STAGE + 12'h8, 32'h00abcdef, OKAY, 4'b0101);
+    expect_reg(REG_TAP_STAGE + 12'h8, 32'h00ab56ef);
+    write_reg(REG_TAP_ADDR, 32'h00000015, OKAY, 4'b1110);
+    expect_reg(REG_TAP_ADDR, 32'h3f);
+    write_reg(REG_TAP_ADDR + 12'h3, 32'h00000015);
+    expect_reg(REG_TAP_ADDR + 12'h2, 32'h15);
+    write_reg(REG_CONTROL, 32'h1, OKAY, 4'b1110);
+    expect_reg(REG_STATUS, 0);
+    note("byte strobes and unnamed fields");
+
+    // refused accesses
+    write_reg(REG_ID, 32'h0, SLVERR);
+    write_reg(REG_STATUS, 32'hff, SLVERR);
+    expect_reg(REG_STATUS, 0);
+    for (int i = 0; i < 5; i++) begin
+      logic [11:0] addr;
+      addr = i == 0 ? 12'h014 : i == 1 ? 12'h018 : i == 2 ? 12'h01c : i == 3 ? 12'h040 : 12'hffc;
+      write_reg(addr, 32'hffffffff, SLVERR);
+      read_reg(addr, data, SLVERR);
+      if (data !== 0)
+        fail($sformatf("address %03h outside the map reads %08h", addr, data));
+    end
+    note("SLVERR for ID, STATUS and addresses outside the map");
+
+    // write and read offered in the same cycle
+    for (int same = 0; same < 2; same++) begin
+      cfg_edge();
+      #(drive_delay);
+      s_axi_awaddr = REG_TAP_STAGE + 12'h4;
+      s_axi_wdata = same ? 32'h00a5a5a5 : 32'h005a5a5a;
+      s_axi_wstrb = 4'hf;
+      s_axi_awvalid = 1;
+      s_axi_wvalid = 1;
+      s_axi_araddr = same ? REG_TAP_STAGE + 12'h4 : REG_TAP_ADDR;
+      s_axi_arvalid = 1;
+      write_cycle = 0;
+      read_cycle = 0;
+      write_resp = LOST;
+      read_resp = LOST;
+      while (write_resp === LOST || read_resp === LOST) begin
+        cfg_edge();
+        if (s_axi_awvalid && s_axi_awready && s_axi_wready)
+          write_cycle = cycle;
+        if (s_axi_arvalid && s_axi_arready)
+          read_cycle = cycle;
+        if (s_axi_bvalid && s_axi_bready)
+          write_resp = s_axi_bresp;
+        if (s_axi_rvalid && s_axi_rready) begin
+          read_resp = s_axi_rresp;
+          data = s_axi_rdata;
+        end
+        #(drive_delay);
+        if (write_cycle != 0)
+          {s_axi_awvalid, s_axi_wvalid} = 2'b00;
+        if (read_cycle != 0)
+          s_axi_arvalid = 0;
+      end
+      if (read_cycle <= write_cycle)
+        fail("read served before the write offered in the same cycle");
+      if (write_resp !== OKAY || read_resp !== OKAY)
+        fail("write and read in the same cycle not answered OKAY");
+      if (same && data !== 32'h00a5a5a5)
+        fail($sformatf("read after a write to the same register returns %08h", data));
+      if (!same && data !== 32'h15)
+        fail($sformatf("read of another register returns %08h", data));
+    end
+    note("write served ahead of a read offered in the same cycle");
+
+    // no request taken while a response waits
+    s_axi_bready = 0;
+    fork
+      write_reg(REG_TAP_ADDR, 32'h21);
+      begin
+        wait_cycles(8);
+        expect_reg(REG_TAP_ADDR, 32'h21);
+      end
+      begin
+        wait_cycles(30);
+        s_axi_bready = 1;
+      end
+    join
+    note("one transaction at a time");
+
+    // tap write, read-back and refused commands
+    word = random_word();
+    other = random_word();
+    load_word(9, 2, word);
+    load_word(9, 3, other);
+    check_word(9, 2, word, "read-back");
+    check_word(9, 3, other, "read-back");
+    write_reg(REG_TAP_COMMAND, 32'h3, SLVERR);
+    for (int t = 0; t < 8; t++)
+      expect_reg(REG_TAP_STAGE + 12'(4 * t), {8'h0, other[24*t +: 24]});
+    load_word(9, 2, other ^ {8{24'h000fff}});
+    check_word(9, 2, other ^ {8{24'h000fff}}, "rewrite");
+    write_reg(REG_TAP_COMMAND, 32'h0, OKAY, 4'b1110);
+    expect_reg(REG_TAP_COMMAND, 0);
+    note("tap write and read-back, WRITE with READ refused");
+
+    // shadow access refused while a swap is pending
+    load_bank(4'b0001);
+    request_swap();
+    expect_status(SWAP_PENDING, SWAP_PENDING | ACTIVE_BANK);
+    request_swap(SLVERR);
+    write_reg(REG_CONTROL, 32'h3, SLVERR);
+    load_word(1, 0, random_word(), SLVERR);
+    write_reg(REG_TAP_COMMAND, 32'h2, SLVERR);
+    slot_rounds = 3;
+    push_beats(3 * ROUND_BEATS + LAG_BEATS);
+    rate_num = 7;
+    rate_den = 10;
+    source_mode = SOURCE_RATE;
+    wait_stream_index(1);
+    wait_status(ACTIVE_BANK | SYNCED, ACTIVE_BANK | SWAP_PENDING | SYNCED, 2000, "first swap not completed");
+    load_bank(4'b0001);
+    request_swap();
+    expect_status(SWAP_PENDING | ACTIVE_BANK, SWAP_PENDING | ACTIVE_BANK);
+    note("DR-10: swap requested, shadow refused until the old blocks are done");
+    write_reg(REG_TAP_COMMAND, 32'h1, SLVERR);
+    wait_stream_index(3 * ROUND_BEATS + 1);
+    expect_status(SWAP_PENDING, SWAP_PENDING | ACTIVE_BANK);
+    for (int t = 0; t < 8; t++)
+      write_reg(REG_TAP_STAGE + 12'(4 * t), 32'h0);
+    write_reg(REG_TAP_ADDR, {26'd0, 4'd4, 2'd0});
+    write_reg(REG_TAP_COMMAND, 32'h1, SLVERR);
+    write_reg(REG_TAP_COMMAND, 32'h2, SLVERR);
+    expect_reg(REG_TAP_STAGE, 0);
+    wait_status(0, SWAP_PENDING | ACTIVE_BANK, 2000, "swap still pending");
+    check_word(4, 0, model.bank_word(!model.active, 4, 0), "old bank after refused accesses");
+    note("shadow access refused while SWAP_PENDING, taps unchanged");
+
+    // order error flag and CLEAR_ERROR
+    wait_source_empty();
+    inject_error(0);
+    push_beats(32);
+    wait_source_empty();
+    wait_drained();
+    expect_status(ORDER_ERROR_BIT, ORDER_ERROR_BIT | SYNCED);
+    write_reg(REG_CONTROL, 32'h2, OKAY, 4'b1110);
+    expect_status(ORDER_ERROR_BIT, ORDER_ERROR_BIT);
+    write_reg(REG_CONTROL, 32'h2);
+    expect_status(0, ORDER_ERROR_BIT);
+    note("ORDER_ERROR and CLEAR_ERROR");
+  endtask
+
+  task automatic stop_source();
+    source_mode = SOURCE_OFF;
+    while (holding)
+      @(posedge core_clk);
+    #(drive_delay);
+  endtask
+
+  // core reset alone at a random point of the stream
+  task automatic core_reset_in_traffic(bit slot_after, string what);
+    logic [31:0] saved_addr;
+    logic [31:0] status;
+    read_reg(REG_TAP_ADDR, saved_addr);
+    wait_cycles(random_range(600, 0));
+    if (slot_after) begin
+
+      // present a slot start during the reset, so that it is offered in the first cycle after it
+      stop_source();
+      source_queue.delete();
+      gen_next_slot();
+      push_beats(LAG_BEATS + 3 * ROUND_BEATS);
+      note($sformatf("%s: core reset with a slot start waiting", what));
+      fork
+        pulse_reset(1, 0);
+        begin
+          wait_cycles(8);
+          source_mode = SOURCE_ALWAYS;
+        end
+      join
+      source_mode = SOURCE_RATE;
+    end else begin
+      note($sformatf("%s: core reset at row %0d chain %0d", what, model.expected_row(), model.expected_chain()));
+      pulse_reset(1, 0);
+    end
+    read_reg(REG_STATUS, status);
+    if (status & (ORDER_ERROR_BIT | PRIMED))
+      fail($sformatf("STATUS %08h after a core reset", status));
+    expect_reg(REG_TAP_ADDR, saved_addr);
+  endtask
+
+  task automatic run_core_reset();
+    logic [191:0] shadow;
+    logic [1:0] resp;
+    load_bank(4'b0001);
+    request_swap();
+    push_beats(LAG_BEATS + 100);
+    rate_num = 7;
+    rate_den = 10;
+    source_mode = SOURCE_RATE;
+
+    // DR-6: a loaded shadow bank must stay unused through a core reset
+    wait_stream_index(1);
+    wait_status(ACTIVE_BANK, ACTIVE_BANK | SWAP_PENDING, 2000, "first swap not completed");
+    shadow = random_word();
+    for (int c = 0; c < CHAINS; c++)
+      load_word(c, 0, c == 6 ? shadow : random_word());
+    inject_error(0);
+    push_beats(LAG_BEATS + 3 * ROUND_BEATS);
+    wait_order_errors(1);
+    wait_cycles(20);
+    expect_status(ORDER_ERROR_BIT, ORDER_ERROR_BIT);
+    wait_stream_index(LAG_BEATS + 100);
+    core_reset_in_traffic(0, "DR-5");
+    expect_status(ACTIVE_BANK, ACTIVE_BANK | SWAP_PENDING);
+    push_beats(LAG_BEATS + 2 * ROUND_BEATS);
+    wait_stream_index(LAG_BEATS + 200);
+    note("outputs exact after resynchronization, shadow bank unused");
+
+    // slot start offered in the first cycle after the reset ends
+    core_reset_in_traffic(1, "DR-7");
+    wait_stream_index(LAG_BEATS + 64);
+    if (swap_beats.size() != 1)
+      fail("a swap was taken without a request");
+    note("slot start in the first cycle after the reset taken, outputs exact");
+
+    // tap command during the reset and in the first cycles after it
+    write_reg(REG_TAP_ADDR, {26'd0, 4'd6, 2'd0});
+    fork
+      pulse_reset(1, 0);
+      begin
+        wait_cycles(6);
+        write_reg(REG_TAP_COMMAND, 32'h2, SLVERR);
+      end
+    join
+    for (int lag = 15; lag <= 16; lag++) begin
+      fork
+        pulse_reset(1, 0);
+        begin
+          wait_cycles(lag);
+          axi_write(REG_TAP_COMMAND, 32'h2, 4'hf, resp);
+        end
+      join
+      if (resp === OKAY) begin
+        for (int t = 0; t < 8; t++)
+          expect_reg(REG_TAP_STAGE + 12'(4 * t), {8'h0, shadow[24*t +: 24]});
+      end else if (resp !== SLVERR)
+        fail("tap command at the end of a core reset not answered");
+      note($sformatf("tap command at the end of a core reset answered %0b", resp));
+    end
+    check_word(6, 0, shadow, "shadow after core resets");
+    stop_source();
+    source_queue.delete();
+    gen_next_slot();
+    push_beats(LAG_BEATS + ROUND_BEATS);
+    source_mode = SOURCE_RATE;
+    wait_source_empty();
+    wait_drained();
+    expect_status(ACTIVE_BANK | SYNCED | PRIMED, 32'h1f);
+  endtask
+
+  task automatic run_cfg_reset();
+    logic [191:0] word;
+    longint stalls_before;
+    load_bank(4'b0001);
+    request_swap();
+    push_beats(10 * ROUND_BEATS);
+    rate_num = 7;
+    rate_den = 10;
+    source_mode = SOURCE_RATE;
+    wait_stream_index(1);
+    wait_status(ACTIVE_BANK, ACTIVE_BANK | SWAP_PENDING, 2000, "first swap not completed");
+    word = random_word();
+    load_word(11, 0, word);
+    wait_stream_index(LAG_BEATS + 50);
+    stalls_before = stall_cycles;
+
+    // cfg reset alone in mid traffic, with a write offered in the reset or in the first cycle after it
+    for (int i = 0; i < 3; i++) begin
+      write_reg(REG_TAP_ADDR, 32'h2a);
+      write_reg(REG_TAP_STAGE + 12'h1c, 32'h123456);
+      wait_cycles(random_range(300, 0));
+      note($sformatf("cfg reset at row %0d chain %0d", model.expected_row(), model.expected_chain()));
+      fork
+        pulse_reset(0, 1);
+        begin
+          wait_cycles(i == 0 ? 8 : 15 + i);
+          write_reg(REG_TAP_STAGE + 12'h4, 32'h00777000 + i);
+        end
+      join
+      expect_reg(REG_TAP_STAGE + 12'h4, 32'h00777000 + i);
+      expect_reg(REG_TAP_ADDR, 0);
+      expect_reg(REG_TAP_STAGE + 12'h1c, 0);
+      expect_status(ACTIVE_BANK | SYNCED | PRIMED, 32'h1f);
+    end
+    check_word(11, 0, word, "shadow after cfg resets");
+    wait_source_empty();
+    wait_drained();
+    if (stall_cycles != stalls_before)
+      fail("in_ready fell during a cfg reset");
+    note("stream untouched by cfg resets, registers cleared, banks kept");
+  endtask
+
+  task automatic run_both_reset();
+    logic [31:0] data;
+
+    // DR-6: first slot uses taps loaded after power-on
+    load_bank(4'b0001);
+    request_swap();
+    push_beats(LAG_BEATS + ROUND_BEATS);
+    rate_num = 7;
+    rate_den = 10;
+    source_mode = SOURCE_RATE;
+    wait_source_empty();
+    wait_drained();
+    note("first slot after power-on exact");
+
+    // both together, released on one edge, then in either order
+    for (int order = 0; order < 3; order++) begin
+      write_reg(REG_TAP_ADDR, 32'h17);
+      write_reg(REG_TAP_STAGE, 32'h345);
+      load_bank(4'b0001);
+      push_beats(3 * ROUND_BEATS);
+      request_swap();
+      wait_cycles(random_range(600, 100));
+      note($sformatf("both resets, release order %0d, at row %0d chain %0d", order, model.expected_row(),
+                     model.expected_chain()));
+      fork
+        begin
+          @(posedge core_clk);
+          #(drive_delay);
+          assert_resets(1, 1);
+          repeat (16) @(posedge core_clk);
+          #(drive_delay);
+          release_resets(order != 2, order != 1);
+          repeat (5) @(posedge core_clk);
+          #(drive_delay);
+          release_resets(1, 1);
+        end
+        begin
+          wait_cycles(order == 0 ? 17 : 22);
+          read_reg(REG_TAP_ADDR, data);
+          if (data !== 0)
+            fail($sformatf("TAP_ADDR reads %08h in the first access after both resets", data));
+        end
+      join
+      expect_reg(REG_TAP_STAGE, 0);
+      expect_status(0, 32'h17);
+      stop_source();
+      source_queue.delete();
+      load_bank(4'b0001);
+      request_swap();
+      gen_next_slot();
+      push_beats(LAG_BEATS + 100);
+      source_mode = SOURCE_RATE;
+      wait_source_empty();
+      wait_drained();
+      expect_status(ACTIVE_BANK | SYNCED | PRIMED, 32'h1f);
+    end
+    note("both resets: registers, bank select and swap cleared");
+  endtask
+
+  task automatic run_reset_axi();
+    logic [191:0] word_a;
+    logic [191:0] word_b;
+    logic [191:0] word;
+    logic [1:0] resp;
+    logic [31:0] data;
+    int okays;
+
+    // cfg reset in each cycle of a write and of a read
+    for (int offset = 0; offset < 10; offset++) begin
+      fork
+        begin
+          axi_write(REG_TAP_ADDR, 32'h20 + offset, 4'hf, resp);
+          if (resp === LOST)
+            fail($sformatf("write lost under a cfg reset %0d cycles into it", offset));
+        end
+        begin
+          wait_cycles(offset);
+          pulse_reset(0, 1);
+        end
+      join
+      wait_cycles(2);
+      expect_reg(REG_TAP_ADDR, accepted_cycle > cfg_release_cycle ? 32'h20 + offset : 0);
+    end
+    note("cfg reset in each cycle of a write: every taken write answered");
+    for (int offset = 0; offset < 10; offset++) begin
+      write_reg(REG_TAP_STAGE, 32'h5a5);
+      fork
+        begin
+          axi_read(REG_TAP_STAGE, data, resp);
+          if (resp === OKAY && data !== 32'h5a5 && data !== 0)
+            fail($sformatf("read under a cfg reset returns %08h", data));
+        end
+        begin
+          wait_cycles(offset);
+          pulse_reset(0, 1);
+        end
+      join
+    end
+    note("cfg reset in each cycle of a read");
+
+    // both resets in each cycle of a write
+    for (int offset = 0; offset < 10; offset++) begin
+      fork
+        begin
+          axi_write(REG_TAP_ADDR, 32'h10 + offset, 4'hf, resp);
+          if (resp !== OKAY)
+            fail($sformatf("write answered %0b under both resets %0d cycles into it", resp, offset));
+        end
+        begin
+          wait_cycles(offset);
+          pulse_reset(1, 1);
+        end
+      join
+      wait_cycles(2);
+      expect_reg(REG_TAP_ADDR, accepted_cycle > cfg_release_cycle ? 32'h10 + offset : 0);
+    end
+    note("both resets in each cycle of a write: every taken write answered");
+
+    // core reset in each cycle of a tap command crossing to the core
+    word_a = random_word();
+    load_word(3, 1, word_a);
+    okays = 0;
+    for (int offset = 0; offset < 16; offset++) begin
+      word_b = random_word();
+      for (int t = 0; t < 8; t++)
+        write_reg(REG_TAP_STAGE + 12'(4 * t), {8'h0, word_b[24*t +: 24]});
+      fork
+        axi_write(REG_TAP_COMMAND, 32'h1, 4'hf, resp);
+        begin
+          wait_cycles(offset);
+          pulse_reset(1, 0);
+        end
+      join
+      wait_cycles(20);
+      if (resp === OKAY) begin
+        okays++;
+        check_word(3, 1, word_b, $sformatf("WRITE answered OKAY, core reset %0d cycles in", offset));
+        word_a = word_b;
+      end else if (resp === SLVERR)
+        check_word(3, 1, word_a, $sformatf("WRITE answered SLVERR, core reset %0d cycles in", offset));
+      else
+        fail("tap WRITE under a core reset not answered");
+    end
+    note($sformatf("core reset in each cycle of a tap WRITE: %0d OKAY, %0d SLVERR", okays, 16 - okays));
+    for (int offset = 0; offset < 16; offset++) begin
+      for (int t = 0; t < 8; t++)
+        write_reg(REG_TAP_STAGE + 12'(4 * t), 32'h0);
+      fork
+        axi_write(REG_TAP_COMMAND, 32'h2, 4'hf, resp);
+        begin
+          wait_cycles(offset);
+          pulse_reset(1, 0);
+        end
+      join
+      for (int t = 0; t < 8; t++) begin
+        read_reg(REG_TAP_STAGE + 12'(4 * t), data);
+        word[24*t +: 24] = data[23:0];
+      end
+      if (resp === OKAY && word !== word_a)
+        fail($sformatf("READ answered OKAY under a core reset %0d cycles in, staging %048h", offset, word));
+      if (resp === SLVERR && word !== 0)
+        fail($sformatf("READ answered SLVERR under a core reset %0d cycles in changed the staging", offset));
+      if (resp !== OKAY && resp !== SLVERR)
+        fail("tap READ under a core reset not answered");
+    end
+    note("core reset in each cycle of a tap READ");
+
+    // cfg reset in each cycle of a tap command, whose response may be lost
+    for (int offset = 0; offset < 12; offset++) begin
+      word_b = random_word();
+      for (int t = 0; t < 8; t++)
+        write_reg(REG_TAP_STAGE + 12'(4 * t), {8'h0, word_b[24*t +: 24]});
+      write_reg(REG_TAP_ADDR, {26'd0, 4'd3, 2'd1});
+      fork
+        axi_write(REG_TAP_COMMAND, 32'h1, 4'hf, resp);
+        begin
+          wait_cycles(offset);
+          pulse_reset(0, 1);
+        end
+      join
+      read_word(3, 1, word);
+      if (resp === OKAY && word !== word_b)
+        fail($sformatf("WRITE answered OKAY under a cfg reset %0d cycles in, word not written", offset));
+      if (resp === SLVERR && word !== word_a)
+        fail($sformatf("WRITE answered SLVERR under a cfg reset %0d cycles in, word changed", offset));
+      if (word !== word_a && word !== word_b)
+        fail($sformatf("shadow word corrupted by a cfg reset %0d cycles into a WRITE", offset));
+      word_a = word;
+      model.write_shadow(3, 1, word);
+    end
+    note("cfg reset in each cycle of a tap WRITE");
+  endtask
+
+  task automatic run_swap_reset();
+    rate_num = 7;
+    rate_den = 10;
+    load_bank(4'b0001);
+    request_swap();
+    push_beats(6 * ROUND_BEATS);
+    source_mode = SOURCE_RATE;
+    wait_stream_index(1);
+    wait_status(ACTIVE_BANK, ACTIVE_BANK | SWAP_PENDING, 2000, "first swap not completed");
+
+    // core reset just after a swap was taken in running traffic
+    load_bank(4'b0001);
+    request_swap();
+    wait_swaps(2);
+    expect_status(SWAP_PENDING, SWAP_PENDING | ACTIVE_BANK);
+    note("case 2: core reset while the taken swap is pending");
+    pulse_reset(1, 0);
+    expect_status(0, ACTIVE_BANK | SWAP_PENDING);
+    stop_source();
+    source_queue.delete();
+    gen_next_slot();
+    push_beats(LAG_BEATS + 2 * ROUND_BEATS);
+    source_mode = SOURCE_RATE;
+    wait_stream_index(ROUND_BEATS);
+    note("new bank kept, SWAP_PENDING cleared");
+
+    // order error just after a swap was taken
+    load_bank(4'b0001);
+    request_swap();
+    wait_source_empty();
+    push_slot_start();
+    push_beats(40);
+    inject_error(0);
+    push_beats(LAG_BEATS + 2 * ROUND_BEATS);
+    wait_swaps(3);
+    expect_status(SWAP_PENDING, SWAP_PENDING);
+    note("case 2: order error while the taken swap is pending");
+    wait_status(ACTIVE_BANK, ACTIVE_BANK | SWAP_PENDING, 3000, "swap pending after an order error");
+    wait_source_empty();
+    wait_drained();
+    note("new bank kept, SWAP_PENDING cleared, due beats delivered");
+
+    // a requested swap survives an order error and a core reset
+    load_bank(4'b0001);
+    push_slot_start();
+    push_beats(400);
+    inject_error(2);
+    push_beats(ROUND_BEATS);
+    wait_next_slot();
+    request_swap();
+    wait_order_errors(2);
+    expect_status(SWAP_PENDING | ACTIVE_BANK, SWAP_PENDING | ACTIVE_BANK);
+    pulse_reset(1, 0);
+    expect_status(SWAP_PENDING | ACTIVE_BANK, SWAP_PENDING | ACTIVE_BANK);
+    note("case 2: requested swap kept through an order error and a core reset");
+    stop_source();
+    source_queue.delete();
+    gen_next_slot();
+    push_beats(LAG_BEATS + ROUND_BEATS);
+    source_mode = SOURCE_RATE;
+    wait_stream_index(1);
+    if (model.swaps_taken != 4)
+      fail("requested swap not taken at the slot start ending resynchronization");
+    wait_status(0, ACTIVE_BANK | SWAP_PENDING, 2000, "requested swap not completed");
+    wait_source_empty();
+    wait_drained();
+    note("swap taken at the slot start ending resynchronization, outputs exact");
+
+    // both resets clear a pending swap
+    load_bank(4'b0001);
+    request_swap();
+    pulse_reset(1, 1);
+    expect_status(0, 32'h1f);
+    note("both resets clear the swap request");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Sequence
+
+  initial begin
+    #1;
+    note($sformatf("core_clk period %0.3f ns, seed %0d", period_ns, seed));
+    start_up(test_name == "both_reset");
+    case (test_name)
+      "workload": run_workload();
+      "saturation": run_saturation();
+      "cadence": run_cadence();
+      "stalls": run_stalls();
+      "errors": run_errors();
+      "gains": run_gains();
+      "axi": run_axi();
+      "core_reset": run_core_reset();
+      "cfg_reset": run_cfg_reset();
+      "both_reset": run_both_reset();
+      "reset_axi": run_reset_axi();
+      "swap_reset": run_swap_reset();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
