@@ -1,0 +1,72 @@
+# Checks, sign-off and hand-off of ccf
+
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT = build/signoff
+CHECK_OUT = $(BUILD)/checks
+FINAL = $(BUILD)/final
+
+.PHONY: bench mutants coverage early early_synth flow_checks clock_report scan_check xcheck \
+    eqcheck project_checks signoff ci handoff model_tests
+
+# Testbench, mutants and coverage on the RTL
+bench:
+	$(SIGNOFF) run signoff/ccf.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	$(SIGNOFF) run signoff/ccf.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
+
+coverage:
+	$(SIGNOFF) run signoff/ccf.toml -j $(SIGNOFF_JOBS) --only coverage --out $(SIGNOFF_OUT)/coverage
+
+# Reference model
+model_tests:
+	python3 -m pytest -q tests/test_model.py
+
+# Constraints and taps before routing
+early_synth: $(STAMPS)/synth.done
+	$(SIGNOFF) run signoff/ccf.toml -j $(SIGNOFF_JOBS) --early $(SYNTH_DIR)/ccf.v --out $(SIGNOFF_OUT)/early_synth
+
+early: $(STAMPS)/place.done
+	$(SIGNOFF) run signoff/ccf.toml -j $(SIGNOFF_JOBS) --early $(RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
+
+# Routed design: constraints, macros, supplies, routing and slack
+# signoff/pending lists what may still be open, so an unlisted miss fails.
+flow_checks: $(STAMPS)/final.done
+	$(SIGNOFF) run signoff/ccf.toml -j $(SIGNOFF_JOBS) \
+	    --only lock,constrained,sdc,exceptions,macros,grid,routing,slack --out $(SIGNOFF_OUT)/flow
+
+# Project scripts for the targets that sign-off does not measure
+clock_report: $(STAMPS)/final.done
+	@mkdir -p $(CHECK_OUT)
+	CCF_LAYOUT=$(RESULTS)/6_final.odb CCF_SDC=$(SDC_FUNC) FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT_CMD) scripts/clock_report.tcl | tee $(CHECK_OUT)/clock_report.txt
+
+scan_check: $(STAMPS)/final.done
+	tools/sim_scan.sh $(FINAL)/ccf.v $(CHECK_OUT)/scan
+
+xcheck:
+	tools/sim_xcheck.sh rtl $(CHECK_OUT)/xcheck
+
+eqcheck: $(STAMPS)/final.done
+	tools/eqcheck.sh $(FINAL)/ccf.v
+
+project_checks:
+	scripts/project_checks vt_mix check_floorplan clock_report scan_check xcheck
+
+# Continuous integration: the bench, the flow through routing and its checks
+ci:
+	$(MAKE) model_tests
+	$(MAKE) mutants
+	$(MAKE) early_synth
+	$(MAKE) final
+	$(MAKE) early
+	$(MAKE) flow_checks
+	$(MAKE) eqcheck
+	scripts/project_checks vt_mix check_floorplan clock_report scan_check xcheck
+
+# Full sign-off from a clean build
+signoff: final
+	$(SIGNOFF) run signoff/ccf.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) eqcheck
+	scripts/project_checks vt_mix check_floorplan clock_report scan_check xcheck

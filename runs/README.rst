@@ -1,0 +1,17 @@
+Runs
+====
+
+Each row is one run of the flow at full size, and each run that decided
+something has a record of its own in this folder, under the title given here.
+Slack is at SS (0.63 V, 100 C) with 5% OCV as the flow times it, and hold at
+FF, unless the record says otherwise. Area is that of cells and macros. A dash
+marks a figure that the stage does not give.
+
+===  ==========================================  =========  ========  ========  ========  ========  =====  ======
+Run  Record                                      Stage      WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
+                                                                                (ps)                       (um2)
+===  ==========================================  =========  ========  ========  ========  ========  =====  ======
+1    First synthesis and the choice of TAPS      synthesis  0         0         \-        \-        \-     17,506
+2    First placement on the designed floorplan   placement  0         0         7.4       \-        \-     18,735
+3    Stock clock tree and first routing          final      -97       \-        -153      0         0      \-
+===  ==========================================  =========  ========  ========  ========  ========  =====  ======
