@@ -70,3 +70,20 @@ signoff: final
 	$(SIGNOFF) run signoff/ccf.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) eqcheck
 	scripts/project_checks vt_mix check_floorplan clock_report scan_check xcheck
+
+# Hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC
+# Each corner's timing model is written in a session of its own, from
+# constraints without the driving cells, which would count a port driver
+# into every arc of the model.
+HANDOFF = $(BUILD)/handoff
+
+handoff: $(STAMPS)/final.done
+	@mkdir -p $(HANDOFF)
+	grep -v set_driving_cell $(SDC_FUNC) > $(HANDOFF)/ccf_model.sdc
+	for corner in SS FF; do \
+	    CCF_CORNER=$$corner CCF_ODB=$(RESULTS)/6_final.odb CCF_MODEL_SDC=$(HANDOFF)/ccf_model.sdc \
+	    CCF_HANDOFF=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) $(LAYOUT_CMD) flow/handoff.tcl || exit 1; \
+	done
+	cp $(FINAL)/ccf.gds $(HANDOFF)/ccf.gds
+	cp constraints/ccf_func.sdc constraints/ccf_shift.sdc $(HANDOFF)/
+	@ls -l $(HANDOFF)
