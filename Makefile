@@ -15,6 +15,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FUNC = constraints/ccf_func.sdc
 
 include tools/flow.mk
+include tools/layout.mk
 
 .PHONY: all synth floorplan place cts route final check_floorplan vt_mix picture timing FORCE
 all: place
@@ -24,8 +25,9 @@ SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(SDC_FUNC)
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/ccf.v flow/config.mk $(SDC_FUNC) flow/floorplan.tcl \
     flow/scan_insert.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl
-CTS_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk
-ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk
+CTS_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/cts.tcl \
+    flow/cts_repair.tcl tools/layout.mk
+ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/route.tcl
 FINAL_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk flow/final_rc.tcl
 
 # Rewrite a stage's input hash only when its content changes, so that a
@@ -129,3 +131,5 @@ picture: $(STAMPS)/place.done
 
 SLOW_LIBS = $(foreach vt,L SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*)) \
     $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+include checks.mk

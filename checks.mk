@@ -7,7 +7,7 @@ CHECK_OUT = $(BUILD)/checks
 FINAL = $(BUILD)/final
 
 .PHONY: bench mutants coverage early early_synth flow_checks clock_report scan_check xcheck \
-    eqcheck project_checks signoff ci handoff model_tests
+    equivalence project_checks signoff ci handoff model_tests
 
 # Testbench, mutants and coverage on the RTL
 bench:
@@ -39,7 +39,7 @@ flow_checks: $(STAMPS)/final.done
 # Project scripts for the targets that sign-off does not measure
 clock_report: $(STAMPS)/final.done
 	@mkdir -p $(CHECK_OUT)
-	CCF_LAYOUT=$(RESULTS)/6_final.odb CCF_SDC=$(SDC_FUNC) FLOW_HOME=$(FLOW_HOME) \
+	CCF_LAYOUT=$(RESULTS)/6_final.odb CCF_SDC=$(SDC_FUNC) CCF_SPEF=$(RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
 	    $(LAYOUT_CMD) scripts/clock_report.tcl | tee $(CHECK_OUT)/clock_report.txt
 
 scan_check: $(STAMPS)/final.done
@@ -48,8 +48,8 @@ scan_check: $(STAMPS)/final.done
 xcheck:
 	tools/sim_xcheck.sh rtl $(CHECK_OUT)/xcheck
 
-eqcheck: $(STAMPS)/final.done
-	tools/eqcheck.sh $(FINAL)/ccf.v
+equivalence: $(STAMPS)/final.done
+	$(EQUIV_CMD) $(FINAL)/ccf.v
 
 project_checks:
 	scripts/project_checks vt_mix check_floorplan clock_report scan_check xcheck
@@ -62,13 +62,13 @@ ci:
 	$(MAKE) final
 	$(MAKE) early
 	$(MAKE) flow_checks
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	scripts/project_checks vt_mix check_floorplan clock_report scan_check xcheck
 
 # Full sign-off from a clean build
 signoff: final
 	$(SIGNOFF) run signoff/ccf.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	scripts/project_checks vt_mix check_floorplan clock_report scan_check xcheck
 
 # Hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC

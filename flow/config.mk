@@ -51,5 +51,22 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(CCF_ROOT)/flow/place_repair.tcl
 
+# Clock tree
+# The tree hook builds the trunk and the gated branches and leaves the tree
+# below the trunk to the step. Timing repair waits for the post-tree hook,
+# which reads the constraints again first.
+export PRE_CTS_TCL = $(CCF_ROOT)/flow/cts.tcl
+export POST_CTS_TCL = $(CCF_ROOT)/flow/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Timing repair after global routing
+# The post-tree hook pads hold to 10 ps on placement estimates. Global routes
+# come closer to the routed wires, and 5 ps there left 4.7 ps after routing.
+export HOLD_SLACK_MARGIN = 5
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(CCF_ROOT)/flow/route.tcl
+export OR_SEED = 1
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(CCF_ROOT)/flow/final_rc.tcl

@@ -1,0 +1,25 @@
+# Timing repair behind the clock tree
+
+# Read the constraints again, so that port budgets count from the built tree
+set ::clock_tree_built 1
+source $::env(CCF_SDC)
+estimate_parasitics -placement
+
+# Report the tree before the repair
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair setup and hold at both corners
+# Hold is padded to 10 ps here, twice the margin of the repair after global
+# routing, because placement estimates miss the routed clock by more.
+repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -verbose
+
+# Legalize what the repair added or moved
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
