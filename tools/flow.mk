@@ -27,3 +27,6 @@ ORFS_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     NUM_CORES=$(FLOW_THREADS) \
     DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
+
+# Equivalence
+EQUIV_CMD = RTL_FILES='$(RTL_FILES)' SYNTH_DIR=$(SYNTH_DIR) FLOW_HOME=$(FLOW_HOME) tools/eqcheck.sh
