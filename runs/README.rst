@@ -13,5 +13,8 @@ Run  Record                                      Stage      WNS (ps)  TNS (ps)  
 ===  ==========================================  =========  ========  ========  ========  ========  =====  ======
 1    First synthesis and the choice of TAPS      synthesis  0         0         \-        \-        \-     17,506
 2    First placement on the designed floorplan   placement  0         0         7.4       \-        \-     18,735
-3    Stock clock tree and first routing          final      -97       \-        -153      0         0      \-
+3    Stock clock tree and first routing          final      -97.5     -7,928    -153      183       0      19,058
+4    Clock trunk and the two-pass tree           final      +58.5     0         +4.7      4         0      18,974
+5    Congestion at the neck of the middle band   route      \-        \-        \-        0 to 4    0      \-
+6    Hold buffers after global routing           final      +58.5     0         +4.7      4         0      18,974
 ===  ==========================================  =========  ========  ========  ========  ========  =====  ======

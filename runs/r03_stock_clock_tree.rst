@@ -3,8 +3,8 @@ Stock clock tree and first routing
 
 To see the whole flow run before the project's clock scripts existed, the
 placed design was taken through the stock clock tree, routing and the final
-stage. Routing finished with no overflow and no router DRC violation, and the
-GDS was written.
+stage. Global routing overflowed by 183 tracks, the detailed router still
+finished with no violation, and the GDS was written.
 
 The clock tree missed its targets, and timing with it:
 
@@ -13,7 +13,7 @@ Figure                          Value
 ==============================  ==================
 clock skew (tree builder)       120 ps
 clock latency                   151 to 271 ps
-WNS at SS                       -97 ps, on ``out_data``
+WNS at SS                       -97.5 ps, on ``out_data``
 worst hold at FF                -153 ps, ``div_q`` to ``cfg_phase``
 hold buffers added              3,750
 ==============================  ==================
