@@ -60,9 +60,10 @@ export POST_CTS_TCL = $(CCF_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Timing repair after global routing
-# The post-tree hook pads hold to 10 ps on placement estimates. Global routes
-# come closer to the routed wires, and 5 ps there left 4.7 ps after routing.
-export HOLD_SLACK_MARGIN = 5
+# The post-tree hook pads hold to 20 ps and this repair to 15 ps, because the
+# sign-off extraction read register side hold up to 10.5 ps worse at SS than
+# the flow, which repairs hold at FF.
+export HOLD_SLACK_MARGIN = 15
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(CCF_ROOT)/flow/route.tcl

@@ -148,7 +148,7 @@ set taps {}
 set net $root
 foreach point $points {
     set index [llength $trunk]
-    set buffer [odb::dbInst_create $block $trunk_master clock_trunk_$index]
+    set buffer [odb::dbInst_create $block $trunk_master clock_trunk_buffer_$index]
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block clock_trunk_$index]
     $net setSigType CLOCK
@@ -222,11 +222,6 @@ foreach buffer $trunk {
 }
 set_dont_touch [get_cells [lmap buffer $trunk {$buffer getName}]]
 
-# Route the trunk at double width and spacing
-create_ndr -name clock_trunk -width *2 -spacing *2
-foreach net $taps {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-}
 
 # Take the builder's own options from the tool include
 set tree_options {}

@@ -14,7 +14,7 @@ report_tns
 # Repair setup and hold at both corners
 # Hold is padded to 10 ps here, twice the margin of the repair after global
 # routing, because placement estimates miss the routed clock by more.
-repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -verbose
+repair_timing -setup_margin 0 -hold_margin 20 -repair_tns 100 -verbose
 
 # Legalize what the repair added or moved
 detailed_placement

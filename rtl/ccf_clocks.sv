@@ -86,7 +86,7 @@ module ccf_clocks (
   // Check the timing rule of cfg_close
   // The constraints give the path from cfg_close to the AXI outputs two core_clk cycles, which holds
   // only while cfg_close moves on cfg_clk edges or with the divider held.
-  cfg_close_moves: assert property (@(posedge core_clk) (cfg_close != $past(cfg_close)) |-> $past(cfg_edge | divider_hold));
+  cfg_close_moves: assert property (@(posedge core_clk) !(cfg_edge | divider_hold) |=> (cfg_close == $past(cfg_close)));
 
   // Hold the divider in a reset of both domains
   // The hold starts after four running cycles of cfg reset, when the cfg logic has been reset at two edges.

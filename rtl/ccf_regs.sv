@@ -171,11 +171,12 @@ module ccf_regs #(
         end
 
         // Decode the write
-        // A port that closed during this cycle showed the master no handshake, so nothing is done.
+        // A port that closed during this cycle, or a master that withdrew its request in a reset,
+        // made no handshake, so nothing is done.
         WRITE_TAKE: begin
           write_ready <= 1'b0;
           write_error <= 1'b0;
-          if (cfg_close) begin
+          if (cfg_close | ~s_axi_awvalid | ~s_axi_wvalid) begin
             state <= IDLE;
           end
           else if (write_index[9:3] == ADDR_STAGE) begin
@@ -267,7 +268,7 @@ module ccf_regs #(
 
         READ_TAKE: begin
           read_ready <= 1'b0;
-          if (cfg_close) begin
+          if (cfg_close | ~s_axi_arvalid) begin
             state <= IDLE;
           end
           else begin

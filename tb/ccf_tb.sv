@@ -27,10 +27,32 @@ module ccf_tb;
   localparam int SOURCE_ALWAYS = 2;
   localparam int SOURCE_RANDOM = 3;
 
-  // Edges after a reset is asserted from which no handshake may complete
-  localparam int CORE_INPUT_GRACE = 3;
-  localparam int CORE_OUTPUT_GRACE = 4;
-  localparam int CFG_GRACE = 4;
+  // Reset edges at the ports, counted from the first core_clk edge at which the reset input is low
+  localparam int CORE_LAST_EDGE = 4;
+  localparam int CORE_LOGIC_EDGE = 6;
+  localparam int CFG_LAST_EDGE = 3;
+  localparam int CFG_LOGIC_EDGE = 7;
+
+  // Edges after a release at which the ports must still be closed: two synchronizer flops and
+  // the register that opens the port
+  localparam int CORE_OPEN_EDGES = 3;
+  localparam int CFG_OPEN_EDGES = 3;
+
+  // Power-on edges after which every output is judged, and the last edges of a reset of both
+  // domains, at which cfg_clk must have stopped
+  localparam int JUDGE_EDGES = 10;
+  localparam int STOP_EDGES = 15;
+  localparam int RESTART_EDGES = 8;
+
+  // An output beat is offered from the fifth edge after the edge that takes its release beat, so
+  // the monitor first sees out_valid high at the sixth.
+  localparam int OFFER_EDGES = 6;
+
+  // Cycles after a burst above 85% before the guards are idle, the longest drain of a taken
+  // swap, and the cycles that STATUS may take to follow an event
+  localparam int QUIET_CYCLES = 2000;
+  localparam int DRAIN_CYCLES = 1000;
+  localparam int STATUS_WINDOW = 12;
 
   // Input beats that in_ready may let through while the output is stalled
   localparam int STALL_SKID = 16;
@@ -159,6 +181,8 @@ module ccf_tb;
 
   task automatic finish_run();
     repeat (4) @(posedge core_clk);
+    note($sformatf("%0d output beats checked, %0d of them at the exact delay, %0d register reads checked",
+                   outputs_seen, exact_checked, reads_checked));
     if (errors == 0)
       $display("BENCH PASS");
     else begin
@@ -195,29 +219,57 @@ module ccf_tb;
   // -------------------------------------------------------------------------
   // Monitor state
 
+  // reset tracking
   int core_low_edges = 0;
   int cfg_low_edges = 0;
-  longint core_release_cycle = 0;
-  longint cfg_release_cycle = 0;
+  int both_low_edges = 0;
+  longint core_release_cycle = -1000;
+  longint cfg_release_cycle = -1000;
   int cfg_reset_count = 0;
+  bit cfg_closed = 0;
+  bit cfg_logic_reset = 0;
+  bit core_logic_reset = 0;
   bit both_applied = 0;
+  bit judging = 0;
   bit settled = 0;
   bit phase_previous = 0;
+  bit restart_wait = 0;
+  longint restart_deadline = 0;
+  logic [71:0] axi_previous = '0;
+  bit axi_previous_valid = 0;
 
+  // register mirror
   logic [5:0] mirror_tap_addr = '0;
   logic [23:0] mirror_stage[8];
+  bit stage_known[8];
+  bit bank_known[2][CHAINS][4];
 
-  logic [11:0] accepted_addr;
-  logic [31:0] accepted_data;
-  logic [3:0] accepted_strb;
+  // STATUS fields as the block must show them, unknown where the specification leaves them open
+  bit [4:0] status_expect = '0;
+  bit [4:0] status_known = '1;
+  longint status_changed[5];
+  longint drain_end_cycle = 0;
+
+  // AXI transactions
+  logic [11:0] accepted_addr = '0;
+  logic [31:0] accepted_data = '0;
+  logic [3:0] accepted_strb = '0;
+  logic [1:0] accepted_resp = OKAY;
+  logic [11:0] read_addr = '0;
+  longint read_cycle = 0;
   bit write_outstanding = 0;
   bit read_outstanding = 0;
   bit bvalid_previous = 0;
+  bit core_reset_in_flight = 0;
+  int accepted_core_edges = 0;
   int writes_accepted = 0;
   int writes_answered = 0;
+  int reads_checked = 0;
+  longint bvalid_first_cycle = 0;
 
+  // output stream
   bit hold_previous = 0;
-  logic [68:0] payload_previous;
+  logic [68:0] payload_previous = '0;
   bit offer_open = 0;
   longint first_offer = 0;
   bit missing_reported = 0;
@@ -225,10 +277,15 @@ module ccf_tb;
   longint progress_cycle = 0;
   int owed_before_error = 0;
   longint accepted_cycle = 0;
+  longint out_ready_low_cycle = -1000;
+  longint burst_cycle = -100000;
+  longint drained_cycle = -1000;
+  longint exact_checked = 0;
 
   longint beats_taken = 0;
   longint outputs_seen = 0;
   longint first_slot_cycle = -1;
+  longint last_slot_cycle = -1;
   longint stall_cycles = 0;
   bit measure = 0;
   longint latency_min = 0;
@@ -254,27 +311,59 @@ module ccf_tb;
     return {out_slot_start, out_chain, out_data};
   endfunction
 
+  function automatic logic [71:0] axi_outputs();
+    return {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid,
+            s_axi_rresp, s_axi_rdata};
+  endfunction
+
   function automatic logic [31:0] active_bits();
     return model.active ? ACTIVE_BANK : 0;
   endfunction
 
+  function automatic void status_set(int field, bit value, bit known = 1);
+    if (status_expect[field] != value || status_known[field] != known) begin
+      status_expect[field] = value;
+      status_known[field] = known;
+      status_changed[field] = cycle;
+    end
+  endfunction
+
+  // a bank word that the testbench has read back through the staging registers
+  function automatic void learn_shadow(int chain, int gain, logic [191:0] word);
+    model.write_shadow(chain, gain, word);
+    bank_known[!model.active][chain][gain] = 1;
+  endfunction
+
   function automatic void apply_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb);
     int stage;
+    bit known;
     logic [191:0] word;
     if (addr[11:2] == REG_TAP_ADDR[11:2] && strb[0])
       mirror_tap_addr = data[5:0];
-    if (addr[11:2] == REG_CONTROL[11:2] && strb[0] && data[0])
+    if (addr[11:2] == REG_CONTROL[11:2] && strb[0] && data[1])
+      status_set(2, 0);
+    if (addr[11:2] == REG_CONTROL[11:2] && strb[0] && data[0]) begin
       model.request_swap();
+      status_set(0, 1);
+      drain_end_cycle = 0;
+    end
     if (addr[11:2] == REG_TAP_COMMAND[11:2] && strb[0]) begin
       if (data[0] && !data[1]) begin
-        for (int t = 0; t < 8; t++)
+        known = 1;
+        for (int t = 0; t < 8; t++) begin
           word[24*t +: 24] = mirror_stage[t];
+          known &= stage_known[t];
+        end
         model.write_shadow(mirror_tap_addr[5:2], mirror_tap_addr[1:0], word);
+        bank_known[!model.active][mirror_tap_addr[5:2]][mirror_tap_addr[1:0]] = known;
       end
       if (data[1] && !data[0]) begin
         word = model.bank_word(!model.active, mirror_tap_addr[5:2], mirror_tap_addr[1:0]);
-        for (int t = 0; t < 8; t++)
+        known = bank_known[!model.active][mirror_tap_addr[5:2]][mirror_tap_addr[1:0]];
+        for (int t = 0; t < 8; t++) begin
           mirror_stage[t] = word[24*t +: 24];
+          stage_known[t] = known;
+        end
       end
     end
     if (addr[11:5] == REG_TAP_STAGE[11:5]) begin
@@ -282,16 +371,91 @@ module ccf_tb;
       for (int b = 0; b < 3; b++)
         if (strb[b])
           mirror_stage[stage][8*b +: 8] = data[8*b +: 8];
+      if (strb[2:0] == 3'b111)
+        stage_known[stage] = 1;
     end
   endfunction
 
   function automatic void clear_mirror();
     mirror_tap_addr = '0;
-    for (int t = 0; t < 8; t++)
+    for (int t = 0; t < 8; t++) begin
       mirror_stage[t] = '0;
+      stage_known[t] = 1;
+    end
   endfunction
 
-  initial clear_mirror();
+  initial begin
+    clear_mirror();
+    for (int f = 0; f < 5; f++)
+      status_changed[f] = 0;
+    for (int b = 0; b < 2; b++)
+      for (int c = 0; c < CHAINS; c++)
+        for (int g = 0; g < 4; g++)
+          bank_known[b][c][g] = 0;
+  end
+
+  function automatic bit in_map(logic [11:0] addr);
+    return addr[11:2] <= 10'd4 || addr[11:5] == REG_TAP_STAGE[11:5];
+  endfunction
+
+  localparam int EITHER = -1;
+
+  // SWAP_PENDING as the slave saw it when it took a request: 0, 1, or EITHER near a change
+  function automatic int pending_at(longint taken);
+    if (!status_known[0] || status_changed[0] >= taken - STATUS_WINDOW)
+      return EITHER;
+    return int'(status_expect[0]);
+  endfunction
+
+  // write response code from the register map, or EITHER where both answers are allowed
+  function automatic int expected_bresp();
+    int pending;
+    pending = pending_at(accepted_cycle);
+    if (!in_map(accepted_addr) || accepted_addr[11:2] == REG_ID[11:2] || accepted_addr[11:2] == REG_STATUS[11:2])
+      return int'(SLVERR);
+    if (accepted_addr[11:2] == REG_CONTROL[11:2] && accepted_strb[0] && accepted_data[0])
+      return pending == EITHER ? EITHER : (pending == 1 ? int'(SLVERR) : int'(OKAY));
+    if (accepted_addr[11:2] == REG_TAP_COMMAND[11:2] && accepted_strb[0] && accepted_data[1:0] != 0) begin
+      if (accepted_data[1:0] == 2'b11)
+        return int'(SLVERR);
+      if (accepted_core_edges >= CORE_LOGIC_EDGE)
+        return int'(SLVERR);
+      if (core_reset_in_flight || accepted_core_edges > 0 || accepted_cycle - core_release_cycle < 16)
+        return EITHER;
+      return pending == EITHER ? EITHER : (pending == 1 ? int'(SLVERR) : int'(OKAY));
+    end
+    return int'(OKAY);
+  endfunction
+
+  // check one read response against the register mirror
+  function automatic void check_read(logic [31:0] data, logic [1:0] resp);
+    logic [31:0] expect_data;
+    logic [31:0] mask;
+    expect_data = 0;
+    mask = 32'hffffffff;
+    case (read_addr[11:2])
+      REG_ID[11:2]: expect_data = {16'h0ccf, 8'd1, 8'(model.taps)};
+      REG_STATUS[11:2]: begin
+        for (int f = 0; f < 5; f++)
+          if (!status_known[f] || status_changed[f] >= read_cycle - STATUS_WINDOW)
+            mask[f] = 0;
+          else
+            expect_data[f] = status_expect[f];
+      end
+      REG_TAP_ADDR[11:2]: expect_data = {26'd0, mirror_tap_addr};
+      default:
+        if (read_addr[11:5] == REG_TAP_STAGE[11:5]) begin
+          expect_data = {8'd0, mirror_stage[read_addr[4:2]]};
+          if (!stage_known[read_addr[4:2]])
+            mask = 32'hff000000;
+        end
+    endcase
+    if (resp !== (in_map(read_addr) ? OKAY : SLVERR))
+      fail($sformatf("read of %03h answered %02b", read_addr, resp));
+    if ((data & mask) !== (expect_data & mask))
+      fail($sformatf("read of %03h returns %08h, expected %08h (mask %08h)", read_addr, data, expect_data, mask));
+    reads_checked++;
+  endfunction
 
   // -------------------------------------------------------------------------
   // Monitor
@@ -300,11 +464,14 @@ module ccf_tb;
     bit cfg_edge;
     bit core_released;
     bit cfg_released;
+    bit both_low;
+    bit reset_quiet;
     int result;
     output_beat_t head;
     longint latency;
     longint delay;
     longint ahead;
+    int expect_resp;
 
     cycle++;
     cfg_edge = cfg_phase === 1'b1;
@@ -312,18 +479,30 @@ module ccf_tb;
     // track resets
     core_released = core_rst_n && core_low_edges > 0;
     cfg_released = cfg_rst_n && cfg_low_edges > 0;
+    both_low = !core_rst_n && !cfg_rst_n;
     core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
     cfg_low_edges = cfg_rst_n ? 0 : cfg_low_edges + 1;
-    if (core_released)
+    if (both_low_edges > 0 && !both_low) begin
+      restart_wait = 1;
+      restart_deadline = cycle + RESTART_EDGES;
+    end
+    both_low_edges = both_low ? both_low_edges + 1 : 0;
+    if (core_released) begin
       core_release_cycle = cycle;
+      core_logic_reset = 0;
+    end
     if (cfg_released) begin
       cfg_release_cycle = cycle;
       cfg_reset_count++;
-      clear_mirror();
-      write_outstanding = 0;
-      read_outstanding = 0;
+      cfg_logic_reset = 0;
     end
-    if (core_rst_n && cfg_rst_n && cycle - core_release_cycle > 12 && cycle - cfg_release_cycle > 12)
+    if (cfg_rst_n && cycle - cfg_release_cycle > CFG_OPEN_EDGES)
+      cfg_closed = 0;
+
+    // start judging once the power-on reset has acted on both domains
+    if (both_low_edges == JUDGE_EDGES)
+      judging = 1;
+    if (judging && core_rst_n && cfg_rst_n && cycle - core_release_cycle > 12 && cycle - cfg_release_cycle > 12)
       settled = 1;
 
     // print port events around resets when asked
@@ -340,28 +519,66 @@ module ccf_tb;
         fail("control output unknown after reset");
       if (out_valid === 1'b1 && $isunknown(out_payload()))
         fail("out_data, out_chain or out_slot_start unknown while out_valid");
-      if (!scan_en && scan_out !== '0)
-        fail("scan_out not 0 outside scan shift");
+    end
+    if (judging && !scan_en && scan_out !== '0)
+      fail("scan_out not 0 outside scan shift");
+
+    // check cfg_phase: it alternates while cfg_clk runs, which it does unless both resets are asserted
+    if (judging) begin
+      if (restart_wait && cfg_edge)
+        restart_wait = 0;
+      else if (restart_wait && cycle > restart_deadline) begin
+        fail("cfg_clk did not restart after both resets");
+        restart_wait = 0;
+      end else if (!restart_wait && both_low_edges == 0 && cfg_edge == phase_previous)
+        fail("cfg_phase does not alternate");
+      if (both_low_edges >= STOP_EDGES && cfg_edge)
+        fail("cfg_clk still running at the end of both resets");
     end
 
-    // check that cfg_phase marks every second edge
-    if (core_rst_n && cfg_rst_n && cycle - core_release_cycle > 8 && cycle - cfg_release_cycle > 8) begin
-      if (cfg_edge == phase_previous)
-        fail("cfg_phase does not alternate");
-    end
+    // check that the AXI outputs change only on cfg_clk edges
+    if (judging && axi_previous_valid && !phase_previous && axi_outputs() !== axi_previous)
+      fail($sformatf("AXI outputs changed without a cfg_clk edge (%018h to %018h)", axi_previous, axi_outputs()));
+    axi_previous = axi_outputs();
+    axi_previous_valid = judging;
     phase_previous = cfg_edge;
 
-    // apply register writes when their response is first offered
-    if (s_axi_bvalid === 1'b1 && !bvalid_previous && write_outstanding && s_axi_bresp == OKAY)
-      apply_write(accepted_addr, accepted_data, accepted_strb);
+    // check the AXI ports while the register side is closed
+    if (judging && cfg_closed) begin
+      if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
+        fail($sformatf("AXI ready or valid high during cfg reset (edge %0d, %0d after release)",
+                       cfg_low_edges, cfg_rst_n ? cycle - cfg_release_cycle : 0));
+    end
+
+    // apply the register reset once the register logic takes it
+    if (cfg_edge && cfg_low_edges >= CFG_LOGIC_EDGE && !cfg_logic_reset) begin
+      cfg_logic_reset = 1;
+      clear_mirror();
+    end
+
+    // judge each write response when it is first offered, and apply an OKAY write then
+    if (s_axi_bvalid === 1'b1 && !bvalid_previous && write_outstanding && !cfg_closed) begin
+      bvalid_first_cycle = cycle;
+      accepted_resp = s_axi_bresp;
+      expect_resp = expected_bresp();
+      if (expect_resp != EITHER && s_axi_bresp !== 2'(expect_resp))
+        fail($sformatf("write %08h (strobes %04b) to %03h answered %02b, expected %02b", accepted_data,
+                       accepted_strb, accepted_addr, s_axi_bresp, 2'(expect_resp)));
+      if (s_axi_bresp !== OKAY && s_axi_bresp !== SLVERR)
+        fail($sformatf("write response code %02b", s_axi_bresp));
+      if (s_axi_bresp == OKAY)
+        apply_write(accepted_addr, accepted_data, accepted_strb);
+    end
     bvalid_previous = s_axi_bvalid === 1'b1;
+    if (write_outstanding && core_low_edges == 1)
+      core_reset_in_flight = 1;
 
     // follow AXI handshakes at cfg_clk edges
-    if (cfg_edge) begin
+    if (cfg_edge && judging) begin
       if (s_axi_awvalid && s_axi_wvalid && (s_axi_awready !== s_axi_wready))
         fail("s_axi_awready and s_axi_wready differ");
       if (s_axi_awvalid && s_axi_wvalid && s_axi_awready && s_axi_wready) begin
-        if (cfg_low_edges >= CFG_GRACE)
+        if (cfg_closed)
           fail("AXI write taken during cfg reset");
         if (write_outstanding || read_outstanding)
           fail("AXI write taken before the previous response was accepted");
@@ -369,14 +586,19 @@ module ccf_tb;
         accepted_data = s_axi_wdata;
         accepted_strb = s_axi_wstrb;
         accepted_cycle = cycle;
+        accepted_core_edges = core_low_edges;
+        core_reset_in_flight = 0;
         write_outstanding = 1;
         writes_accepted++;
-      end
+      end else if (cfg_rst_n && (s_axi_awready === 1'b1 || s_axi_wready === 1'b1))
+        fail("s_axi_awready or s_axi_wready high without a write taken");
       if (s_axi_arvalid && s_axi_arready) begin
-        if (cfg_low_edges >= CFG_GRACE)
+        if (cfg_closed)
           fail("AXI read taken during cfg reset");
         if (write_outstanding || read_outstanding)
           fail("AXI read taken before the previous response was accepted");
+        read_addr = s_axi_araddr;
+        read_cycle = cycle;
         read_outstanding = 1;
       end
       if (s_axi_bvalid && s_axi_bready) begin
@@ -388,58 +610,58 @@ module ccf_tb;
       if (s_axi_rvalid && s_axi_rready) begin
         if (!read_outstanding)
           fail("read response without a read");
+        else
+          check_read(s_axi_rdata, s_axi_rresp);
         read_outstanding = 0;
       end
+
     end
 
-    // take input beats into the reference
-    if (in_valid && in_ready === 1'b1) begin
-      if (core_low_edges >= CORE_INPUT_GRACE)
-        fail("input beat taken during core reset");
-      if (cycle - error_cycle > 2 && owed_before_error > 0)
-        fail("input beat taken while beats due before an order error are undelivered");
-      result = model.beat(in_data, in_chain, in_gain, in_slot_start, cycle);
-      beats_taken++;
-      if (result == ORDER_ERROR) begin
-        order_errors_seen++;
-        error_cycle = cycle;
-        owed_before_error = model.released.size();
-        note($sformatf("order error on chain %0d, %0d output beats due", in_chain, owed_before_error));
-        if (out_valid === 1'b1 && !out_ready)
-          case4_hits++;
-      end
-      if (result == TAKEN && in_slot_start)
-        slot_count++;
-      if (result == TAKEN && in_slot_start && first_slot_cycle < 0)
-        first_slot_cycle = cycle;
-      if (result == TAKEN && in_slot_start && swap_beats.size() < model.swaps_taken)
-        swap_beats.push_back(model.index - 1);
+    // close the register side after the last transfer, which loses any response still owed
+    if (cfg_edge && cfg_low_edges >= CFG_LAST_EDGE && !cfg_closed) begin
+      cfg_closed = 1;
+      if (write_outstanding && accepted_addr[11:2] == REG_TAP_COMMAND[11:2] && accepted_data[0])
+        bank_known[!model.active][mirror_tap_addr[5:2]][mirror_tap_addr[1:0]] = 0;
+      write_outstanding = 0;
+      read_outstanding = 0;
     end
-    if (first_slot_cycle >= 0 && in_valid && in_ready !== 1'b1)
-      stall_cycles++;
 
-    // check output beats against the reference
-    if (out_valid === 1'b1) begin
+    // check the output stream against the reference, ahead of this edge's input beat
+    reset_quiet = core_low_edges == 0 && cycle - core_release_cycle > 16;
+    if (out_valid === 1'b1 && judging) begin
       if (!offer_open) begin
         offer_open = 1;
         first_offer = cycle;
         if (model.released.size() == 0)
           fail($sformatf("output beat offered that no input beat owes (chain %0d)", out_chain));
-        else if (check_skid && model.released[0].stream == model.stream) begin
-          ahead = model.index - model.released[0].index - 1;
-          if (ahead > LAG_BEATS + STALL_SKID)
-            fail($sformatf("input ran %0d beats ahead of output beat %0d", ahead, model.released[0].index));
+        else begin
+          head = model.released[0];
+          if (check_skid && head.stream == model.stream) begin
+            ahead = model.index - head.index - 1;
+            if (ahead > LAG_BEATS + STALL_SKID)
+              fail($sformatf("input ran %0d beats ahead of output beat %0d", ahead, head.index));
+          end
+
+          // the delay from the release beat is exact while out_ready is high and no guard acts
+          if (cycle - burst_cycle > QUIET_CYCLES && reset_quiet && out_ready_low_cycle < head.release_cycle - 16) begin
+            exact_checked++;
+            if (cycle - head.release_cycle != OFFER_EDGES)
+              fail($sformatf("output beat %0d of chain %0d offered %0d edges after its release beat, expected %0d",
+                             head.index, head.chain, cycle - head.release_cycle, OFFER_EDGES));
+          end
         end
       end
       if (out_ready) begin
-        if (core_low_edges >= CORE_OUTPUT_GRACE)
+        if (core_low_edges > CORE_LAST_EDGE)
           fail("output beat handed over during core reset");
         outputs_seen++;
         progress_cycle = cycle;
         if (owed_before_error > 0) begin
           owed_before_error--;
-          if (owed_before_error == 0)
+          if (owed_before_error == 0) begin
+            drained_cycle = cycle;
             note("beats due before the order error delivered");
+          end
         end
         if (model.released.size() > 0) begin
           head = model.released.pop_front();
@@ -454,9 +676,6 @@ module ccf_tb;
               latency_min = latency;
             if (measured == 0 || latency > latency_max)
               latency_max = latency;
-            if (measured > 0 && delay != delay_min && delay_min == delay_max)
-              note($sformatf("output beat %0d of chain %0d offered %0d cycles after input beat k + 1008, earlier beats %0d",
-                             head.index, head.chain, delay, delay_min));
             if (measured == 0 || delay < delay_min)
               delay_min = delay;
             if (measured == 0 || delay > delay_max)
@@ -480,8 +699,8 @@ module ccf_tb;
       end
     end
 
-    // check the output handshake rules
-    if (hold_previous && core_low_edges == 0) begin
+    // check the output handshake rules, out_valid falling only after the last transfer of a core reset
+    if (judging && hold_previous && core_low_edges <= CORE_LAST_EDGE) begin
       if (out_valid !== 1'b1)
         fail("out_valid fell without a transfer");
       else if (out_payload() !== payload_previous)
@@ -489,6 +708,79 @@ module ccf_tb;
     end
     hold_previous = out_valid === 1'b1 && !out_ready;
     payload_previous = out_payload();
+    if (out_ready !== 1'b1)
+      out_ready_low_cycle = cycle;
+
+    // check that both streams are closed from the edge after the last transfer until the core has left reset
+    if (judging && (core_low_edges > CORE_LAST_EDGE || (core_rst_n && cycle - core_release_cycle <= CORE_OPEN_EDGES))) begin
+      if (in_ready !== 1'b0)
+        fail($sformatf("in_ready high during core reset (edge %0d, %0d after release)", core_low_edges,
+                       core_rst_n ? cycle - core_release_cycle : 0));
+      if (out_valid !== 1'b0)
+        fail($sformatf("out_valid high during core reset (edge %0d)", core_low_edges));
+    end
+
+    // take input beats into the reference
+    if (in_valid && in_ready === 1'b1 && judging) begin
+      if (core_low_edges > CORE_LAST_EDGE)
+        fail("input beat taken during core reset");
+      if (cycle - error_cycle > 2 && owed_before_error > 0)
+        fail("input beat taken while beats due before an order error are undelivered");
+      if (source_mode == SOURCE_ALWAYS)
+        burst_cycle = cycle;
+      result = model.beat(in_data, in_chain, in_gain, in_slot_start, cycle);
+      beats_taken++;
+      if (result == ORDER_ERROR) begin
+        order_errors_seen++;
+        error_cycle = cycle;
+        owed_before_error = model.released.size();
+        if (owed_before_error == 0)
+          drained_cycle = cycle;
+        status_set(2, 1);
+        status_set(3, 0);
+        status_set(4, 0, 0);
+        note($sformatf("order error on chain %0d, %0d output beats due", in_chain, owed_before_error));
+        if (out_valid === 1'b1 && !out_ready)
+          case4_hits++;
+      end
+      if (result == TAKEN) begin
+        if (model.index == 1) begin
+          status_set(3, 1);
+          status_set(4, 0);
+        end
+        if (model.index == LAG_BEATS)
+          status_set(4, 0, 0);
+        if (model.index == LAG_BEATS + 1)
+          status_set(4, 1);
+      end
+      if (result == TAKEN && in_slot_start) begin
+        slot_count++;
+        last_slot_cycle = cycle;
+        if (first_slot_cycle < 0)
+          first_slot_cycle = cycle;
+        if (swap_beats.size() < model.swaps_taken) begin
+          swap_beats.push_back(model.index - 1);
+          status_set(0, 1, 0);
+          status_set(1, model.active);
+          drain_end_cycle = cycle + DRAIN_CYCLES;
+        end
+      end
+    end
+    if (first_slot_cycle >= 0 && in_valid && in_ready !== 1'b1)
+      stall_cycles++;
+
+    // check that in_ready is high whenever none of the listed reasons holds
+    if (judging && reset_quiet && cycle - burst_cycle > QUIET_CYCLES && cycle - out_ready_low_cycle > 32
+        && owed_before_error == 0 && cycle - drained_cycle > 8 && cycle - error_cycle > 8
+        && (model.released.size() == 0 || cycle - model.released[0].release_cycle <= OFFER_EDGES + 2)
+        && in_ready !== 1'b1)
+      fail("in_ready low with no reset, stall, guard or order error");
+
+    // end a swap's drain window
+    if (drain_end_cycle != 0 && cycle >= drain_end_cycle) begin
+      status_set(0, 0);
+      drain_end_cycle = 0;
+    end
 
     // report beats that are owed but never offered
     if (model.released.size() > 0 && core_rst_n && !missing_reported
@@ -499,15 +791,26 @@ module ccf_tb;
     end
 
     // apply resets to the reference once the logic takes them
-    if (core_low_edges == CORE_OUTPUT_GRACE) begin
+    if (core_low_edges == CORE_LOGIC_EDGE) begin
       model.core_reset();
+      core_logic_reset = 1;
       offer_open = 0;
       missing_reported = 0;
       owed_before_error = 0;
+      status_set(2, 0);
+      status_set(3, 0);
+      status_set(4, 0);
+      if (drain_end_cycle != 0) begin
+        status_set(0, 0);
+        drain_end_cycle = 0;
+      end
     end
-    if (core_low_edges >= CORE_OUTPUT_GRACE && cfg_low_edges >= CFG_GRACE && !both_applied) begin
+    if (core_logic_reset && cfg_logic_reset && !both_applied) begin
       model.both_reset();
       both_applied = 1;
+      drain_end_cycle = 0;
+      status_set(0, 0);
+      status_set(1, 0);
     end
     if (core_rst_n || cfg_rst_n)
       both_applied = 0;
@@ -738,6 +1041,7 @@ module ccf_tb;
   // AXI master on core_clk, acting at cfg_clk rising edges
 
   realtime last_cfg_edge = -1.0;
+  int master_resets = 0;
 
   task automatic cfg_edge();
     do @(posedge core_clk); while (cfg_phase !== 1'b1);
@@ -750,15 +1054,23 @@ module ccf_tb;
       cfg_edge();
   endtask
 
+  // wait while the master is held in reset with cfg_rst_n, then start at a cfg_clk edge
+  task automatic master_start();
+    if (cfg_rst_n !== 1'b1) begin
+      while (cfg_rst_n !== 1'b1)
+        @(posedge core_clk);
+      cfg_edge();
+    end else
+      cfg_start();
+    #(drive_delay);
+  endtask
+
   task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
-                           output logic [1:0] resp, input bit align = 1);
+                           output logic [1:0] resp);
     int resets;
     int waited;
-    if (align)
-      cfg_start();
-    else
-      @(posedge core_clk);
-    #(drive_delay);
+    master_start();
+    resets = master_resets;
     s_axi_awaddr = addr;
     s_axi_wdata = data;
     s_axi_wstrb = strb;
@@ -770,19 +1082,26 @@ module ccf_tb;
       waited++;
       if (waited == 3000)
         fail($sformatf("AXI write to %03h not taken", addr));
+      if (master_resets != resets) begin
+        resp = LOST;
+        return;
+      end
     end while (!(s_axi_awready === 1'b1 && s_axi_wready === 1'b1));
-    resets = cfg_reset_count;
     #(drive_delay);
+    if (master_resets != resets) begin
+      resp = LOST;
+      return;
+    end
     s_axi_awvalid = 0;
     s_axi_wvalid = 0;
     forever begin
       cfg_edge();
-      if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
-        resp = s_axi_bresp;
+      if (master_resets != resets) begin
+        resp = LOST;
         break;
       end
-      if (cfg_reset_count != resets && cfg_rst_n && cycle - cfg_release_cycle > 64) begin
-        resp = LOST;
+      if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+        resp = s_axi_bresp;
         break;
       end
     end
@@ -791,30 +1110,37 @@ module ccf_tb;
   task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
     int resets;
     int waited;
-    cfg_start();
-    #(drive_delay);
+    master_start();
+    resets = master_resets;
     s_axi_araddr = addr;
     s_axi_arvalid = 1;
     waited = 0;
+    data = 'x;
     do begin
       cfg_edge();
       waited++;
       if (waited == 3000)
         fail($sformatf("AXI read of %03h not taken", addr));
+      if (master_resets != resets) begin
+        resp = LOST;
+        return;
+      end
     end while (s_axi_arready !== 1'b1);
-    resets = cfg_reset_count;
     #(drive_delay);
+    if (master_resets != resets) begin
+      resp = LOST;
+      return;
+    end
     s_axi_arvalid = 0;
     forever begin
       cfg_edge();
+      if (master_resets != resets) begin
+        resp = LOST;
+        break;
+      end
       if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
         data = s_axi_rdata;
         resp = s_axi_rresp;
-        break;
-      end
-      if (cfg_reset_count != resets && cfg_rst_n && cycle - cfg_release_cycle > 64) begin
-        data = 'x;
-        resp = LOST;
         break;
       end
     end
@@ -921,11 +1247,17 @@ module ccf_tb;
   // -------------------------------------------------------------------------
   // Resets
 
+  // the AXI master is reset with cfg_rst_n, so it withdraws its requests and forgets what it owes
   task automatic assert_resets(bit core, bit cfg);
     if (core)
       core_rst_n = 0;
-    if (cfg)
+    if (cfg) begin
       cfg_rst_n = 0;
+      s_axi_awvalid = 0;
+      s_axi_wvalid = 0;
+      s_axi_arvalid = 0;
+      master_resets++;
+    end
   endtask
 
   task automatic release_resets(bit core, bit cfg);
@@ -945,8 +1277,8 @@ module ccf_tb;
     release_resets(core, cfg);
   endtask
 
-  // power on with both resets, optionally offering a write from cycle 8 of the reset
-  task automatic start_up(bit write_in_reset);
+  // power on with both resets, optionally with a write that waits for the master's own reset to end
+  task automatic start_up(bit write_at_release);
     logic [31:0] data;
     logic [1:0] resp;
     core_rst_n = 0;
@@ -958,16 +1290,16 @@ module ccf_tb;
         core_rst_n = 1;
         cfg_rst_n = 1;
       end
-      if (write_in_reset) begin
+      if (write_at_release) begin
         repeat (7) @(posedge core_clk);
-        axi_write(REG_TAP_ADDR, 32'h2b, 4'hf, resp, 0);
+        axi_write(REG_TAP_ADDR, 32'h2b, 4'hf, resp);
         if (resp !== OKAY)
-          fail($sformatf("write offered during power-on reset answered %0b", resp));
+          fail($sformatf("write offered at the end of the power-on reset answered %0b", resp));
       end
     join
-    if (write_in_reset) begin
+    if (write_at_release) begin
       expect_reg(REG_TAP_ADDR, 32'h2b);
-      note("write offered during power-on reset taken after it and answered");
+      note("write offered in the first cfg_clk cycle after power-on reset taken and answered");
     end
     read_reg(REG_ID, data);
     if (data[31:16] !== 16'h0ccf || data[15:8] !== 8'd1 || data[7:0] < 3 || data[7:0] > 8)
@@ -1095,8 +1427,6 @@ module ccf_tb;
     wait_source_empty();
     wait_drained();
     print_latency();
-    if (delay_max != delay_min)
-      fail("delay from input beat k + 1008 to output beat k not constant");
   endtask
 
   task automatic run_cadence();
@@ -1229,6 +1559,7 @@ module ccf_tb;
     if (swap_beats.size() != 2 || swap_beats[1] != 3 * ROUND_BEATS)
       fail("second swap not taken at round 3");
     note($sformatf("%0d output beats checked across the swap", outputs_seen));
+    run_abort_sweep();
   endtask
 
   task automatic run_axi();
@@ -1343,6 +1674,8 @@ module ccf_tb;
     word = random_word();
     other = random_word();
     load_word(9, 2, word);
+    for (int t = 0; t < 8; t++)
+      expect_reg(REG_TAP_STAGE + 12'(4 * t), {8'h0, word[24*t +: 24]});
     load_word(9, 3, other);
     check_word(9, 2, word, "read-back");
     check_word(9, 3, other, "read-back");
@@ -1399,6 +1732,209 @@ module ccf_tb;
     write_reg(REG_CONTROL, 32'h2);
     expect_status(0, ORDER_ERROR_BIT);
     note("ORDER_ERROR and CLEAR_ERROR");
+
+    run_swap_boundary();
+    run_clear_race();
+  endtask
+
+  // offer one beat now, outside the source queue, a quarter period after an edge
+  task automatic present_now(input_beat_t item);
+    presented.beat = item;
+    presented.pause_before = 0;
+    presented.stall_output = 0;
+    holding = 1;
+    in_valid = 1;
+    in_data = item.data;
+    in_chain = item.chain[3:0];
+    in_gain = item.gain[1:0];
+    in_slot_start = item.slot_start;
+  endtask
+
+  task automatic wait_presented_taken();
+    longint start = cycle;
+    while (holding && cycle - start < 100)
+      wait_cycles(1);
+    if (holding)
+      fail("directed beat not taken");
+  endtask
+
+  // run the stream in step up to the chain 0 beat of a slot round and stop there
+  task automatic stop_before_slot();
+    push_slot_start();
+    wait_source_empty();
+    if (!model.synced || model.expected_chain() != 0 || model.expected_row() != 0)
+      fail("stream not at a round boundary in step");
+    wait_drained();
+  endtask
+
+  // SWAP whose write response is first offered in the cycle that takes a slot start beat, and
+  // one cycle after it
+  task automatic run_swap_boundary();
+    input_beat_t item;
+    int swaps;
+    int latency;
+    longint accepts;
+
+    slot_rounds = 2;
+    wait_status(0, SWAP_PENDING, 3000, "swap still pending");
+    load_bank(4'b0001);
+    gen_next_slot();
+    push_beats(ROUND_BEATS);
+    stop_before_slot();
+
+    // slot start taken in the cycle in which the response is first offered
+    item = next_beat();
+    if (!item.slot_start)
+      fail("directed beat is no slot start");
+    swaps = model.swaps_taken;
+    fork
+      request_swap();
+      begin
+        do
+          wait_cycles(1);
+        while (s_axi_bvalid !== 1'b1);
+        present_now(item);
+      end
+    join
+    wait_presented_taken();
+    latency = bvalid_first_cycle - accepted_cycle;
+    if (last_slot_cycle != bvalid_first_cycle)
+      fail($sformatf("slot start taken at cycle %0d, SWAP response first offered at %0d", last_slot_cycle,
+                     bvalid_first_cycle));
+    if (model.swaps_taken != swaps + 1)
+      fail("SWAP answered in the cycle of the slot start beat not taken by the reference");
+    expect_status(SWAP_PENDING | active_bits() | SYNCED, SWAP_PENDING | ACTIVE_BANK | SYNCED);
+    note($sformatf("SWAP response %0d cycles after the request, slot start in its first cycle: swap taken",
+                   latency));
+    push_beats(ROUND_BEATS - 1);
+    push_beats(ROUND_BEATS);
+    stop_before_slot();
+    wait_status(0, SWAP_PENDING, 3000, "swap still pending");
+
+    // slot start taken one cycle before the response is first offered
+    load_bank(4'b0001);
+    push_beats(2 * ROUND_BEATS);
+    stop_before_slot();
+    item = next_beat();
+    swaps = model.swaps_taken;
+    accepts = writes_accepted;
+    fork
+      request_swap();
+      begin
+        while (writes_accepted == accepts)
+          wait_cycles(1);
+        while (cycle < accepted_cycle + latency - 2)
+          wait_cycles(1);
+        present_now(item);
+      end
+    join
+    wait_presented_taken();
+    if (last_slot_cycle != bvalid_first_cycle - 1)
+      fail($sformatf("slot start taken at cycle %0d, SWAP response first offered at %0d, not one cycle later",
+                     last_slot_cycle, bvalid_first_cycle));
+    if (model.swaps_taken != swaps)
+      fail("reference took a swap answered after the slot start beat");
+    expect_status(SWAP_PENDING | active_bits(), SWAP_PENDING | ACTIVE_BANK);
+    note("slot start one cycle before the SWAP response: swap stays requested");
+
+    // the next slot start takes it
+    push_beats(2 * ROUND_BEATS - 1);
+    push_beats(LAG_BEATS + 2 * CHAINS);
+    wait_source_empty();
+    wait_drained();
+    if (model.swaps_taken != swaps + 1)
+      fail("requested swap not taken at the next slot start");
+    note("outputs exact on both sides of the SWAP boundary");
+  endtask
+
+  // CLEAR_ERROR whose response is first offered in the cycle that takes an order error beat
+  task automatic run_clear_race();
+    input_beat_t item;
+    push_slot_start();
+    push_beats(LAG_BEATS + 40);
+    wait_source_empty();
+    wait_drained();
+    item = next_beat();
+    item.chain = (item.chain + 3) % CHAINS;
+    fork
+      write_reg(REG_CONTROL, 32'h2);
+      begin
+        do
+          wait_cycles(1);
+        while (s_axi_bvalid !== 1'b1);
+        present_now(item);
+      end
+    join
+    wait_presented_taken();
+    if (error_cycle != bvalid_first_cycle)
+      fail($sformatf("order error at cycle %0d, CLEAR_ERROR response first offered at %0d", error_cycle,
+                     bvalid_first_cycle));
+    wait_cycles(2 * STATUS_WINDOW);
+    expect_status(ORDER_ERROR_BIT, ORDER_ERROR_BIT | SYNCED);
+    note("CLEAR_ERROR in the cycle of an order error: the error stays set");
+    gen_next_slot();
+    push_beats(LAG_BEATS + 64);
+    wait_source_empty();
+    wait_drained();
+    write_reg(REG_CONTROL, 32'h2);
+    expect_status(SYNCED | PRIMED, ORDER_ERROR_BIT | SYNCED | PRIMED);
+  endtask
+
+  // a requested swap and a slot start beat taken at edge 4 of a core reset, the last beat before
+  // the input closes
+  task automatic run_slot_at_reset();
+    input_beat_t item;
+    int swaps;
+    slot_rounds = 2;
+    wait_status(0, SWAP_PENDING, 3000, "swap still pending");
+    load_bank(4'b0001);
+    stop_source();
+    source_queue.delete();
+    gen_next_slot();
+    push_beats(4 * ROUND_BEATS);
+    source_mode = SOURCE_RATE;
+    stop_before_slot();
+    request_swap();
+    item = next_beat();
+    swaps = model.swaps_taken;
+    wait_cycles(1);
+    assert_resets(1, 0);
+    wait_cycles(CORE_LAST_EDGE - 1);
+    present_now(item);
+    wait_cycles(1);
+    if (last_slot_cycle != cycle || core_low_edges != CORE_LAST_EDGE)
+      fail($sformatf("slot start not taken at edge %0d of the core reset", CORE_LAST_EDGE));
+    if (model.swaps_taken != swaps + 1)
+      fail("slot start at the last edge of a core reset did not take the swap in the reference");
+    holding = 0;
+    in_valid = 0;
+    wait_cycles(16 - CORE_LAST_EDGE - 1);
+    release_resets(1, 0);
+    expect_status(active_bits(), ACTIVE_BANK | SWAP_PENDING | SYNCED);
+    note("slot start at the last edge before a core reset: swap taken and completed by the reset");
+    gen_next_slot();
+    push_beats(LAG_BEATS + 2 * CHAINS);
+    wait_source_empty();
+    wait_drained();
+  endtask
+
+  // order errors at 24 consecutive beats of a round, so that one of them meets the tap read of a block
+  task automatic run_abort_sweep();
+    input_beat_t item;
+    slot_rounds = 2;
+    gen_next_slot();
+    push_beats(LAG_BEATS + 2 * CHAINS);
+    for (int step = 0; step < 24; step++) begin
+      push_beats(4 + step);
+      item = next_beat();
+      item.chain = (item.chain + 7) % CHAINS;
+      push_beat(item);
+      gen_next_slot();
+      push_beats(LAG_BEATS + 2 * CHAINS);
+      wait_source_empty();
+    end
+    wait_drained();
+    note($sformatf("%0d order errors swept across a block, first blocks after each exact", order_errors_seen));
   endtask
 
   task automatic stop_source();
@@ -1619,13 +2155,17 @@ module ccf_tb;
     logic [31:0] data;
     int okays;
 
-    // cfg reset in each cycle of a write and of a read
+    // cfg reset in each cycle of a write and of a read, the response either given before the
+    // port closes or lost
+    okays = 0;
     for (int offset = 0; offset < 10; offset++) begin
       fork
         begin
           axi_write(REG_TAP_ADDR, 32'h20 + offset, 4'hf, resp);
-          if (resp === LOST)
-            fail($sformatf("write lost under a cfg reset %0d cycles into it", offset));
+          if (resp === OKAY)
+            okays++;
+          else if (resp !== LOST)
+            fail($sformatf("write under a cfg reset %0d cycles into it answered %02b", offset, resp));
         end
         begin
           wait_cycles(offset);
@@ -1635,7 +2175,7 @@ module ccf_tb;
       wait_cycles(2);
       expect_reg(REG_TAP_ADDR, accepted_cycle > cfg_release_cycle ? 32'h20 + offset : 0);
     end
-    note("cfg reset in each cycle of a write: every taken write answered");
+    note($sformatf("cfg reset in each cycle of a write: %0d answered, the rest withdrawn or lost", okays));
     for (int offset = 0; offset < 10; offset++) begin
       write_reg(REG_TAP_STAGE, 32'h5a5);
       fork
@@ -1657,7 +2197,7 @@ module ccf_tb;
       fork
         begin
           axi_write(REG_TAP_ADDR, 32'h10 + offset, 4'hf, resp);
-          if (resp !== OKAY)
+          if (resp !== OKAY && resp !== LOST)
             fail($sformatf("write answered %0b under both resets %0d cycles into it", resp, offset));
         end
         begin
@@ -1668,7 +2208,7 @@ module ccf_tb;
       wait_cycles(2);
       expect_reg(REG_TAP_ADDR, accepted_cycle > cfg_release_cycle ? 32'h10 + offset : 0);
     end
-    note("both resets in each cycle of a write: every taken write answered");
+    note("both resets in each cycle of a write: answered before the port closed, or lost");
 
     // core reset in each cycle of a tap command crossing to the core
     word_a = random_word();
@@ -1697,8 +2237,9 @@ module ccf_tb;
     end
     note($sformatf("core reset in each cycle of a tap WRITE: %0d OKAY, %0d SLVERR", okays, 16 - okays));
     for (int offset = 0; offset < 16; offset++) begin
+      word_b = random_word();
       for (int t = 0; t < 8; t++)
-        write_reg(REG_TAP_STAGE + 12'(4 * t), 32'h0);
+        write_reg(REG_TAP_STAGE + 12'(4 * t), {8'h0, word_b[24*t +: 24]});
       fork
         axi_write(REG_TAP_COMMAND, 32'h2, 4'hf, resp);
         begin
@@ -1712,7 +2253,7 @@ module ccf_tb;
       end
       if (resp === OKAY && word !== word_a)
         fail($sformatf("READ answered OKAY under a core reset %0d cycles in, staging %048h", offset, word));
-      if (resp === SLVERR && word !== 0)
+      if (resp === SLVERR && word !== word_b)
         fail($sformatf("READ answered SLVERR under a core reset %0d cycles in changed the staging", offset));
       if (resp !== OKAY && resp !== SLVERR)
         fail("tap READ under a core reset not answered");
@@ -1740,7 +2281,7 @@ module ccf_tb;
       if (word !== word_a && word !== word_b)
         fail($sformatf("shadow word corrupted by a cfg reset %0d cycles into a WRITE", offset));
       word_a = word;
-      model.write_shadow(3, 1, word);
+      learn_shadow(3, 1, word);
     end
     note("cfg reset in each cycle of a tap WRITE");
   endtask
@@ -1812,6 +2353,9 @@ module ccf_tb;
     wait_source_empty();
     wait_drained();
     note("swap taken at the slot start ending resynchronization, outputs exact");
+
+    // a slot start taken at the last edge before a core reset closes the input takes the swap
+    run_slot_at_reset();
 
     // both resets clear a pending swap
     load_bank(4'b0001);
