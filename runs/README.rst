@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow at full size, and each run that decided
 something has a record of its own in this folder, under the title given here.
 Slack is at SS (0.63 V, 100 C) with 5% OCV as the flow times it, and hold at
-FF, unless the record says otherwise. Area is that of cells and macros. A dash
+FF, unless the record says otherwise. Area is that of cells and macros. DRC is the router's count, or the KLayout deck's for a sign-off run. A dash
 marks a figure that the stage does not give.
 
 ===  ==========================================  =========  ========  ========  ========  ========  =====  ======
@@ -17,4 +17,5 @@ Run  Record                                      Stage      WNS (ps)  TNS (ps)  
 4    Clock trunk and the two-pass tree           final      +58.5     0         +4.7      4         0      18,974
 5    Congestion at the neck of the middle band   route      \-        \-        \-        0 to 4    0      \-
 6    Hold buffers after global routing           final      +58.5     0         +4.7      4         0      18,974
+7    First sign-off runs                         sign-off   +25.6     0         -40.8     4         2,862  19,130
 ===  ==========================================  =========  ========  ========  ========  ========  =====  ======
