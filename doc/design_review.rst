@@ -165,8 +165,9 @@ A second review of the plan
      - An order error resynchronizes the output at once and withdraws a beat
        that is waiting for ``out_ready``.
      - serious
-     - Beats owed for input taken before the error are delivered first, and
-       ``in_ready`` stays low meanwhile.
+     - The beats already due (release beat taken) are delivered first, and
+       ``in_ready`` stays low meanwhile. The last 1008 beats of the old stream
+       are not delivered.
      - ``errors``
 
 Wording of the plan

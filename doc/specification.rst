@@ -47,15 +47,20 @@ Resynchronization
 The input keeps a row and chain counter and checks every beat against it. After
 a core reset, and after an order error, the input is out of step. It takes and
 discards every beat until a chain 0 beat with ``in_slot_start`` arrives, which
-becomes row 0 of round 0. The round counter (two bits) restarts there, the
-history of round 0 reads as zero, and the output is primed again by 1008 beats.
+becomes row 0 of round 0. The history of round 0 reads as zero, and the
+output is primed again by 1008 beats. Inside the block the round counter (two
+bits) runs on from the discarded round instead of restarting, so that the new
+stream never writes into the buffer set that is still being read. Only the
+buffer sets move, so nothing of this shows at the ports.
 A slot start off row 0, or a beat of the wrong chain, is an order error, so a
 single lost beat is caught at the next beat.
 
-At an order error, blocks that have not been computed are dropped (the
-sequencer's ``seq_abort``), but beats that the output already owes are
-delivered first. ``in_ready`` stays low until they have left, because the new
-stream would otherwise write over them in the output buffers.
+At an order error the sequencer still computes the rounds that are already
+written, because the beats that the output already owes can depend on them,
+and the beats already due are delivered first. ``in_ready`` stays low until
+they have left, because the new stream would otherwise write over them in the
+output buffers. Only a core reset drops the blocks (the sequencer's
+``seq_abort``).
 
 Input buffers
 -------------
@@ -112,8 +117,8 @@ Second guard
   31 of round r+1) by 13 cycles: one to write the beat, four history reads and
   8 pipeline edges. The read-out needs one of those cycles for its own read,
   so the margin is 16 beats plus 12 cycles at every rate. The read-out lags
-  when ``out_ready`` is low, so ``in_ready`` falls while beats are owed, and
-  fewer than 16 beats are ever owed.
+  when ``out_ready`` is low, so ``in_ready`` falls while beats are due and
+  undelivered, and fewer than 16 beats are ever waiting.
 
 At 85% a round of input takes 602 cycles against the sequencer's 576, so
 complete rounds never queue at the sequencer, and at 69.7% the sequencer is
@@ -363,7 +368,7 @@ Reset                   Effect inside the block
 core alone              The input closes, drops its counters and
                         resynchronizes. The sequencer aborts (``seq_abort``),
                         the pipeline control bits clear, the output falls
-                        silent and owed beats are lost. The tap command logic
+                        silent and due beats are lost. The tap command logic
                         resets, a draining swap completes, and a requested swap
                         and the bank select are kept. ``cfg_clk`` runs on and
                         the registers are untouched.
