@@ -179,6 +179,17 @@ foreach inst [concat [list $divider] $divider_cells] {
     place_near $inst $x $y
 }
 
+# Size up the cfg_clk source path
+# Synthesis leaves the divider and the inverter behind it at their smallest,
+# which made the path from the first tap to the cfg_clk buffer 213 ps long
+# at SS, most of the register side's insertion delay.
+$divider swapMaster [$db findMaster SDFHx4_ASAP7_75t_L]
+foreach inst $divider_cells {
+    if {[string match INV* [[$inst getMaster] getName]]} {
+        $inst swapMaster [$db findMaster INVx3_ASAP7_75t_L]
+    }
+}
+
 # Move each clock gate to the centroid of its registers
 # The placer leaves a gate near its enable logic, up to 80 um from the
 # registers that it clocks, and that length comes on top of its branch.
@@ -210,10 +221,36 @@ for {set i 1} {$i < [llength $clock_path]} {incr i} {
     if {[llength $others] > 0} {
         set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $others \
             -buffer_name divider_load -net_name divider_load]
+        lassign [center $next $dbu] x y
+        place_near [sta::sta_to_db_inst $buffer] $x [expr {$y + 0.27}]
         set_dont_touch $buffer
         puts "cts: [llength $others] data loads of the cfg_clk path moved behind [get_full_name $buffer]"
     }
 }
+
+# Balance the test clock path against the divider
+# In scan shift the test clock mux passes the first tap straight to the
+# register side, which then clocked some 210 ps ahead of its functional
+# timing, and hold from the register side into the tap banks missed in that
+# mode alone. Buffers on the mux's test input make up the divider path's
+# delay at SS, to within half a buffer.
+set test_pin [sta::db_to_sta_pin [$test_mux findITerm A1]]
+set cfg_pin [sta::db_to_sta_pin [$test_mux findITerm B1]]
+lassign [center $test_mux $dbu] mux_x mux_y
+set_propagated_clock [all_clocks]
+for {set count 0} {$count < 24} {incr count} {
+    estimate_parasitics -placement
+    set gap [expr {[get_property $cfg_pin arrival_max_rise] - [get_property $test_pin arrival_max_rise]}]
+    if {$gap < 8.0} {
+        break
+    }
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $test_pin] \
+        -buffer_name test_clock_delay -net_name test_clock_delay]
+    place_near [sta::sta_to_db_inst $buffer] [expr {$mux_x - 1.0 - 0.5 * $count}] [expr {$mux_y + 0.54}]
+    set_dont_touch $buffer
+}
+unset_propagated_clock [all_clocks]
+puts [format "cts: %d buffers on the test clock path, %.1f ps short of the divider path" $count $gap]
 
 # Legalize, then fix the trunk
 detailed_placement

@@ -12,7 +12,7 @@ report_worst_slack -min
 report_tns
 
 # Repair setup and hold at both corners
-# Hold is padded to 10 ps here, twice the margin of the repair after global
+# Hold is padded to 20 ps here, above the 15 ps of the repair after global
 # routing, because placement estimates miss the routed clock by more.
 repair_timing -setup_margin 0 -hold_margin 20 -repair_tns 100 -verbose
 
