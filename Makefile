@@ -17,7 +17,7 @@ SDC_FUNC = constraints/ccf_func.sdc
 include tools/flow.mk
 include tools/layout.mk
 
-.PHONY: all synth floorplan place cts route final check_floorplan vt_mix picture timing FORCE
+.PHONY: all synth floorplan place cts route final check_floorplan vt_mix picture layout_picture timing FORCE
 all: place
 
 # Inputs of each stage, hashed by content
@@ -127,6 +127,11 @@ timing: $(STAMPS)/place.done
 
 picture: $(STAMPS)/place.done
 	CCF_DEF=$(RESULTS)/3_place.def CCF_PNG=$(BUILD)/place.png FLOW_HOME=$(FLOW_HOME) \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+
+# Routed picture of the documents, written from the final DEF
+layout_picture: $(STAMPS)/final.done
+	CCF_DEF=$(BUILD)/final/ccf.def CCF_PNG=doc/images/ccf_layout.png CCF_RESOLUTION=0.275 FLOW_HOME=$(FLOW_HOME) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
 
 SLOW_LIBS = $(foreach vt,L SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*)) \

@@ -112,9 +112,10 @@ at the next slot start.
 Power
 -----
 
-The supply pins, VDD and VSS, are on M9. The block's grid is an M8 and M9 mesh
-above M5 and M6 straps and the M1 and M2 rails. Connect the chip's grid to the
-M9 pins along the whole block. Signals inside the block use M1 to M7.
+The supply pins, VDD and VSS, are on M9, at a 12 µm pitch for each rail. The
+block's grid is an M8 and M9 mesh above M5, M6 and M7 straps and the M1 and
+M2 rails, and the SRAMs have straps of their own. Connect the chip's grid to
+the M9 pins along the whole block. Signals inside the block use M1 to M7.
 
 The block holds its own static drop within 3% per rail, measured from its M9
 pins at the workload's power. The drop of the chip's grid down to those pins

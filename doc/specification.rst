@@ -613,6 +613,14 @@ to the ``cfg_clk`` sinks (clock to output, the generated-clock cell, the test
 mux and two tree levels) would end past the 450 ps limit. From the first tap,
 the divider has about 250 ps to receive its clock.
 
+The divider is an SDFHx4 and the inverter behind it an INVx3, placed beside
+the first tap, so that ``cfg_clk`` reaches its sinks at about the time
+``core_clk`` reaches the core sinks. In scan shift the test clock mux passes
+the first tap to the register side. A short chain of buffers on the mux's test
+input makes up the divider path's delay at SS, so that the register side keeps
+its functional timing against the core in both modes and the hold repair of
+the functional mode also serves scan shift.
+
 ============================  ===========
 Figure at SS                  Target
 ============================  ===========
@@ -629,10 +637,27 @@ divider apart.
 Power grid
 ----------
 
-The grid uses the ASAP7 M1 and M2 rails, M5 and M6 straps where the macros and
-the drop need them, and an M8 and M9 mesh that carries the supply pins.
-Signals stay on M1 to M7. The static drop must stay within 3% of 0.63 V
-(19 mV) on each rail at the workload's power.
+Each layer of the grid crosses the one below it, from the M1 and M2 rails up
+to the M8 and M9 mesh that carries the supply pins. Signals stay on M1 to M7.
+The static drop must stay within 3% of 0.63 V (19 mV) on each rail at the
+workload's power.
+
+=====  ===========  ============  ======================================
+Layer  Width (µm)   Pitch (µm)    Role
+=====  ===========  ============  ======================================
+M1/M2  0.018        row           rails
+M5     0.12         10.8          straps across the rails
+M6     0.288        10.8          straps across M5
+M7     0.544        21.6          straps across M6, 7.5% of M7's tracks
+M8     1.6          12.0          mesh
+M9     1.6          12.0          mesh and supply pins
+=====  ===========  ============  ======================================
+
+The SRAMs' supply pins run along M4 across the whole macro. Each macro has
+its own M5 straps at a 2.16 µm pitch, which keep 1.2 µm clear of the signal
+pins at either side edge, and its own M6 and M7 straps at a 5.4 µm pitch up to
+the M8 mesh. The M6 to M7 cuts are spaced at 78 nm and the M8 to M9 cuts at
+114 nm, because the default spacing breaks the kit's via rules.
 
 The macros' Liberty gives 1.345 pJ on each clock edge, which is 3.8 mW for a
 macro clocked every cycle (estimate, typical-only model). That is above the

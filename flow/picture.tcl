@@ -9,5 +9,9 @@ read_lef $platform/lef/fakeram7_64x256.lef
 read_def $::env(CCF_DEF)
 
 # Draw cells, macros and pins without the power grid
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set resolution 0.1
+if {[info exists ::env(CCF_RESOLUTION)]} {
+    set resolution $::env(CCF_RESOLUTION)
+}
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(CCF_PNG)
