@@ -62,7 +62,7 @@ module ccf_tb;
   string test_name = "workload";
   int seed = 1;
   bit trace = 0;
-  longint watchdog_cycles = 60000;
+  longint watchdog_cycles = 80000;
 
   logic core_clk = 0;
   longint cycle = 0;
@@ -823,6 +823,7 @@ module ccf_tb;
     input_beat_t beat;
     int          pause_before;
     bit          stall_output;
+    bit          immediate;
   } source_entry_t;
 
   source_entry_t source_queue[$];
@@ -855,6 +856,10 @@ module ccf_tb;
         offer = 1;
       else if (source_mode == SOURCE_RANDOM)
         offer = random_range(99, 0) < random_pct;
+
+      // offer a directed beat in the cycle after the previous one, whatever the rate
+      if (source_queue.size() > 0 && source_queue[0].immediate)
+        offer = 1;
       if (source_queue.size() > 0 && source_queue[0].pause_before > 0) begin
         source_queue[0].pause_before--;
         offer = 0;
@@ -862,7 +867,7 @@ module ccf_tb;
       if (offer && source_queue.size() > 0) begin
         presented = source_queue.pop_front();
         holding = 1;
-        if (source_mode == SOURCE_RATE)
+        if (source_mode == SOURCE_RATE && rate_credit >= rate_den)
           rate_credit -= rate_den;
         if (presented.stall_output || (predict_errors && model.would_error(presented.beat.chain, presented.beat.slot_start)))
           out_force_low = 24;
@@ -928,11 +933,13 @@ module ccf_tb;
     return item;
   endfunction
 
-  function automatic void push_beat(input_beat_t item, int pause_before = 0, bit stall_output = 0);
+  function automatic void push_beat(input_beat_t item, int pause_before = 0, bit stall_output = 0,
+                                    bit immediate = 0);
     source_entry_t entry;
     entry.beat = item;
     entry.pause_before = pause_before;
     entry.stall_output = stall_output;
+    entry.immediate = immediate;
     source_queue.push_back(entry);
   endfunction
 
@@ -1529,6 +1536,7 @@ module ccf_tb;
     wait_source_empty();
     wait_drained();
     expect_status(SYNCED | PRIMED, SYNCED | PRIMED);
+    run_restart_sweep();
   endtask
 
   task automatic run_gains();
@@ -1560,6 +1568,7 @@ module ccf_tb;
       fail("second swap not taken at round 3");
     note($sformatf("%0d output beats checked across the swap", outputs_seen));
     run_abort_sweep();
+    run_first_tap_sweep();
   endtask
 
   task automatic run_axi();
@@ -1742,6 +1751,7 @@ module ccf_tb;
     presented.beat = item;
     presented.pause_before = 0;
     presented.stall_output = 0;
+    presented.immediate = 0;
     holding = 1;
     in_valid = 1;
     in_data = item.data;
@@ -1935,6 +1945,80 @@ module ccf_tb;
     end
     wait_drained();
     note($sformatf("%0d order errors swept across a block, first blocks after each exact", order_errors_seen));
+  endtask
+
+  function automatic void push_wrong_chain(int pause_before = 0, bit immediate = 0);
+    input_beat_t item;
+    item = next_beat();
+    item.chain = (item.chain + 7) % CHAINS;
+    push_beat(item, pause_before, 0, immediate);
+  endfunction
+
+  // order errors a few beats into a round that starts on an idle sequencer, while the tap word of its
+  // first block may be on its way, each followed by a slot start of another gain state
+  task automatic run_first_tap_sweep();
+    input_beat_t item;
+    int errors_before;
+    slot_rounds = 2;
+    errors_before = order_errors_seen;
+    for (int step = 2; step <= 4; step++) begin
+
+      // end the stream, then start a round once the sequencer has finished the written rounds
+      push_wrong_chain();
+      gen_next_slot();
+      item = next_beat();
+      item.gain = 2;
+      push_beat(item, 700);
+
+      // break the round at beat step, with back-to-back beats from its slot start
+      for (int beat = 1; beat < step; beat++)
+        push_beat(next_beat(), 0, 0, 1);
+      push_wrong_chain(0, 1);
+
+      // resynchronize on a slot start whose block takes the other gain state
+      gen_next_slot();
+      item = next_beat();
+      item.gain = 1;
+      push_beat(item);
+      push_beats(LAG_BEATS + 2 * CHAINS - 1);
+      wait_source_empty();
+      note($sformatf("order error at beat %0d of a round started on an idle sequencer", step));
+    end
+    wait_drained();
+    if (order_errors_seen - errors_before != 6)
+      fail($sformatf("%0d order errors in the first block sweep, expected 6", order_errors_seen - errors_before));
+    note("3 streams whose discarded first round had read its first tap word checked");
+  endtask
+
+  // a slot start right behind an order error, whose last good beat is a round's first beat, swept
+  // over the first cycles of the sequencer's next round, which reads history from the same buffer
+  task automatic run_restart_sweep();
+    int errors_before;
+    predict_errors = 0;
+    slot_rounds = 2;
+    errors_before = order_errors_seen;
+
+    // start a stream of two full rounds
+    push_wrong_chain();
+    gen_next_slot();
+    push_beats(2 * ROUND_BEATS);
+    for (int pause = 0; pause < 6; pause++) begin
+
+      // send the next round's first beat, a wrong chain and a slot start back to back
+      push_beat(next_beat(), pause, 0, 1);
+      push_wrong_chain(0, 1);
+      gen_next_slot();
+      push_beat(next_beat(), 0, 0, 1);
+
+      // run the new stream past the release of its first beat
+      push_beats(2 * ROUND_BEATS - 1);
+      wait_source_empty();
+      note($sformatf("slot start behind an order error, round start %0d cycles after the last beat of a round", pause + 1));
+    end
+    wait_drained();
+    if (order_errors_seen - errors_before != 7)
+      fail($sformatf("%0d order errors in the restart sweep, expected 7", order_errors_seen - errors_before));
+    note("6 streams started in the cycle after an order error checked");
   endtask
 
   task automatic stop_source();
