@@ -170,6 +170,30 @@ A second review of the plan
        are not delivered.
      - ``errors``
 
+Found by the testbench
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T-1
+     - A slot start taken in the cycle after a wrong chain beat goes to the
+       input buffer of the last beat before the error when that beat is on
+       chain 0, 4, 8 or 12, because the round number runs on. If that beat
+       still waits for history reads, the two writes meet in the hold
+       register, which kept the discarded round's write and dropped the new
+       stream's first beat.
+     - serious
+     - The new write takes the place of the waiting one. The hold register
+       assertion allows this only in a new stream's first round.
+     - ``errors``
+
 Wording of the plan
 -------------------
 

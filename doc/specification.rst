@@ -11,8 +11,11 @@ the same name. It holds about 80,000 cells and 14 SRAM macros.
 
 What you see at the ports and in the registers is given in the Thirlmere-CCF
 interface. This page gives the structure behind it, the floorplan and the
-clocking, and the budgets that sign-off holds the block to. RTL freeze is not
-yet declared, so the outline is not yet part of the locked limits.
+clocking, and the budgets that sign-off holds the block to.
+
+The RTL is frozen at commit ``7ef250c``. From then on an RTL change needs a
+reason from a sign-off report, a review finding or a failing test, which its
+commit and run record give.
 
 TAPS, the number of complex taps per chain, is a parameter from 3 to 8. It is
 set at the first synthesis to bring the block nearest 80,000 cells, and the RTL
@@ -84,7 +87,9 @@ The write hold register resolves it:
   waits in the hold register for at most one cycle.
 
 No other write ever waits, and the hold register never makes ``in_ready``
-fall. The sequencer asserts both bounds. The input may not start round r+2
+fall. After a resynchronization, though, the new stream's first beat can reach
+a buffer in which a write of the discarded round still waits. The new write
+then takes its place, and the discarded write is dropped. The sequencer asserts both bounds. The input may not start round r+2
 before the sequencer has finished reading round r. The first output guard
 below implies this, so it needs no guard of its own.
 
@@ -552,8 +557,8 @@ cells and macros the width is √(1.6·A/0.62) and the height is the width
 divided by 1.6. The macros take 11,540 µm² (twelve 256x64 macros of
 16.72 × 42 µm and two 64x256 macros of 33.25 × 46.8 µm). The planning estimate
 of about 10,000 µm² of cells gives 236 × 147 µm. The final figures are given by
-the first synthesis, see the run records. The outline is then fixed
-at RTL freeze.
+the first synthesis, see the run records. With 40,114 cells the outline is
+219.51 × 137.43 µm (30,167 µm², 1.597:1), and it is fixed from RTL freeze on.
 
 ::
 

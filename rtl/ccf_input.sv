@@ -228,7 +228,10 @@ module ccf_input (
   assign write_same = hold_valid & (hold_macro == write_macro);
   assign write_go = write_valid & ~ib_rd_en[write_macro] & ~write_same;
   assign write_to_hold = write_valid & ~write_go;
-  assign hold_load = write_to_hold & (hold_go | ~hold_valid);
+
+  // A new write can meet a write that still waits only when the waiting one belongs to a round that a
+  // resynchronization has discarded, so the new write takes its place in the hold register.
+  assign hold_load = write_to_hold;
   assign hold_overflow = write_to_hold & hold_valid & ~hold_go;
 
   always_ff @(posedge clk) begin
@@ -376,8 +379,8 @@ module ccf_input (
   // Check the hold register
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!hold_overflow)
-      else $error("input hold register overflow: a second write met a waiting write");
+      assert (!hold_overflow || write_first)
+      else $error("input hold register overflow: a second write met a waiting write outside a new stream's first round");
       if (hold_valid & ~hold_go)
         assert (hold_wait < 3'(HOLD_WAIT_LIMIT))
         else $error("held write to input buffer %0d waited more than %0d cycles", hold_macro, HOLD_WAIT_LIMIT);
