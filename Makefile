@@ -118,8 +118,8 @@ check_floorplan: $(STAMPS)/place.done
 	scripts/check_floorplan --def $(RESULTS)/3_place.def --netlist $(SYNTH_DIR)/ccf.v \
 	    --config flow/config.mk --platform $(PLATFORM_DIR)
 
-vt_mix: $(STAMPS)/synth.done
-	scripts/vt_mix $(SYNTH_DIR)/ccf.v
+vt_mix: $(STAMPS)/final.done
+	scripts/vt_mix $(BUILD)/final/ccf.v
 
 timing: $(STAMPS)/place.done
 	CCF_LIBS='$(SLOW_LIBS)' CCF_ODB=$(RESULTS)/3_place.odb CCF_STAGE_SDC=$(RESULTS)/3_place.sdc \

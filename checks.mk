@@ -58,6 +58,7 @@ project_checks:
 ci:
 	$(MAKE) model_tests
 	$(MAKE) mutants
+	$(MAKE) coverage
 	$(MAKE) early_synth
 	$(MAKE) final
 	$(MAKE) early
