@@ -13,7 +13,7 @@ What you see at the ports and in the registers is given in the Thirlmere-CCF
 interface. This page gives the structure behind it, the floorplan and the
 clocking, and the budgets that sign-off holds the block to.
 
-The RTL is frozen at commit ``7ef250c``. From then on an RTL change needs a
+The RTL is frozen at commit ``bec4ac4``. From then on an RTL change needs a
 reason from a sign-off report, a review finding or a failing test, which its
 commit and run record give.
 
@@ -557,8 +557,9 @@ cells and macros the width is √(1.6·A/0.62) and the height is the width
 divided by 1.6. The macros take 11,540 µm² (twelve 256x64 macros of
 16.72 × 42 µm and two 64x256 macros of 33.25 × 46.8 µm). The planning estimate
 of about 10,000 µm² of cells gives 236 × 147 µm. The final figures are given by
-the first synthesis, see the run records. With 40,114 cells the outline is
-219.51 × 137.43 µm (30,167 µm², 1.597:1), and it is fixed from RTL freeze on.
+the first synthesis, see the run records. With the 40,145 cells of the frozen
+RTL the outline is 219.56 × 137.43 µm (30,175 µm², 1.598:1), and it is fixed
+from RTL freeze on.
 
 ::
 

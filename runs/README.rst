@@ -18,4 +18,6 @@ Run  Record                                      Stage      WNS (ps)  TNS (ps)  
 5    Congestion at the neck of the middle band   route      \-        \-        \-        0 to 4    0      \-
 6    Hold buffers after global routing           final      +58.5     0         +4.7      4         0      18,974
 7    First sign-off runs                         sign-off   +25.6     0         -40.8     4         2,862  19,130
+8    Power grid and the cfg_clk source path      sign-off   +42.2     0         +8.8      0         0      19,092
+9    RTL freeze and the recorded sign-off        sign-off   +50.1     0         +8.9      0         0      19,145
 ===  ==========================================  =========  ========  ========  ========  ========  =====  ======
