@@ -558,8 +558,15 @@ divided by 1.6. The macros take 11,540 µm² (twelve 256x64 macros of
 16.72 × 42 µm and two 64x256 macros of 33.25 × 46.8 µm). The planning estimate
 of about 10,000 µm² of cells gives 236 × 147 µm. The final figures are given by
 the first synthesis, see the run records. With the 40,145 cells of the frozen
-RTL the outline is 219.56 × 137.43 µm (30,175 µm², 1.598:1), and it is fixed
-from RTL freeze on.
+RTL the outline is 219.56 × 137.43 µm (30,175 µm², 1.598:1), snapped to whole
+rows and sites inside a 2.16 µm margin.
+
+From RTL freeze on, the outline is a fixed figure of the floorplan and no
+longer follows synthesis, so the pins and the die stay where the chip expects
+them. The die is 219.564 × 137.430 µm and the core 215.244 × 133.110 µm, and
+the locked limits cap the die at 30,175 µm². A later netlist only moves the
+utilization, which the floorplan check reports for the current netlist and
+fails above 63%.
 
 ::
 
@@ -688,7 +695,8 @@ window                     cycle
 cells                      about 80,000 at the first synthesis, ceiling      sign-off
                            160,000
 Vt mix                     SLVT at most 32% of cells                         project script
-utilization                62% at the first floorplan                        project script
+utilization                62% at the first floorplan, at most 63% in the    project script
+                           fixed outline
 insertion, skew            380 ps, 450 ps through the divider, 60 ps         project clock report
 datapath latency           8 cycles (at most 10), every chain and tap set    RTL constant, testbench
 end-to-end latency         126 samples every chain, constant in cycles at    testbench on RTL and the

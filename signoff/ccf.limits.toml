@@ -95,3 +95,8 @@ min = 70.0
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# Die outline fixed at RTL freeze: 1.6:1 at 62% utilization of the first floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 30175
