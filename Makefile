@@ -113,12 +113,22 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash
 
 final: $(STAMPS)/final.done
 
+# Checks run on what is built, and with NO_BUILD=1 without remaking it, as a
+# planted fault in a copied build needs
+ifdef NO_BUILD
+PLACED :=
+ROUTED :=
+else
+PLACED = $(STAMPS)/place.done
+ROUTED = $(STAMPS)/final.done
+endif
+
 # Checks and reports on the placed design
-check_floorplan: $(STAMPS)/place.done
+check_floorplan: $(PLACED)
 	scripts/check_floorplan --def $(RESULTS)/3_place.def --netlist $(SYNTH_DIR)/ccf.v \
 	    --config flow/config.mk --platform $(PLATFORM_DIR)
 
-vt_mix: $(STAMPS)/final.done
+vt_mix: $(ROUTED)
 	scripts/vt_mix $(BUILD)/final/ccf.v
 
 timing: $(STAMPS)/place.done
@@ -138,3 +148,7 @@ SLOW_LIBS = $(foreach vt,L SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_
     $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 include checks.mk
+
+# Run a script of the layout tool from the project's root, as a planted fault's build step does
+layout_script:
+	FLOW_HOME=$(FLOW_HOME) $(LAYOUT_CMD) $(SCRIPT)

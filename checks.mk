@@ -37,12 +37,23 @@ flow_checks: $(STAMPS)/final.done
 	    --only lock,constrained,sdc,exceptions,macros,grid,routing,slack --out $(SIGNOFF_OUT)/flow
 
 # Project scripts for the targets that sign-off does not measure
-clock_report: $(STAMPS)/final.done
+clock_report: $(ROUTED)
 	@mkdir -p $(CHECK_OUT)
 	CCF_LAYOUT=$(RESULTS)/6_final.odb CCF_SDC=$(SDC_FUNC) CCF_SPEF=$(RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
 	    $(LAYOUT_CMD) scripts/clock_report.tcl | tee $(CHECK_OUT)/clock_report.txt
 
-scan_check: $(STAMPS)/final.done
+# Clock gating per unit, with the power of the last sign-off run where one exists
+# The power rows must match the netlist instance for instance, so point
+# GATING_POWER at the run of this layout when both sign-off folders exist.
+GATING_POWER ?= $(lastword $(wildcard $(SIGNOFF_OUT)/final/power/instances.tsv $(SIGNOFF_OUT)/ccf/power/instances.tsv))
+
+.PHONY: gating_report
+gating_report: $(ROUTED)
+	@mkdir -p $(CHECK_OUT)
+	scripts/gating_report $(FINAL)/ccf.v $(if $(GATING_POWER),--power $(GATING_POWER)) \
+	    | tee $(CHECK_OUT)/gating_report.txt
+
+scan_check: $(ROUTED)
 	tools/sim_scan.sh $(FINAL)/ccf.v $(CHECK_OUT)/scan
 
 xcheck:
@@ -52,7 +63,7 @@ equivalence: $(STAMPS)/final.done
 	$(EQUIV_CMD) $(FINAL)/ccf.v
 
 project_checks:
-	scripts/project_checks vt_mix check_floorplan clock_report scan_check xcheck
+	scripts/project_checks vt_mix check_floorplan clock_report gating_report scan_check xcheck
 
 # Continuous integration: the bench, the flow through routing and its checks
 ci:
@@ -64,7 +75,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) flow_checks
 	$(MAKE) equivalence
-	scripts/project_checks vt_mix check_floorplan clock_report scan_check xcheck
+	scripts/project_checks vt_mix check_floorplan clock_report gating_report scan_check xcheck
 
 # Full sign-off from a clean build
 signoff: final

@@ -332,6 +332,99 @@ which the budget allows for.
 ``core_clk`` cycle that ends on a ``cfg_clk`` rising edge, so a master outside
 can align to ``cfg_clk``, and it stays low while ``cfg_clk`` is stopped.
 
+Clock gating
+^^^^^^^^^^^^
+
+A register that holds its value for many cycles is clocked through a clock
+gate (``ccf_clock_gate``) in its own unit. The datapath follows the word bit.
+The window shifts on ``win_shift``, and in each lane and product group the
+registers of edges 3 to 6 have one gate for each edge, enabled by the word bit
+as it moves down the pipeline (``word_valid``, then ``stage_valid``). The
+active tap registers load through a gate on ``load_armed``, the registered
+``tap_load``, and the output buffer write data through a gate on
+``round_enable``. At the ports the input register is clocked only by a taken
+beat (``port_take``), and the output register only when a beat moves to the
+port (``out_load``). Every gate takes ``scan_en`` on its test enable, so every
+flop is clocked in ``shift``.
+
+The figures below come from ``make gating_report`` on the layout of commit
+``a3b7fe3``. The report follows the clock pin of every flop through the clock
+tree to a clock gate or to the clock root, and counts each flop in its own
+unit. It fails on a clock pin that it cannot trace, on a gate that drives
+nothing, and on a unit that has an enable in this table but no flop behind a
+gate.
+
+===============  ================================================  =====  =======  =====
+Unit             Enable of its clock gates                         Gated  Ungated  Gates
+===============  ================================================  =====  =======  =====
+(top)            ``port_take``                                     71     2        1
+``u_clocks``     none                                              0      24       0
+``u_regs``       none                                              0      284      0
+``u_input``      ``take``, ``hold_load``                           128    61       2
+``u_sequencer``  none                                              0      281      0
+``u_taps``       none                                              0      511      0
+``u_window``     ``win_shift``                                     288    1        1
+``u_lane0``      ``load_armed``, ``word_valid``, ``stage_valid``   2350   8        10
+``u_lane1``      ``load_armed``, ``word_valid``, ``stage_valid``   2350   8        10
+``u_round``      ``round_enable``                                  64     0        1
+``u_output``     ``data_valid`` for each FIFO entry, ``out_load``  345    79       5
+total                                                              5596   1259     30
+===============  ================================================  =====  =======  =====
+
+The flops left on the free-running clock are these:
+
+===============  ==============================================================
+Unit             Ungated flops
+===============  ==============================================================
+(top)            ``beat_valid`` and ``in_ready``, which are written in every
+                 cycle
+``u_clocks``     the divider, the reset synchronizers and the reset sequencing,
+                 which must see every ``core_clk`` edge
+``u_regs``       the AXI4-Lite slave, its handshake and the staging registers
+                 on the half-rate ``cfg_clk``, whose enables are open items
+``u_input``      the order check, the write address and the hold control,
+                 which move on nearly every beat
+``u_sequencer``  the read schedule and the delay line of the output buffer
+                 write controls (``addr_pipe``), which shift in every cycle,
+                 and the gain and bank tag store, an open item
+``u_taps``       the bank controls and the tap read tracking, which change on
+                 every tap read, and the next-tap register and the read
+                 capture, open items
+``u_window``     ``word_valid``, the word bit itself
+``u_lane0``,     ``load_armed`` and ``stage_valid``, the enables of the lane's
+``u_lane1``      gates
+``u_output``     the priming count, the credits and the read-out pipeline,
+                 which run in every cycle of the read-out
+===============  ==============================================================
+
+The 14 SRAM clock pins are not behind a clock gate either. Their power is the
+estimate given in Power grid.
+
+Open items
+""""""""""
+
+Synthesis kept an enable, as a select in front of the flop, on 1001 of the
+ungated flops. A clock gate could replace each of these selects, but the RTL
+is frozen, so they stay as they are. The table gives the power of each group at
+the workload, from the power run of sign-off on the same layout at the typical
+corner. It adds the flops' own power and their share of the clock tree, in
+which each buffer's power is split equally among the sinks below it. Together
+these flops draw 2.29 mW of the block's 78.0 mW. A gate saves a group's clock
+power only in the cycles in which its enable is low, and costs about 2 µW of
+its own, so the figures bound what gating the group can gain.
+
+==========================  ======================================  =====  ==========
+Register                    Enable                                  Flops  Power (mW)
+==========================  ======================================  =====  ==========
+``u_taps/next_taps``        ``read_ready``, once in each block      288    0.760
+``u_taps/tap_rdata``        capture of a shadow read command        192    0.514
+``u_regs/stage``            staging write, or a shadow read's data  192    0.253
+``u_sequencer/gain_store``  ``row0_valid``                          64     0.158
+``u_sequencer/tag_store``   ``row0_valid``                          32     0.078
+74 other registers                                                  233    0.523
+total                                                               1001   2.286
+==========================  ======================================  =====  ==========
+
 Resets
 ------
 
