@@ -7,7 +7,7 @@ CHECK_OUT = $(BUILD)/checks
 FINAL = $(BUILD)/final
 
 .PHONY: bench mutants coverage early early_synth flow_checks clock_report scan_check xcheck \
-    equivalence project_checks signoff ci handoff model_tests
+    equivalence project_checks signoff ci handoff model_tests worst_paths
 
 # Testbench, mutants and coverage on the RTL
 bench:
@@ -82,6 +82,30 @@ signoff: final
 	$(SIGNOFF) run signoff/ccf.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) equivalence
 	scripts/project_checks vt_mix check_floorplan clock_report scan_check xcheck
+
+# Worst paths and endpoint margins of a sign-off run, one mode and corner in
+# each timer session
+# The open timer runs these reports. The layout tool takes the reference pin
+# of the port budgets at the opposite corner of its arrival, so its port
+# slacks differed from sign-off by up to 35 ps on the same layout.
+SIGNOFF_RUN ?= build/signoff/release
+PATHS_OUT ?= $(CHECK_OUT)/paths
+PATHS_COUNT ?= 10
+PATHS_TABLES ?= runs/r10_worst_paths_tables.rst
+PATHS_TIMER ?= openroad -no_splash -no_init -exit
+
+worst_paths:
+	@mkdir -p $(PATHS_OUT)
+	for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    echo "worst_paths: $$mode at $$corner"; \
+	    CCF_MODE=$$mode CCF_CORNER=$$corner CCF_PATHS=$(PATHS_COUNT) CCF_OUT=$(PATHS_OUT)/$${mode}_$$corner \
+	    CCF_LAYOUT=$(SIGNOFF_RUN)/layout/final.def CCF_SPEF=$(SIGNOFF_RUN)/parasitics/$$corner.spef \
+	    CCF_LIBERTY_COPIES=$(SIGNOFF_RUN)/liberty CCF_SDC=constraints/ccf_$$mode.sdc FLOW_HOME=$(FLOW_HOME) \
+	    $(PATHS_TIMER) scripts/path_report.tcl 2>&1 | tee $(PATHS_OUT)/$${mode}_$$corner.log | grep '^path_report:'; \
+	  done; \
+	done
+	scripts/path_summary --paths $(PATHS_OUT) --signoff $(SIGNOFF_RUN) --count $(PATHS_COUNT) --output $(PATHS_TABLES)
 
 # Hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC
 # Each corner's timing model is written in a session of its own, from
