@@ -59,6 +59,16 @@ scan_check: $(ROUTED)
 xcheck:
 	tools/sim_xcheck.sh rtl $(CHECK_OUT)/xcheck
 
+# Latency of every chain around the workload's tap swap, on the routed netlist
+# and on the RTL, which must print the same table
+.PHONY: latency
+latency: $(ROUTED)
+	@mkdir -p $(CHECK_OUT)/latency
+	tools/sim_latency.sh $(FINAL)/ccf.v $(CHECK_OUT)/latency/final | tee $(CHECK_OUT)/latency/final.log
+	tools/sim_latency.sh rtl $(CHECK_OUT)/latency/rtl | tee $(CHECK_OUT)/latency/rtl.log
+	diff $(CHECK_OUT)/latency/rtl/latency.txt $(CHECK_OUT)/latency/final/latency.txt
+	@echo "latency: PASS, the routed netlist and the RTL print the same table"
+
 equivalence: $(STAMPS)/final.done
 	$(EQUIV_CMD) $(FINAL)/ccf.v
 

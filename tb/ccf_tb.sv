@@ -57,6 +57,9 @@ module ccf_tb;
   // Input beats that in_ready may let through while the output is stalled
   localparam int STALL_SKID = 16;
 
+  // Samples of its own chain that arrive while a sample waits in the block
+  localparam int LAG_SAMPLES = 2 * LAG_BEATS / CHAINS;
+
   real period_ns = 0.709;
   real drive_delay;
   string test_name = "workload";
@@ -299,6 +302,20 @@ module ccf_tb;
   longint error_cycle = -100;
   int swap_beats[$];
   int slot_count = 0;
+
+  // end-to-end latency of each chain on either side of a tap swap, and output stalls
+  bit chain_measure = 0;
+  longint chain_beats[2][CHAINS] = '{default: '{default: 0}};
+  longint chain_first[2][CHAINS] = '{default: '{default: 0}};
+  longint chain_last[2][CHAINS] = '{default: '{default: 0}};
+  longint chain_min[2][CHAINS] = '{default: '{default: 0}};
+  longint chain_max[2][CHAINS] = '{default: '{default: 0}};
+  longint chain_samples_first[2][CHAINS] = '{default: '{default: 0}};
+  longint chain_samples_last[2][CHAINS] = '{default: '{default: 0}};
+  longint chain_samples_min[2][CHAINS] = '{default: '{default: 0}};
+  longint chain_samples_max[2][CHAINS] = '{default: '{default: 0}};
+  longint out_ready_low_cycles = 0;
+  longint out_held_cycles = 0;
 
   localparam int CASE_WORDS = 8192;
 
@@ -682,6 +699,8 @@ module ccf_tb;
               delay_max = delay;
             measured++;
           end
+          if (chain_measure)
+            add_chain_latency(head, latency);
           if (file_compare) begin
             if (file_out_next >= file_out_count)
               fail("more output beats than the case file holds");
@@ -708,8 +727,12 @@ module ccf_tb;
     end
     hold_previous = out_valid === 1'b1 && !out_ready;
     payload_previous = out_payload();
-    if (out_ready !== 1'b1)
+    if (out_ready !== 1'b1) begin
       out_ready_low_cycle = cycle;
+      out_ready_low_cycles++;
+    end
+    if (out_valid === 1'b1 && out_ready !== 1'b1)
+      out_held_cycles++;
 
     // check that both streams are closed from the edge after the last transfer until the core has left reset
     if (judging && (core_low_edges > CORE_LAST_EDGE || (core_rst_n && cycle - core_release_cycle <= CORE_OPEN_EDGES))) begin
@@ -1367,6 +1390,88 @@ module ccf_tb;
                    latency_min, latency_max, delay_min, delay_max, measured));
   endfunction
 
+  // Add an output beat to its chain's latency, before or after the swap taken in traffic
+  // The latency in samples counts the samples of the chain taken after the beat, up to the edge that
+  // hands it over.
+  function automatic void add_chain_latency(output_beat_t head, longint latency);
+    int side;
+    int chain;
+    longint samples;
+    side = swap_beats.size() > 1 && head.index >= swap_beats[1];
+    chain = int'(head.chain);
+    if (head.stream != model.stream) begin
+      fail("output beat of an earlier stream in the chain latency");
+      return;
+    end
+    samples = 2 * ((model.index - 1 - head.index) / CHAINS);
+    if (chain_beats[side][chain] == 0) begin
+      chain_first[side][chain] = latency;
+      chain_min[side][chain] = latency;
+      chain_max[side][chain] = latency;
+      chain_samples_first[side][chain] = samples;
+      chain_samples_min[side][chain] = samples;
+      chain_samples_max[side][chain] = samples;
+    end
+    chain_last[side][chain] = latency;
+    chain_samples_last[side][chain] = samples;
+    if (latency < chain_min[side][chain])
+      chain_min[side][chain] = latency;
+    if (latency > chain_max[side][chain])
+      chain_max[side][chain] = latency;
+    if (samples < chain_samples_min[side][chain])
+      chain_samples_min[side][chain] = samples;
+    if (samples > chain_samples_max[side][chain])
+      chain_samples_max[side][chain] = samples;
+    chain_beats[side][chain]++;
+  endfunction
+
+  // Print the chain latency table and judge it
+  function automatic void print_chain_latency();
+    string side_name[2] = '{"before", "after"};
+    string row;
+    if (swap_beats.size() < 2) begin
+      fail("no swap taken in traffic for the chain latency");
+      return;
+    end
+    $display("LATENCY swap at input beat %0d, each side as beats, then first, last, min and max", swap_beats[1]);
+    for (int c = 0; c < CHAINS; c++) begin
+      row = $sformatf("LATENCY chain %2d", c);
+      for (int side = 0; side < 2; side++)
+        row = {row, $sformatf(" %s %4d beats %5d %5d %5d %5d cycles %4d %4d %4d %4d samples", side_name[side],
+                              chain_beats[side][c], chain_first[side][c], chain_last[side][c], chain_min[side][c],
+                              chain_max[side][c], chain_samples_first[side][c], chain_samples_last[side][c],
+                              chain_samples_min[side][c], chain_samples_max[side][c])};
+      $display("%s", row);
+    end
+    $display("LATENCY out_ready low in %0d cycles, output held in %0d cycles, input stalled in %0d cycles",
+             out_ready_low_cycles, out_held_cycles, stall_cycles);
+
+    for (int c = 0; c < CHAINS; c++) begin
+      for (int side = 0; side < 2; side++) begin
+        if (chain_beats[side][c] == 0)
+          fail($sformatf("chain %0d has no output beat %s the swap", c, side_name[side]));
+        else begin
+          if (chain_min[side][c] != chain_max[side][c])
+            fail($sformatf("chain %0d latency varies %s the swap, %0d to %0d cycles", c, side_name[side],
+                           chain_min[side][c], chain_max[side][c]));
+          if (chain_samples_min[side][c] != LAG_SAMPLES || chain_samples_max[side][c] != LAG_SAMPLES)
+            fail($sformatf("chain %0d latency %0d to %0d samples %s the swap, expected %0d", c, chain_samples_min[side][c],
+                           chain_samples_max[side][c], side_name[side], LAG_SAMPLES));
+        end
+      end
+      if (chain_beats[0][c] != 0 && chain_beats[1][c] != 0 && chain_min[1][c] != chain_min[0][c])
+        fail($sformatf("chain %0d latency differs across the swap, %0d cycles before and %0d after", c,
+                       chain_min[0][c], chain_min[1][c]));
+      if (chain_beats[0][c] != 0 && chain_min[0][c] != chain_min[0][0])
+        fail($sformatf("chain %0d latency %0d cycles before the swap, chain 0 %0d cycles", c, chain_min[0][c],
+                       chain_min[0][0]));
+    end
+    if (out_ready_low_cycles != 0)
+      fail($sformatf("out_ready low in %0d cycles of the run", out_ready_low_cycles));
+    if (out_held_cycles != 0)
+      fail($sformatf("output held in %0d cycles of the run", out_held_cycles));
+  endfunction
+
   // -------------------------------------------------------------------------
   // Runs
 
@@ -1377,6 +1482,7 @@ module ccf_tb;
     expect_status(SWAP_PENDING, SWAP_PENDING | ACTIVE_BANK | SYNCED);
     file_compare = 1;
     reset_measures();
+    chain_measure = 1;
     push_case_beats();
     rate_num = 7;
     rate_den = 10;
@@ -1400,8 +1506,10 @@ module ccf_tb;
     if (swap_beats.size() != 2 || swap_beats[0] != 0 || swap_beats[1] != case_params[6])
       fail("swaps not taken at the case's slot starts");
     expect_status(active_bits() | SYNCED | PRIMED, 32'h1f);
+    chain_measure = 0;
     print_latency();
     note($sformatf("%0d output beats compared with the Python model and the testbench reference", file_out_next));
+    print_chain_latency();
     $display("FIGURE stall_cycles %0d", stall_cycles);
     $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
     $display("FIGURE cycles %0d", cycle);
