@@ -50,3 +50,58 @@ reason = "the slave answers only OKAY or SLVERR, and no register drives these re
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
 reason = "registers are word aligned and no register field lies in byte 3"
+
+# Planted faults, one for each project script that stands for a target
+
+# Clock report: every clock buffer swapped for the smallest one
+[[fault]]
+name = "weak_clock_tree"
+build = "make layout_script SCRIPT=tests/cases/faults/weak_clock_tree.tcl"
+command = "make clock_report NO_BUILD=1"
+says = "clock_report: core_clk insertion"
+needs = ["build/flow/orfs/results/asap7/ccf/base/6_final.odb", "build/flow/orfs/results/asap7/ccf/base/6_final.spef"]
+
+# Vt mix: every LVT cell of the final netlist made SLVT
+[[fault]]
+name = "slvt_netlist"
+build = "sed -i 's/_ASAP7_75t_L /_ASAP7_75t_SL /' build/flow/final/ccf.v"
+command = "make vt_mix NO_BUILD=1"
+says = "vt_mix: FAIL, SLVT holds"
+needs = ["build/flow/final/ccf.v"]
+
+# Floorplan check: a die wider than the fixed outline
+[[fault]]
+name = "wide_die"
+build = "sed -i 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 240000 137430 ) ;/' build/flow/orfs/results/asap7/ccf/base/3_place.def"
+command = "make check_floorplan NO_BUILD=1"
+says = "check_floorplan: FAIL outline"
+needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/synth/ccf.v"]
+
+# Scan shift check: the first scan input of the netlist tied low
+[[fault]]
+name = "broken_scan_chain"
+build = "sed -i '0,/[.]SI([a-z_0-9]*)/s//.SI(1\\x27b0)/' build/flow/final/ccf.v"
+command = "make scan_check NO_BUILD=1"
+says = "sim_scan: FAIL: the simulation ended with status 1, broken chains: 1"
+needs = ["build/flow/final/ccf.v"]
+
+# Four-state reset check: the output buffer pop pointer left out of reset
+[[fault]]
+patch = "tests/cases/faults/pop_pointer_no_reset.patch"
+command = "make xcheck"
+says = "control outputs unknown after reset"
+
+# Gating report: the input write gate drives nothing
+[[fault]]
+name = "open_gated_clock"
+build = "sed -i '/u_input[/]u_write_gate[/]u_cell/,/;/ s/[.]GCLK([^)]*)/.GCLK(write_clk_open)/' build/flow/final/ccf.v"
+command = "make gating_report NO_BUILD=1 GATING_POWER="
+says = "gating_report: FAIL clock gate u_input/u_write_gate/u_cell drives nothing from GCLK"
+needs = ["build/flow/final/ccf.v"]
+
+# Chain latency: one chain a cycle later after the swap
+[[fault]]
+patch = "tests/cases/faults/late_chain_after_swap.patch"
+command = "make latency NO_BUILD=1"
+says = "chain 5 latency differs across the swap"
+needs = ["build/flow/final/ccf.v"]
