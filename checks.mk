@@ -7,7 +7,7 @@ CHECK_OUT = $(BUILD)/checks
 FINAL = $(BUILD)/final
 
 .PHONY: bench mutants coverage early early_synth flow_checks clock_report scan_check xcheck \
-    equivalence project_checks signoff ci handoff model_tests worst_paths
+    equivalence project_checks signoff ci handoff check_views model_tests worst_paths
 
 # Testbench, mutants and coverage on the RTL
 bench:
@@ -34,7 +34,7 @@ early: $(STAMPS)/place.done
 # signoff/pending lists what may still be open, so an unlisted miss fails.
 flow_checks: $(STAMPS)/final.done
 	$(SIGNOFF) run signoff/ccf.toml -j $(SIGNOFF_JOBS) \
-	    --only lock,constrained,sdc,exceptions,macros,grid,routing,slack --out $(SIGNOFF_OUT)/flow
+	    --only lock,constrained,sdc,exceptions,macros,grid,routing,slack,rebuilt --out $(SIGNOFF_OUT)/flow
 
 # Project scripts for the targets that sign-off does not measure
 clock_report: $(ROUTED)
@@ -73,9 +73,12 @@ equivalence: $(STAMPS)/final.done
 	$(EQUIV_CMD) $(FINAL)/ccf.v
 
 project_checks:
-	scripts/project_checks vt_mix check_floorplan clock_report gating_report scan_check xcheck
+	scripts/project_checks $(PROJECT_CHECKS)
 
-# Continuous integration: the bench, the flow through routing and its checks
+# Continuous integration: the bench, the flow through routing, the hand-off
+# views and the checks
+PROJECT_CHECKS = vt_mix check_floorplan clock_report gating_report scan_check xcheck latency check_views
+
 ci:
 	$(MAKE) model_tests
 	$(MAKE) mutants
@@ -83,15 +86,19 @@ ci:
 	$(MAKE) early_synth
 	$(MAKE) final
 	$(MAKE) early
+	$(MAKE) handoff
 	$(MAKE) flow_checks
 	$(MAKE) equivalence
-	scripts/project_checks vt_mix check_floorplan clock_report gating_report scan_check xcheck
+	scripts/project_checks $(PROJECT_CHECKS)
 
 # Full sign-off from a clean build
+# The hand-off views are built first, since sign-off compares the committed
+# ones with them.
 signoff: final
+	$(MAKE) handoff
 	$(SIGNOFF) run signoff/ccf.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) equivalence
-	scripts/project_checks vt_mix check_floorplan clock_report scan_check xcheck
+	scripts/project_checks $(PROJECT_CHECKS)
 
 # Worst paths and endpoint margins of a sign-off run, one mode and corner in
 # each timer session
@@ -118,18 +125,53 @@ worst_paths:
 	scripts/path_summary --paths $(PATHS_OUT) --signoff $(SIGNOFF_RUN) --count $(PATHS_COUNT) --output $(PATHS_TABLES)
 
 # Hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC
-# Each corner's timing model is written in a session of its own, from
-# constraints without the driving cells, which would count a port driver
-# into every arc of the model.
-HANDOFF = $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/handoff
 
-handoff: $(STAMPS)/final.done
+# Write one timing model, for one mode at one corner
+# Each model is written in a session of its own, with only that corner's
+# libraries loaded, from constraints without the driving cells, which would
+# count a port driver into every arc of the model.
+define timing_model
+	@echo "handoff: writing $(4).lib, $(1) mode at $(2)"
+	CCF_CORNER=$(2) CCF_ODB=$(RESULTS)/6_final.odb CCF_MODEL_SDC=$(HANDOFF)/ccf_$(1)_model.sdc \
+	    CCF_SPEF=$(HANDOFF)/ccf_$(3).spef CCF_MODEL=$(HANDOFF)/$(4).lib $(5) FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT_CMD) -threads $(FLOW_THREADS) flow/handoff.tcl > $(HANDOFF)/$(4).log
+endef
+
+handoff: $(ROUTED)
 	@mkdir -p $(HANDOFF)
-	grep -v set_driving_cell $(SDC_FUNC) > $(HANDOFF)/ccf_model.sdc
+
+	@# Extract each corner's parasitics as sign-off does, from the final DEF
 	for corner in SS FF; do \
-	    CCF_CORNER=$$corner CCF_ODB=$(RESULTS)/6_final.odb CCF_MODEL_SDC=$(HANDOFF)/ccf_model.sdc \
-	    CCF_HANDOFF=$(HANDOFF) FLOW_HOME=$(FLOW_HOME) $(LAYOUT_CMD) flow/handoff.tcl || exit 1; \
+	    echo "handoff: extracting the $$corner parasitics"; \
+	    lower=$$(echo $$corner | tr A-Z a-z); \
+	    CCF_CORNER=$$corner CCF_DEF=$(FINAL)/ccf.def CCF_SPEF=$(HANDOFF)/ccf_$$lower.spef FLOW_HOME=$(FLOW_HOME) \
+	        openroad -exit -no_init -threads $(FLOW_THREADS) flow/handoff_rc.tcl > $(HANDOFF)/ccf_$$lower.spef.log; \
 	done
-	cp $(FINAL)/ccf.gds $(HANDOFF)/ccf.gds
+
+	@# Timing models of both modes, and the abstract from the slow session
+	grep -v set_driving_cell constraints/ccf_func.sdc > $(HANDOFF)/ccf_func_model.sdc
+	grep -v set_driving_cell constraints/ccf_shift.sdc > $(HANDOFF)/ccf_shift_model.sdc
+	$(call timing_model,func,SS,ss,ccf_ss,CCF_LEF=$(HANDOFF)/ccf.lef)
+	$(call timing_model,func,FF,ff,ccf_ff)
+	$(call timing_model,shift,SS,ss,ccf_shift_ss)
+	$(call timing_model,shift,FF,ff,ccf_shift_ff)
+
+	@# Layout, netlist and constraints as built
+	cp $(FINAL)/ccf.gds $(FINAL)/ccf.v $(HANDOFF)/
 	cp constraints/ccf_func.sdc constraints/ccf_shift.sdc $(HANDOFF)/
 	@ls -l $(HANDOFF)
+
+# Interface timing of the hand-off views against flat timing of the layout
+# Sign-off's own timer runs both sides, because the layout tool takes the
+# reference register of a port budget at the other corner for outputs.
+# VIEWS can name another folder of views, such as one with a planted fault.
+VIEWS ?= $(HANDOFF)
+VIEWS_WORK ?= $(CHECK_OUT)/views
+VIEWS_TIMER ?= openroad -no_splash -no_init -exit -threads $(FLOW_THREADS)
+
+check_views: $(ROUTED)
+	@mkdir -p $(VIEWS_WORK)
+	CCF_TIMER='$(VIEWS_TIMER)' FLOW_HOME=$(FLOW_HOME) \
+	    scripts/check_views --views $(VIEWS) --spef $(HANDOFF) --def $(FINAL)/ccf.def \
+	    --work $(VIEWS_WORK) | tee $(VIEWS_WORK)/check_views.txt

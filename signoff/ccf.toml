@@ -105,3 +105,16 @@ patch = "tests/cases/faults/late_chain_after_swap.patch"
 command = "make latency NO_BUILD=1"
 says = "chain 5 latency differs across the swap"
 needs = ["build/flow/final/ccf.v"]
+
+# Hand-off views, committed and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/ccf.lef"
+built = "build/flow/handoff/ccf.lef"
+
+[[rebuilt]]
+committed = "views/ccf_ss.lib"
+built = "build/flow/handoff/ccf_ss.lib"
+
+[[rebuilt]]
+committed = "views/ccf_ff.lib"
+built = "build/flow/handoff/ccf_ff.lib"
