@@ -7,48 +7,73 @@ grid and scan chains. This page gives what you need to place one, connect it
 and bring it up. The behaviour at the ports is specified in the Thirlmere-CCF
 interface, and the structure behind it in the Thirlmere-CCF specification.
 
-Pins
-----
+Outline and pins
+----------------
 
-=================================================  ======  ====================  =================================
-Interface                                          Edge    Neighbour             Budget in ``func``
-=================================================  ======  ====================  =================================
-input stream (``in_*``)                            west    down-converter,       320 ps input and output delay on
-                                                           abutted               ``core_clk``, 4 fF load
-output stream (``out_*``)                          east    beamformer, across    355 ps input and output delay on
-                                                           a channel             ``core_clk``, 20 fF load
-AXI4-Lite (``s_axi_*``)                            south   register master       780 ps on ``cfg_clk``, 8 fF load
-``core_clk``, ``core_rst_n``, ``cfg_rst_n``,       south   clock spine, reset    resets asynchronous,
-``cfg_phase``                                              logic                 ``cfg_phase`` 355 ps
-``test_mode``, ``scan_en``, ``scan_in``,           north   test controller       3.0 ns in ``shift``
-``scan_out``
-=================================================  ======  ====================  =================================
+The block is 219.564 × 137.430 µm (30,175 µm²), fixed from RTL freeze, with
+the long side east to west. Every signal pin is on M4 (west and east edges)
+or M5 (north and south edges). Positions are pin centres, measured from the
+block's lower left corner.
 
-The clock and reset pins sit at the south-west corner, where the radio unit's
-clock spine ends, and the AXI pins lie along the south edge east of them. The
-budgets assume a BUFx4_ASAP7_75t_L driving every input (BUFx8_ASAP7_75t_L on
-``core_clk``) and 5 fF on the pins that the table does not load. The
-Liberty models carry the timing that the block sees at its pins, so you can
-time the chip with them instead of these budgets.
+=================================  =====  ======  =====  ======================
+Interface                          Pins   Edge    Layer  Range (µm)
+=================================  =====  ======  =====  ======================
+``core_clk``, ``core_rst_n``,      4      south   M5     x 3.180 to 14.124,
+``cfg_rst_n``, ``cfg_phase``                             ``core_clk`` at 3.180
+input stream (``in_*``)            73     west    M4     y 67.884 to 84.012
+output stream (``out_*``)          71     east    M4     y 50.988 to 68.364
+AXI4-Lite (``s_axi_*``)            106    south   M5     x 89.100 to 173.868
+``test_mode``, ``scan_en``,        34     north   M5     x 132.396 to 173.868
+``scan_in``, ``scan_out``
+=================================  =====  ======  =====  ======================
+
+The input stream edge faces the down-converter, which abuts the block, and
+the output stream edge faces the beamformer across a channel. The budgets
+that the block was closed to are these:
+
+=============================  ==============================================
+Interface                      Budget in ``func``
+=============================  ==============================================
+input stream                   320 ps input and output delay on ``core_clk``,
+                               4 fF load
+output stream                  355 ps input and output delay on ``core_clk``,
+                               20 fF load
+AXI4-Lite                      780 ps on ``cfg_clk``, 8 fF load
+``cfg_phase``                  355 ps on ``core_clk``
+resets                         asynchronous, 709 ps bound to the synchronizer
+test ports                     3.0 ns in ``shift``
+=============================  ==============================================
+
+The budgets assume a BUFx4_ASAP7_75t_L driving every input (BUFx8_ASAP7_75t_L
+on ``core_clk``) and 5 fF on the pins that the table does not load.
 
 Clock
 -----
 
 You drive ``core_clk`` at 1.41 GHz (709 ps) into the pin at the south-west
 corner. The block divides it by two for ``cfg_clk`` inside, so there is no
-second clock pin. The targets for the block's own tree at SS are:
+second clock pin. The divider is one flop (``u_clocks/div_q``), whose clock
+pin sits 34.7 ps after the pin at SS. ``cfg_clk`` leaves it through a clock
+mux that selects ``core_clk`` in scan shift.
 
-==================================  =========
-Figure                              Target
-==================================  =========
-``core_clk`` insertion              380 ps
-``cfg_clk`` insertion, through the  450 ps
+The clock report of the release run gives, at SS with the routed parasitics
+and the macros counted as sinks:
+
+=========================  ==========  ==========  =========  ======  ======
+Clock                      Sinks       Earliest    Latest     Skew    Target
+=========================  ==========  ==========  =========  ======  ======
+``core_clk``               6,584       235.2 ps    283.9 ps   48.7    380 ps
+``cfg_clk``, through the   284         281.8 ps    284.4 ps   2.6     450 ps
 divider
-skew in each clock                  60 ps
-==================================  =========
+=========================  ==========  ==========  =========  ======  ======
 
-The measured figures are in the clock report of the run records. Balance the
-chip's tree to the block's ``core_clk`` insertion, not to zero.
+The skew target is 60 ps in each clock. The earliest ``core_clk`` sink is the
+clock pin of an output buffer SRAM (``u_output/u_ob1/u_macro``) and the latest
+a lane register. Balance the chip's tree to the block's mean ``core_clk``
+insertion of 272.0 ps at SS, not to zero. The port budgets count from a
+register near that mean, whose clock arrives between 235.8 and 276.2 ps at SS
+(152.7 and 177.2 ps at FF), so the timing models already hold the block's
+tree.
 
 AXI master on ``core_clk``
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -112,48 +137,131 @@ at the next slot start.
 Power
 -----
 
-The supply pins, VDD and VSS, are on M9, at a 12 µm pitch for each rail. The
-block's grid is an M8 and M9 mesh above M5, M6 and M7 straps and the M1 and
-M2 rails, and the SRAMs have straps of their own. Connect the chip's grid to
-the M9 pins along the whole block. Signals inside the block use M1 to M7.
+The supply pins, VDD and VSS, are on M9 only. Each rail has 18 stripes,
+1.6 µm wide at a 12 µm pitch, running north to south from y 2.151 to
+135.279 µm. VDD stripes start at x 6.56 µm and VSS stripes at x 3.36 µm.
+Below them the block has an M8 mesh and M7, M6 and M5 straps down to the M1
+and M2 rails, and every SRAM has straps of its own. Connect the chip's grid to
+every M9 stripe along its whole length. M8 is blocked over the whole block,
+and signals inside it use M2 to M7.
 
-The block holds its own static drop within 3% per rail, measured from its M9
-pins at the workload's power. The drop of the chip's grid down to those pins
-adds to it, so the chip's grid must keep its own share of the supply budget.
-The power and IR report in the run records gives the block's power. The SRAM
-power in it rests on the typical-only macro Liberty and is an estimate.
+The block's own static drop is 1.56% on VDD and 1.85% on VSS at the
+workload, taken from its M9 pins as ideal sources. The limit is 3% per rail,
+so the drop of the chip's grid down to the pins must fit in what the chip's
+supply budget leaves after that.
+
+Power at the workload is 78.0 mW at the typical corner. The SRAMs take
+55.0 mW of it: 3.93 mW for each of the twelve 256x64 macros (input and output
+buffers) and 3.92 mW for each of the two 64x256 tap banks. Flops and their
+clock tree take 12.7 mW (see the clock gating table of the specification).
+The SRAM figures rest on the typical-only macro Liberty and are estimates.
 
 Scan
 ----
 
 The block has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]`` on
-the north edge. In shift you hold ``test_mode`` and ``scan_en`` high and run
-``core_clk`` at 100 MHz. ``test_mode`` then selects ``core_clk`` for the
-register side too, so one clock shifts every chain. The scan ports are timed
-with 3.0 ns of input and output delay in that mode. Outside scan shift
-``scan_out`` is 0. In functional operation tie ``test_mode`` and ``scan_en``
-low. The chain lengths are given in the run records.
+the north edge, with 428 or 429 flops each (6,855 in all). In shift you hold
+``test_mode`` and ``scan_en`` high and run ``core_clk`` at 100 MHz.
+``test_mode`` then selects ``core_clk`` for the register side too, so one
+clock shifts every chain. The scan ports are timed with 3.0 ns of input and
+output delay in that mode. Every clock gate takes ``scan_en`` on its test
+enable. Outside scan shift ``scan_out`` is 0. In functional operation tie
+``test_mode`` and ``scan_en`` low. Note that the chains invert at each flop,
+because the scan flop has only an inverted output, so a pattern generator
+must read the netlist rather than assume a plain shift register.
+
+Port timing from the views
+--------------------------
+
+The timing models hold the block's delays without on-chip variation. Time
+them as any other cell of the chip, with the chip's 5% late and early derate
+on their cell delays. Their setup and hold checks already carry the block's
+own derate. The AXI4-Lite arcs are on ``core_clk``, so the chip times them as
+two-cycle paths, as described under AXI master on ``core_clk``. ``test_mode``
+and ``scan_en`` have no arcs, because both modes hold them by case analysis,
+and the resets have setup arcs only.
+
+The view check times the interface from the models, derated so, with the
+budgets above, and compares it with flat timing of the routed block at the
+same corner. Worst slack in ps for each group, from the release run (see the
+run record of the hand-off views):
+
+===========================  =====  =======  =======  =======  =======
+Group                        Check  SS view  SS flat  FF view  FF flat
+===========================  =====  =======  =======  =======  =======
+input stream, inputs         setup  139.98   138.96   249.76   249.05
+input stream, inputs         hold   74.55    75.10    26.39    26.94
+``in_ready``                 setup  213.59   214.52   289.51   290.19
+``in_ready``                 hold   116.96   116.26   60.74    60.20
+``out_ready``                setup  53.11    50.08    178.31   176.64
+``out_ready``                hold   58.08    57.42    20.68    20.57
+output stream, outputs       setup  144.22   145.21   237.60   238.35
+output stream, outputs       hold   112.36   111.46   56.46    55.81
+AXI4-Lite, inputs            setup  168.88   185.62   370.12   379.45
+AXI4-Lite, inputs            hold   27.05    41.35    9.77     17.43
+AXI4-Lite, outputs           setup  425.89   415.62   502.99   497.71
+AXI4-Lite, outputs           hold   110.50   109.49   57.79    57.12
+``cfg_phase``                setup  207.75   208.61   262.46   263.16
+``cfg_phase``                hold   98.30    97.47    53.81    53.24
+test inputs, shift           setup  6705.34  6712.73  6821.34  6828.05
+test inputs, shift           hold   45.62    42.27    16.91    14.03
+test outputs, shift          setup  6487.23  6486.69  6738.04  6738.07
+test outputs, shift          hold   116.07   115.30   58.51    57.84
+===========================  =====  =======  =======  =======  =======
+
+The views agree with flat timing within 3.1 ps on the stream ports,
+``cfg_phase`` and ``scan_out``. They do not on three groups:
+
+* Five AXI4-Lite handshake outputs (``s_axi_rvalid``, ``s_axi_wready`` and
+  three more) read up to 22.6 ps better from the views than they are (setup
+  at SS, and 18.8 ps for hold at FF). Keep that margin on these outputs in the
+  chip's AXI master, or time them from the block's netlist and SPEF.
+* The AXI4-Lite inputs read up to 20.5 ps worse from the views, because flat
+  timing credits a clock path that the reference register shares with the
+  capturing one. This is pessimistic and safe.
+* ``scan_in[1]`` reads 10.6 ps better for hold at SS (7.6 ps at FF), because
+  the model lumps its 110 µm input net into the pin. Its flat hold slack is
+  14.0 ps at FF.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database and writes them to
-``build/handoff/``:
+``make handoff`` builds the views from the final layout and writes them to
+``build/flow/handoff/``. The abstract and the SS and FF models of ``func``
+are also committed in ``views/``, and every sign-off run checks that they
+equal the ones just built.
 
-=======================  =====================================================
-File                     View
-=======================  =====================================================
-``ccf.gds``              layout, with the macros merged
-``ccf.lef``              abstract: outline, pins, obstructions
-``ccf_ss.lib``           timing model at SS, 0.63 V, 100 C
-``ccf_ff.lib``           timing model at FF, for hold
-``ccf.v``                routed netlist
-``ccf.spef``             extracted parasitics
-``ccf_func.sdc``,        constraints of the two modes
+=========================  ====================================================
+File                       View
+=========================  ====================================================
+``ccf.gds``                layout, with the macros merged
+``ccf.lef``                abstract: outline, pins, obstructions on M1 to M8,
+                           supply pins on M9
+``ccf_ss.lib``             timing model of ``func`` at SS (0.63 V, 100 C)
+``ccf_ff.lib``             timing model of ``func`` at FF (0.77 V, 0 C)
+``ccf_shift_ss.lib``,      timing models of ``shift``, where ``scan_out``
+``ccf_shift_ff.lib``       has arcs
+``ccf.v``                  routed netlist
+``ccf_ss.spef``,           parasitics at the SS and FF extraction corners
+``ccf_ff.spef``
+``ccf_func.sdc``,          constraints of the two modes
 ``ccf_shift.sdc``
-=======================  =====================================================
+=========================  ====================================================
 
-The timing models rest on the typical-only SRAM models with a 10% derate, so
-their figures for paths through the macros are estimates. Until the block is
-signed off, the views come from the best routed database, and the README
-says so.
+Each model is written in a session with only its corner loaded, from
+constraints without driving cells. Build them after ``make final``, or from
+a clean checkout with ``make signoff``, which builds every stage first.
+
+Known limits
+------------
+
+* The SRAMs have a typical timing view only. Paths through them are timed
+  with a 10% derate and are estimates, in the models too, and so are the
+  SRAM power and its share of the IR drop.
+* The DRC deck runs on windows that sign-off draws. The release run and five
+  more draws of 62 windows each passed; the die has 308.
+* One mutant of the testbench's mutation run (mutant 90, in the input hold
+  register's index) survives. It is argued, not proved, to be equivalent.
+* The block keeps no hold margin of its own for the chip's flat timing. Its
+  worst hold slack is 8.9 ps in scan shift and 13.5 ps at FF in ``func``.
+* The view differences listed above.

@@ -21,3 +21,17 @@ Run  Record                                      Stage      WNS (ps)  TNS (ps)  
 8    Power grid and the cfg_clk source path      sign-off   +42.2     0         +8.8      0         0      19,092
 9    RTL freeze and the recorded sign-off        sign-off   +50.1     0         +8.9      0         0      19,145
 ===  ==========================================  =========  ========  ========  ========  ========  =====  ======
+
+The records below read the layout of run 9, which the release rebuilt bit for
+bit from a clean checkout, and add no run of the flow.
+
+====  ===================================================  ===========================================
+Run   Record                                               Made by
+====  ===================================================  ===========================================
+10    Worst paths and margins of the signed-off layout     ``make worst_paths`` on a sign-off run
+11    Hand-off views and their check                       ``make handoff``, ``make check_views``
+12    Chain latency on the routed netlist                  ``make latency``
+13    Clock gating report                                  ``make gating_report``
+14    Release 1.0                                          ``make signoff`` from a clean checkout,
+                                                           ``signoff run signoff/ccf.toml --release``
+====  ===================================================  ===========================================

@@ -1,10 +1,13 @@
 Worst paths and margins of the signed-off layout
 ================================================
 
-This record reads the timing of the sign-off run on the layout of commit
-``bec4ac4`` (``build/signoff/final``) path by path, to show where the margin
-is spent and what would be changed first if more were needed. It was made
-with ``make worst_paths SIGNOFF_RUN=build/signoff/final``. The target runs
+This record reads the timing of a sign-off run path by path, to show where
+the margin is spent and what would be changed first if more were needed. It
+was made first with ``make worst_paths SIGNOFF_RUN=build/signoff/final`` on
+the sign-off run of commit ``bec4ac4``, and the tables were written again by
+``make worst_paths`` from the release run of commit ``24502a0``
+(``build/signoff/release``), whose layout is the same byte for byte. Both gave
+the same tables. The target runs
 ``scripts/path_report.tcl`` once for each mode and corner, each in a timer
 session of its own, on the run's layout, that corner's parasitics and
 libraries (with the run's own copies of the sequential libraries) and the

@@ -1,4 +1,4 @@
-.. Written by scripts/path_summary (make worst_paths) from the sign-off run in build/signoff/final.
+.. Written by scripts/path_summary (make worst_paths) from the sign-off run in build/signoff/release.
 .. Rerun the target to renew it rather than editing it.
 
 Worst slack against sign-off
