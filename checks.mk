@@ -7,7 +7,7 @@ CHECK_OUT = $(BUILD)/checks
 FINAL = $(BUILD)/final
 
 .PHONY: bench mutants coverage early early_synth flow_checks clock_report scan_check xcheck \
-    equivalence project_checks signoff ci handoff check_views model_tests worst_paths
+    equivalence project_checks signoff ci handoff check_views views_case model_tests worst_paths
 
 # Testbench, mutants and coverage on the RTL
 bench:
@@ -77,7 +77,7 @@ project_checks:
 
 # Continuous integration: the bench, the flow through routing, the hand-off
 # views and the checks
-PROJECT_CHECKS = vt_mix check_floorplan clock_report gating_report scan_check xcheck latency check_views
+PROJECT_CHECKS = vt_mix check_floorplan clock_report gating_report scan_check xcheck latency check_views views_case
 
 ci:
 	$(MAKE) model_tests
@@ -161,6 +161,49 @@ handoff: $(ROUTED)
 	cp $(FINAL)/ccf.gds $(FINAL)/ccf.v $(HANDOFF)/
 	cp constraints/ccf_func.sdc constraints/ccf_shift.sdc $(HANDOFF)/
 	@ls -l $(HANDOFF)
+
+# Hand-off views of the divided clock case
+# A small routed block whose AXI output is reached from a cfg_clk register and
+# from a core_clk register, as the block's handshake outputs are, gets its
+# views and their check as the block does. Its model written from the
+# constraints' clocks alone must fail the check, and the hand-off's pass.
+CASE = tests/cases/views/divider_case
+CASE_WORK ?= $(CHECK_OUT)/views_case
+
+views_case:
+	@rm -rf $(CASE_WORK)
+	@mkdir -p $(CASE_WORK)/constrained $(CASE_WORK)/handoff
+	@echo "views_case: placing and routing $(CASE).v"
+	CCF_CASE_NETLIST=$(CASE).v CCF_CASE_SDC=$(CASE).sdc CCF_CASE_ODB=$(CASE_WORK)/case.odb \
+	    CCF_CASE_DEF=$(CASE_WORK)/case.def FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT_CMD) -threads 2 flow/views_case.tcl > $(CASE_WORK)/layout.log
+	grep -v set_driving_cell $(CASE).sdc > $(CASE_WORK)/model.sdc
+	for corner in SS FF; do \
+	    lower=$$(echo $$corner | tr A-Z a-z); \
+	    echo "views_case: extracting and writing the models at $$corner"; \
+	    CCF_CORNER=$$corner CCF_DEF=$(CASE_WORK)/case.def CCF_SPEF=$(CASE_WORK)/ccf_$$lower.spef FLOW_HOME=$(FLOW_HOME) \
+	        openroad -exit -no_init -threads 2 flow/handoff_rc.tcl > $(CASE_WORK)/ccf_$$lower.spef.log; \
+	    for variant in constrained handoff; do \
+	        CCF_MODEL_AS_CONSTRAINED=$$([ $$variant = constrained ] && echo 1 || echo 0) \
+	        CCF_CORNER=$$corner CCF_ODB=$(CASE_WORK)/case.odb CCF_MODEL_SDC=$(CASE_WORK)/model.sdc \
+	        CCF_SPEF=$(CASE_WORK)/ccf_$$lower.spef CCF_MODEL=$(CASE_WORK)/$$variant/ccf_$$lower.lib \
+	        CCF_LEF=$(CASE_WORK)/$$variant/ccf.lef FLOW_HOME=$(FLOW_HOME) \
+	            $(LAYOUT_CMD) -threads 2 flow/handoff.tcl > $(CASE_WORK)/$$variant/ccf_$$lower.log; \
+	    done; \
+	done
+	for variant in constrained handoff; do \
+	    echo "views_case: checking the $$variant views"; \
+	    CCF_TIMER='openroad -no_splash -no_init -exit -threads 2' FLOW_HOME=$(FLOW_HOME) \
+	        scripts/check_views --views $(CASE_WORK)/$$variant --spef $(CASE_WORK) --def $(CASE_WORK)/case.def \
+	        --work $(CASE_WORK)/$$variant/check --modes func --sdc $(CASE).sdc --timing-only \
+	        > $(CASE_WORK)/$$variant.txt || true; \
+	    grep 'FAIL\|PASS\|s_axi_rvalid' $(CASE_WORK)/$$variant.txt; \
+	done
+	grep -q '^check_views: FAIL func SS AXI4-Lite output' $(CASE_WORK)/constrained.txt \
+	    || { echo "views_case: FAIL, the constrained model was not caught"; exit 1; }
+	grep -q '^check_views: PASS' $(CASE_WORK)/handoff.txt \
+	    || { echo "views_case: FAIL, the hand-off's model differs from the case's layout"; exit 1; }
+	@echo "views_case: PASS, the check fails the constrained model and passes the hand-off's"
 
 # Interface timing of the hand-off views against flat timing of the layout
 # Sign-off's own timer runs both sides, because the layout tool takes the

@@ -183,45 +183,60 @@ and the resets have setup arcs only.
 
 The view check times the interface from the models, derated so, with the
 budgets above, and compares it with flat timing of the routed block at the
-same corner. Worst slack in ps for each group, from the release run (see the
-run record of the hand-off views):
+same corner. An output is compared by its earliest and latest arrival, and
+an input by its worst slack. Worst slack in ps for each group, and the
+largest difference at one port (view minus flat, positive where the view
+reads better), from the 1.0.1 run (see the run record of the hand-off
+views):
 
-===========================  =====  =======  =======  =======  =======
-Group                        Check  SS view  SS flat  FF view  FF flat
-===========================  =====  =======  =======  =======  =======
-input stream, inputs         setup  139.98   138.96   249.76   249.05
-input stream, inputs         hold   74.55    75.10    26.39    26.94
-``in_ready``                 setup  213.59   214.52   289.51   290.19
-``in_ready``                 hold   116.96   116.26   60.74    60.20
-``out_ready``                setup  53.11    50.08    178.31   176.64
-``out_ready``                hold   58.08    57.42    20.68    20.57
-output stream, outputs       setup  144.22   145.21   237.60   238.35
-output stream, outputs       hold   112.36   111.46   56.46    55.81
-AXI4-Lite, inputs            setup  168.88   185.62   370.12   379.45
-AXI4-Lite, inputs            hold   27.05    41.35    9.77     17.43
-AXI4-Lite, outputs           setup  425.89   415.62   502.99   497.71
-AXI4-Lite, outputs           hold   110.50   109.49   57.79    57.12
-``cfg_phase``                setup  207.75   208.61   262.46   263.16
-``cfg_phase``                hold   98.30    97.47    53.81    53.24
-test inputs, shift           setup  6705.34  6712.73  6821.34  6828.05
-test inputs, shift           hold   45.62    42.27    16.91    14.03
-test outputs, shift          setup  6487.23  6486.69  6738.04  6738.07
-test outputs, shift          hold   116.07   115.30   58.51    57.84
-===========================  =====  =======  =======  =======  =======
+===========================  =====  =======  =======  =====  =======  =======  =====
+Group                        Check  SS flat  SS view  port   FF flat  FF view  port
+===========================  =====  =======  =======  =====  =======  =======  =====
+input stream, inputs         setup  138.96   139.98   +1.0   249.05   249.76   +0.7
+input stream, inputs         hold   75.10    74.55    -0.6   26.94    26.39    -0.6
+``in_ready``                 setup  214.52   213.59   -0.9   290.19   289.51   -0.7
+``in_ready``                 hold   116.26   116.96   +0.7   60.20    60.74    +0.5
+``out_ready``                setup  50.08    53.11    +3.0   176.64   178.31   +1.7
+``out_ready``                hold   57.42    58.08    +0.7   20.57    20.68    +0.1
+output stream, outputs       setup  145.21   144.22   -1.1   238.35   237.60   -0.8
+output stream, outputs       hold   111.46   112.36   +1.0   55.81    56.46    +0.7
+AXI4-Lite, inputs            setup  185.62   185.31   -4.1   379.45   378.90   -2.7
+AXI4-Lite, inputs            hold   41.35    43.49    +5.6   17.43    18.55    +4.0
+AXI4-Lite, outputs           setup  415.62   417.77   -1.2   497.71   502.99   -1.0
+AXI4-Lite, outputs           hold   109.49   110.50   +1.1   57.12    57.79    +0.7
+``cfg_phase``                setup  208.61   207.75   -0.9   263.16   262.46   -0.7
+``cfg_phase``                hold   97.47    98.30    +0.8   53.24    53.81    +0.6
+test inputs, shift           setup  6712.73  6705.34  -7.4   6828.05  6821.34  -6.7
+test inputs, shift           hold   42.27    45.62    +10.6  14.03    16.91    +7.6
+test outputs, shift          setup  6486.69  6487.23  +1.6   6738.07  6738.04  -1.1
+test outputs, shift          hold   115.30   116.07   +1.4   57.84    58.51    +0.8
+===========================  =====  =======  =======  =====  =======  =======  =====
 
-The views agree with flat timing within 3.1 ps on the stream ports,
-``cfg_phase`` and ``scan_out``. They do not on three groups:
+The AXI4-Lite outputs' slack from the views can read up to 13 ps better than
+flat timing at the five handshake outputs, while their arrivals agree within
+1.2 ps. The difference lies in the budget, not in the block. Flat timing
+takes the budget's ``cfg_clk`` reference register with the divider's early
+and late spread (16.4 ps at SS, 8.8 ps at FF), and credits it only to paths
+launched through the divider. The handshake outputs are also reached from
+``cfg_close``, a ``core_clk`` register. Your AXI master on ``core_clk`` does
+not see the block's divider, so no margin is needed for this.
 
-* Five AXI4-Lite handshake outputs (``s_axi_rvalid``, ``s_axi_wready`` and
-  three more) read up to 22.6 ps better from the views than they are (setup
-  at SS, and 18.8 ps for hold at FF). Keep that margin on these outputs in the
-  chip's AXI master, or time them from the block's netlist and SPEF.
-* The AXI4-Lite inputs read up to 20.5 ps worse from the views, because flat
-  timing credits a clock path that the reference register shares with the
-  capturing one. This is pessimistic and safe.
-* ``scan_in[1]`` reads 10.6 ps better for hold at SS (7.6 ps at FF), because
-  the model lumps its 110 µm input net into the pin. Its flat hold slack is
-  14.0 ps at FF.
+Four inputs read hold better from the views than flat, because their first
+cell lies 48 to 109 µm from the pin and the model lumps the wire's
+capacitance into the pin. Keep this hold margin at them, or time them from the
+block's netlist and SPEF:
+
+==================  ====  ==========  ==========
+Pin                 Mode  SS margin   FF margin
+==================  ====  ==========  ==========
+``scan_in[1]``      shift 11 ps       8 ps
+``scan_in[0]``      shift 7 ps        6 ps
+``s_axi_wdata[20]`` func  6 ps        5 ps
+``s_axi_awvalid``   func  6 ps        4 ps
+==================  ====  ==========  ==========
+
+Every other pin agrees with flat timing within 5 ps, and the stream pins,
+``cfg_phase`` and ``scan_out`` within 3.1 ps.
 
 Hand-off views
 --------------
@@ -264,4 +279,4 @@ Known limits
   register's index) survives. It is argued, not proved, to be equivalent.
 * The block keeps no hold margin of its own for the chip's flat timing. Its
   worst hold slack is 8.9 ps in scan shift and 13.5 ps at FF in ``func``.
-* The view differences listed above.
+* The four input pins whose hold margin is given above.

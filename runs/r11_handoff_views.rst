@@ -2,9 +2,11 @@ Hand-off views and their check
 ==============================
 
 This record covers ``make handoff`` and ``make check_views`` on the layout of
-commit ``a3b7fe3``, which the sign-off run of that commit also read. The views were built
-twice from that layout, and the abstract and the four timing models of the two
-builds are equal byte for byte.
+the RTL freeze, which every sign-off run since commit ``a3b7fe3`` has rebuilt
+bit for bit. Release 1.0 shipped the first form of the views and of their
+check. Release 1.0.1 traced the differences that the check left open, changed
+the model build and the check where each was wrong, and added a divided clock
+case that shows the model writer's fault. The layout did not change.
 
 How the views are built
 -----------------------
@@ -28,7 +30,8 @@ extracted tree. There are four models: ``ccf_ss.lib`` and ``ccf_ff.lib`` for
 the functional mode, and ``ccf_shift_ss.lib`` and ``ccf_shift_ff.lib`` for scan
 shift. A functional model cannot serve the shift mode, because ``scan_out`` is
 gated low by ``scan_en`` there and has no arc. The models are written by the
-layout tool. OpenROAD's model writer was tried on the functional SS session
+layout tool, with one change to the functional constraints that the section
+on the divided clock gives. OpenROAD's model writer was tried on the functional SS session
 and is not used, because its model has no arcs for the ports on ``cfg_clk``
 and no early arcs (91 setup arcs against 143, and 77 output arcs against 210).
 
@@ -61,107 +64,268 @@ every model has exactly the abstract's signal pins. It then times each mode at
 each corner twice, in OpenROAD sessions of one corner each. The flat session
 reads the final DEF, the hand-off parasitics and the mode's constraints. The
 view session reads the model as the only cell of a netlist with the same
-ports. The port budgets, loads and drivers are read back from the flat
-session's constraints. A budget counts from the reference register's clock,
-at its late arrival for setup and its early one for hold, so the view session
-adds that arrival to an input budget and subtracts it from an output budget.
-A budget on ``cfg_clk`` becomes a two-cycle path on ``core_clk``. The view
-session applies no derate, since the model already carries the 5% on-chip
-variation. The check fails where a port is timed in one session only, or
-where a port's worst slack differs by more than 5 ps between the two.
+ports, derates the model's cell delays by the chip's 5% late and early, and
+takes the port budgets, loads and drivers from the flat session's constraints.
 
-The first form of the check timed both sides with the layout tool. Its flat
-port slacks differed from sign-off's, because it takes an output budget from
-the reference register's early arrival for setup and adds reconvergence
-credit (``in_ready`` setup at SS: 188.36 ps, against 214.52 ps in sign-off).
+A budget counts from the reference register's clock, at its late arrival for
+setup and its early one for hold, so the view session adds that arrival to an
+input budget and subtracts it from an output budget. A budget on ``cfg_clk``
+becomes a two-cycle path on ``core_clk``. Since release 1.0.1 an input budget
+on ``cfg_clk`` also gets the spread of ``cfg_clk``'s source latency as credit
+(16.4 ps at SS, 8.8 ps at FF), and outputs are judged by their earliest and
+latest arrival instead of their slack. The section on the cause of the
+differences gives the reasons. An input is still judged by its worst setup and
+hold slack. The check fails where a port is timed in one session only, or
+where a port differs by more than 5 ps.
+
 In OpenROAD the flat session gives every port slack that the sign-off report
 lists to within 0.01 ps, at SS and FF in both modes, once the clock gates'
-test enable is held low. The kit's clock gate model passes no clock edge while
-an enable is held high, so without that the shift mode left the gated scan
-registers untimed.
+test enable is held low. The first form of the check timed both sides with the
+layout tool, whose flat port slacks differed from sign-off's (``in_ready``
+setup at SS: 188.36 ps, against 214.52 ps).
+
+Cause of the differences
+------------------------
+
+Release 1.0 left three differences open: five AXI4-Lite handshake outputs
+read up to 22.6 ps better from the views, the AXI4-Lite inputs up to 20.5 ps
+worse, and ``scan_in[1]`` hold 10.6 ps better. The paths below were written by
+the check with ``CCF_TRACE`` set to the ports, from the same sessions.
+
+``s_axi_rvalid``, setup at SS. Flat timing's worst path starts at the
+``cfg_clk`` register ``u_regs/read_reply``. The 1.0 model's arc from
+``core_clk`` was 22.3 ps shorter, because it held only the path from
+``cfg_close``, the ``core_clk`` register that gates the five handshake
+outputs:
+
+=========================================  ==========  ==========  ==========
+Part (late, ps)                            flat        1.0 view    1.0.1 view
+=========================================  ==========  ==========  ==========
+``core_clk`` port to the divider           34.60       5.64 at     5.64 at
+                                                       the pin     the pin
+divider flop, inverter, ``u_cfg_buf``      95.71       458.56      480.83
+``cfg_clk`` tree to ``read_reply``         156.72      (model      (model
+                                                       arc)        arc)
+``read_reply`` clock to output             63.85
+data path to the port                      135.91
+arrival at ``s_axi_rvalid``                486.79      464.20      486.47
+required time                              904.24      904.24      904.24
+slack                                      417.45      440.04      417.77
+=========================================  ==========  ==========  ==========
+
+The required time is the same in both sessions: flat timing takes the
+reference register ``u_regs/read_word[13]`` at 270.80 ps (source path early,
+tree late) and adds 16.44 ps of reconvergence credit for the source path that
+the launching register shares, which gives its late arrival of 287.24 ps, the
+figure that the view session subtracts. For setup, the clock arrival on the
+``cfg_clk`` side was not the cause. The model was.
+
+``s_axi_rvalid``, hold at SS. Flat timing's shortest path starts at
+``cfg_close``, and both models hold it, so the arrivals agree within 1 ps.
+The slacks differ by 12.9 ps in the required time. Flat timing takes the
+reference register with its source path late and its tree early (263.46 ps)
+and credits only the 4.50 ps of trunk that ``cfg_close`` shares with it. The
+divider's spread is charged to this path, where a ``cfg_clk`` register's path
+gets it back:
+
+=========================================  ==========  ==========  ==========
+Part (early, ps)                           flat        1.0 view    1.0.1 view
+=========================================  ==========  ==========  ==========
+``core_clk`` port to ``cfg_close``         236.05      5.14 at     5.14 at
+                                                       the pin     the pin
+``cfg_close`` clock to output              53.88       395.00      395.00
+data path to the port                      109.23      (model      (model
+                                                       arc)        arc)
+arrival at ``s_axi_rvalid``                399.16      400.14      400.14
+reference arrival                          263.46      247.03      247.03
+reconvergence credit                       4.50        none        none
+required time                              266.96      255.03      255.03
+slack                                      132.20      145.11      145.11
+=========================================  ==========  ==========  ==========
+
+``s_axi_rready``, setup at SS. Flat timing takes the reference register's late
+arrival into the input budget (780 + 287.24 ps) and credits 16.44 ps for the
+source path common to it and the capturing register ``u_regs/state[0]``: the
+divider and its buffers, whose early and late delays (113.88 and 130.31 ps)
+enter the budget on one side and the capture on the other. The view session
+added the same late arrival, but its model's setup arc holds the capture
+clock's early source path, and no credit was given. That cost 16.44 ps on
+every AXI input at SS. The remaining 4.07 ps at ``s_axi_rready`` is the
+lumped pin load given below.
+
+=========================================  ==========  ==========  ==========
+Part (ps)                                  flat        1.0 view    1.0.1 view
+=========================================  ==========  ==========  ==========
+input budget with the reference arrival    1067.24     1067.24     1050.80
+port driver                                in the      14.90       14.90
+                                           next cell
+reconvergence credit                       16.44       none        in the
+                                                                   budget
+slack                                      306.86      286.36      302.79
+=========================================  ==========  ==========  ==========
+
+The output and input differences were nearly equal and opposite by chance.
+They have two causes, one in the model writer and one in the check.
+
+The model writer
+^^^^^^^^^^^^^^^^
+
+Where an output is reached from registers of two clocks, the layout tool's
+model writer keeps the paths of one clock only, the ``core_clk`` ones where
+there are any, for the early and the late arcs alike, whatever their delay. A
+false path or a multicycle path on the ``core_clk`` register does not change
+that, and OpenROAD's writer has no ``cfg_clk`` arcs at all. The divided clock
+case below shows it. In the block, ``cfg_close`` forces ``s_axi_awready``,
+``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` low,
+so the 1.0 models held the ``cfg_close`` paths of these five outputs only. In
+flat timing that path is the longest for three of them and the shortest for
+``s_axi_rvalid``, so neither writer choice alone could serve.
+
+``cfg_close`` loads only at ``core_clk`` edges that are also ``cfg_clk`` rising
+edges, which an RTL assertion holds, and the constraints give its paths into
+``cfg_clk`` two ``core_clk`` cycles for that reason. The model session
+(``flow/handoff.tcl``) now defines ``cfg_clk`` on the clock pin of
+``cfg_close`` as well as on ``u_clocks/u_cfg_buf/Y``. The register then
+launches at the same edges as in its two-cycle path, with its own clock
+arrival, and the writer keeps the paths of both registers. Only the arcs of
+the five handshake outputs changed, in both functional models. The layout
+tool warns that it leaves out the ``-to`` part of the multicycle path; that
+path no longer matters to the model.
+
+The check
+^^^^^^^^^
+
+Two corrections were made in ``scripts/check_views``.
+
+* An input budget on ``cfg_clk`` gets the spread of the clock's source latency
+  as credit, because flat timing gives that credit on every path that
+  ``cfg_clk`` both launches (through the budget's reference) and captures.
+  Every AXI4-Lite input is captured by a ``cfg_clk`` register.
+* An output is judged by its arrival. Against a budget on ``cfg_clk``, flat
+  timing takes the reference at the opposite corner of its source path, and
+  credits that back only to paths launched through the divider. A path from
+  ``cfg_close`` is charged the divider's spread less the common trunk (16.44
+  less 4.50 ps at SS), and a single model arc cannot tell the two launches
+  apart. That charge is a property of the budget, which names a ``cfg_clk``
+  register, and not of the block's delays. After the model fix, the handshake
+  outputs' slack still differs by 11 to 13 ps at SS for that reason, while
+  their arrivals agree within 1.2 ps.
+
+The divided clock case
+----------------------
+
+``make views_case`` places and routes a small block
+(``tests/cases/views/divider_case.v``) with the block's clock structure: a
+divider on the first trunk buffer, ``u_clocks/u_cfg_buf``, a ``cfg_clk``
+register behind five buffers driving ``s_axi_rvalid`` through an AND gate, and
+a ``core_clk`` register ``u_clocks/cfg_close`` on the gate's other input,
+with the block's kind of constraints. It extracts the case, writes its
+abstract and models with ``flow/handoff.tcl`` twice, once from the
+constraints' clocks alone as release 1.0 did and once as the hand-off now
+does, and runs the same check on both. It takes 35 seconds:
+
+::
+
+    views_case: checking the constrained views
+    check_views: FAIL func SS AXI4-Lite output setup: 1 of 1 ports differ from flat by more than 5 ps, most at s_axi_rvalid (+188.13 ps)
+    check_views: FAIL func FF AXI4-Lite output setup: 1 of 1 ports differ from flat by more than 5 ps, most at s_axi_rvalid (+99.42 ps)
+        func  SS     AXI4-Lite      output setup     1   407.90   596.02 +188.12  +188.13  s_axi_rvalid
+        func  SS     AXI4-Lite      output hold      1    -5.68     5.53  +11.21    +0.07  s_axi_rvalid
+    check_views: FAIL, 2 findings
+    views_case: checking the handoff views
+        func  SS     AXI4-Lite      output setup     1   407.90   407.35   -0.55    -0.55  s_axi_rvalid
+        func  SS     AXI4-Lite      output hold      1    -5.68     5.53  +11.21    +0.07  s_axi_rvalid
+        func  FF     AXI4-Lite      output setup     1   507.93   507.70   -0.23    -0.23  s_axi_rvalid
+        func  FF     AXI4-Lite      output hold      1    -9.23    -3.44   +5.79    +0.07  s_axi_rvalid
+    check_views: PASS
+    views_case: PASS, the check fails the constrained model and passes the hand-off's
+
+From the constraints' clocks alone, the model's late arc at ``s_axi_rvalid``
+at SS is the ``cfg_close`` path (151.6 ps at the table's first point), where
+the hand-off's model gives the register path, 324.4 ps. The hold row shows the budget's charge on the ``cfg_close`` path
+(slack +11.21 ps) against an arrival within 0.07 ps. The case's hold slack is
+negative because it has no hold repair, which does not matter to the
+comparison.
 
 Results
 -------
 
-The first pass compared the view without a derate of its own, and every
-output read 18 to 44 ps better from the view than flat at SS (11 to 31 ps at
-FF), on setup and hold alike. On ``in_ready`` at SS the view gave +233.83 ps
-setup and +135.68 ps hold against +214.52 and +116.26 ps flat. The offset is
-5% of the clock-to-output delay in each direction: the models hold the
-block's delays without on-chip variation, and flat timing derates every cell
-by 5% late and early. A chip times the model as one of its cells, with its
-own 5% derate, so the view session now derates the model's cell delays by
-5% too. With that, the stream outputs, ``cfg_phase`` and the scan outputs
-agree within 1.7 ps at both corners. The constraint arcs of the inputs
-already hold the block's derated clock and data, and are left as written.
-
-Worst slack in ps from ``make check_views`` on the views above, flat and from
-the derated view, and the largest difference at one port of the group (view
-minus flat). Differences above 5 ps fail.
+Worst slack in ps from ``make check_views`` on the 1.0 views and check, and
+on the 1.0.1 views and check, with the largest difference at one port of the
+group (view minus flat, positive where the view reads better; outputs by
+their arrival in 1.0.1). Differences above 5 ps fail.
 
 ==========================  =====  =======  =======  =======  =======  =======  =======
-Group                       Check  SS flat  SS view  SS port  FF flat  FF view  FF port
+Group                       Check  SS flat  SS 1.0   SS now   FF flat  FF 1.0   FF now
 ==========================  =====  =======  =======  =======  =======  =======  =======
-input stream, inputs        setup  138.96   139.98   +1.03    249.05   249.76   +0.72
-input stream, inputs        hold   75.10    74.55    -0.62    26.94    26.39    -0.59
-``in_ready``                setup  214.52   213.59   -0.93    290.19   289.51   -0.68
-``in_ready``                hold   116.26   116.96   +0.70    60.20    60.74    +0.54
-``out_ready``               setup  50.08    53.11    +3.03    176.64   178.31   +1.67
-``out_ready``               hold   57.42    58.08    +0.66    20.57    20.68    +0.11
-output stream, outputs      setup  145.21   144.22   -1.06    238.35   237.60   -0.83
-output stream, outputs      hold   111.46   112.36   +0.99    55.81    56.46    +0.70
-AXI4-Lite, inputs           setup  185.62   168.88   -20.50   379.45   370.12   -11.45
-AXI4-Lite, inputs           hold   41.35    27.05    -18.56   17.43    9.77     -9.61
-AXI4-Lite, outputs          setup  415.62   425.89   +22.59   497.71   502.99   +5.29
-AXI4-Lite, outputs          hold   109.49   110.50   +16.52   57.12    57.79    +18.79
-``cfg_phase``               setup  208.61   207.75   -0.86    263.16   262.46   -0.70
-``cfg_phase``               hold   97.47    98.30    +0.83    53.24    53.81    +0.57
-test inputs, shift          setup  6712.73  6705.34  -7.39    6828.05  6821.34  -6.71
-test inputs, shift          hold   42.27    45.62    +10.62   14.03    16.91    +7.63
-test outputs, shift         setup  6486.69  6487.23  +1.63    6738.07  6738.04  -1.12
-test outputs, shift         hold   115.30   116.07   +1.39    57.84    58.51    +0.77
+input stream, inputs        setup  138.96   +1.03    +1.03    249.05   +0.72    +0.72
+input stream, inputs        hold   75.10    -0.62    -0.62    26.94    -0.59    -0.59
+``in_ready``                setup  214.52   -0.93    -0.92    290.19   -0.68    -0.68
+``in_ready``                hold   116.26   +0.70    +0.70    60.20    +0.54    +0.54
+``out_ready``               setup  50.08    +3.03    +3.03    176.64   +1.67    +1.67
+``out_ready``               hold   57.42    +0.66    +0.66    20.57    +0.11    +0.11
+output stream, outputs      setup  145.21   -1.06    -1.06    238.35   -0.83    -0.83
+output stream, outputs      hold   111.46   +0.99    +0.98    55.81    +0.70    +0.70
+AXI4-Lite, inputs           setup  185.62   -20.50   -4.07    379.45   -11.45   -2.67
+AXI4-Lite, inputs           hold   41.35    -18.56   +5.63    17.43    -9.61    +4.01
+AXI4-Lite, outputs          setup  415.62   +22.59   -1.21    497.71   +5.29    -1.01
+AXI4-Lite, outputs          hold   109.49   +16.52   +1.13    57.12    +18.79   +0.71
+``cfg_phase``               setup  208.61   -0.86    -0.86    263.16   -0.70    -0.70
+``cfg_phase``               hold   97.47    +0.83    +0.83    53.24    +0.57    +0.56
+test inputs, shift          setup  6712.73  -7.39    -7.39    6828.05  -6.71    -6.71
+test inputs, shift          hold   42.27    +10.62   +10.62   14.03    +7.63    +7.63
+test outputs, shift         setup  6486.69  +1.63    +1.64    6738.07  -1.12    -1.12
+test outputs, shift         hold   115.30   +1.39    +1.39    57.84    +0.77    +0.77
 ==========================  =====  =======  =======  =======  =======  =======  =======
 
 The 13 unread AXI inputs, the 8 constant AXI outputs, ``test_mode`` and
-``scan_en`` are untimed in both sessions. The check fails with 12 findings:
+``scan_en`` are untimed in both sessions. The check now fails with five
+findings, all on inputs:
 
 ::
 
-    check_views: FAIL func SS AXI4-Lite output setup: 5 of 41 ports differ from flat by more than 5 ps, most at s_axi_rvalid (+22.59 ps)
-    check_views: FAIL func SS AXI4-Lite output hold: 5 of 41 ports differ from flat by more than 5 ps, most at s_axi_wready (+16.52 ps)
-    check_views: FAIL func SS AXI4-Lite input setup: 52 of 65 ports differ from flat by more than 5 ps, most at s_axi_rready (-20.50 ps)
+    check_views: FAIL func SS AXI4-Lite input hold: 2 of 65 ports differ from flat by more than 5 ps, most at s_axi_wdata[20] (+5.63 ps)
+    check_views: FAIL shift SS test input setup: 1 of 18 ports differ from flat by more than 5 ps, most at scan_in[1] (-7.39 ps)
     check_views: FAIL shift SS test input hold: 2 of 18 ports differ from flat by more than 5 ps, most at scan_in[1] (+10.62 ps)
+    check_views: FAIL shift FF test input setup: 1 of 18 ports differ from flat by more than 5 ps, most at scan_in[1] (-6.71 ps)
+    check_views: FAIL shift FF test input hold: 2 of 18 ports differ from flat by more than 5 ps, most at scan_in[1] (+7.63 ps)
 
-What exceeded 5 ps
-------------------
+What exceeds 5 ps
+-----------------
 
-Five AXI outputs, the handshake outputs led by ``s_axi_rvalid`` and
-``s_axi_wready``, read better from the view by up to 22.6 ps (setup, SS) and
-18.8 ps (hold, FF). Their launching registers are clocked through the
-divider, and the model places that clock arrival between its early and late
-figures. The other 36 AXI outputs agree within 5 ps. This error lies in the
-unsafe direction and is stated in the integration notes, which ask the chip
-to keep that margin on these five ports. The cause in the model writer was
-not found, and the views are not corrected by hand.
+Four inputs differ by more than 5 ps. Their first cell lies far from the pin,
+and a Liberty pin holds one capacitance, so the model lumps the net's wire
+into the pin. The port driver then sees the whole capacitance without the
+wire's resistance, and the wire's delay and slew reach the first cell through
+the model's arcs, which were written from an ideal edge at the pin. The view
+reads hold better and setup worse at these pins:
 
-The AXI inputs read worse from the view, by up to 20.5 ps at SS. Flat timing
-credits the reconvergence on the ``cfg_clk`` source path that the reference
-register shares with the capturing register (16.4 ps on ``s_axi_wdata[20]``),
-and a model cannot carry a credit that depends on the outside register. That
-error lies in the safe direction.
+==================  ==================  =========  ==========  ==========
+Port                First cell          Distance   SS hold     FF hold
+==================  ==================  =========  ==========  ==========
+``scan_in[1]``      ``hold16127``       108.7 µm   +10.62      +7.63
+``scan_in[0]``      ``rebuffer418``     109.0 µm   +6.78       +5.19
+``s_axi_wdata[20]`` ``input264``        56.1 µm    +5.63       +4.01
+``s_axi_awvalid``   ``input249``        48.0 µm    +5.24       +3.62
+==================  ==================  =========  ==========  ==========
 
-``scan_in[1]`` is the remaining case. Its first cell is a hold buffer about
-110 µm from the pin, so the model gives the pin 26.0 fF of lumped capacitance,
-and the port driver takes 31.1 ps into it against 18.6 ps into the routed net,
-whose resistance shields part of that load. The view then reads hold 10.6 ps
-better and setup 7.4 ps worse than flat at SS.
+At ``scan_in[1]`` (25.9 fF on the pin) the port driver takes 31.1 ps in the
+view and 37.9 ps flat, and the hold arc is 14.8 ps shorter than the flat path
+from the pin gives. Neither the model writer nor the Liberty format carries a
+pin's resistance, and the writer gives the same model with or without the
+data inputs' driving cells, which was tried at SS. The stream inputs, whose
+buffers lie within 4 µm of their pins, agree within 1.1 ps. The check keeps
+failing on these four pins, and the row ``check_views`` in
+``signoff/pending`` states the figures. The integration notes give the hold
+margin that the chip keeps at them, which makes the models safe to use there.
+Moving the first cells to the pins is a layout change for the next release.
 
 Planted faults
 --------------
 
 Two bad views were built outside the repository and checked with
-``make check_views VIEWS=...``. With the ``setup_rising`` arc of
-``in_data[0]`` removed from ``ccf_ss.lib``, the check printed:
+``make check_views VIEWS=...`` in release 1.0. With the ``setup_rising`` arc
+of ``in_data[0]`` removed from ``ccf_ss.lib``, the check printed:
 
 ::
 
@@ -174,6 +338,9 @@ With ``in_data[0]`` moved to the north edge on M5 in ``ccf.lef``:
     check_views: FAIL ccf.lef: in_data[0] is on the north edge, where the specification has the input stream west
     check_views: FAIL ccf.lef: in_data[0] is on M5, where the pin placer puts the west edge on M4
 
+The divided clock case fails the model written from the constraints' clocks
+in every run of ``make views_case``.
+
 What was not checked
 --------------------
 
@@ -182,3 +349,6 @@ The resets are not compared. Their set_max_delay bound becomes a setup arc to
 ``scan_en`` have no arc in any model, because both modes hold them by case
 analysis. No model was written for TT. No route from a chip to the
 abstract's pins was tried, and the abstract was not compared with the GDS.
+The input credit assumes that every AXI4-Lite input is captured on
+``cfg_clk``, which holds in the netlist of the RTL freeze and which the check
+does not test.

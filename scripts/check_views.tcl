@@ -128,10 +128,25 @@ if {$::env(CCF_PART) eq "flat"} {
   interp delete $reader
 
   # Take each clock's period, and its arrival at the reference register
+  # A generated clock also records the spread of its source latency. Flat
+  # timing credits that spread on a path that the clock both launches and
+  # captures, as it does an input budget on cfg_clk, which the view session
+  # must then credit too.
   dict for {name entry} [dict get $budgets clocks] {
-    dict set budgets clocks $name period [format %.3f [sta::time_sta_ui [[get_clocks $name] period]]]
+    set clock [get_clocks $name]
+    dict set budgets clocks $name period [format %.3f [sta::time_sta_ui [$clock period]]]
     if {![dict exists $entry port]} {
       dict set budgets clocks $name port ""
+    }
+    dict set budgets clocks $name source_spread 0.0
+    if {[get_property $clock is_generated]} {
+      set source [lindex [$clock sources] 0]
+      with_output_to_variable text [list report_arrival -digits 4 $source]
+      if {![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "check_views: no rising arrival of $name at its source [get_full_name $source]"
+      }
+      dict set budgets clocks $name source_spread [format %.4f [expr {$late - $early}]]
+      puts "check_views: $name leaves [get_full_name $source] at $early to $late ps"
     }
   }
   dict for {port entry} [dict get $budgets ports] {
@@ -172,7 +187,7 @@ if {$::env(CCF_PART) eq "flat"} {
     lassign [dict get $widths $name] direction width
     puts $file "  $direction [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}]$name;"
   }
-  puts $file "  ccf u_ccf ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
+  puts $file "  [[ord::get_db_block] getName] u_ccf ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
   puts $file "endmodule"
   close $file
 } else {
@@ -234,6 +249,8 @@ if {$::env(CCF_PART) eq "flat"} {
         set arrival [dict get $budget_clock [expr {$side eq "max" ? "late" : "early"}]]
         set value [dict get $entry $side value]
         if {$direction eq "input"} {
+          set credit [dict get $budget_clock source_spread]
+          set arrival [expr {$side eq "max" ? $arrival - $credit : $arrival + $credit}]
           set_input_delay -clock $block_clock -$side [expr {$value + $arrival}] $port
         } else {
           set_output_delay -clock $block_clock -$side [expr {$value - $arrival}] $port
@@ -269,7 +286,28 @@ proc worst_slack {port direction delay} {
   return $worst
 }
 
+# Earliest and latest arrival at an output, from the rising edges of every clock
+# Clocks rise together at time 0, so the arrivals of a divided clock include
+# its source latency and compare with those from the block's clock pin.
+proc output_arrival {port} {
+  with_output_to_variable text [list report_arrival -digits 4 $port]
+  set early none
+  set late none
+  foreach line [split $text \n] {
+    if {![regexp {^\((\S+) ([v^])\) (.*)$} $line -> clock edge times]} continue
+    foreach {match low high} [regexp -all -inline {(-?[0-9.]+):(-?[0-9.]+)} $times] {
+      if {$edge ne "^"} {
+        error "check_views: [get_name $port] is reached from a falling edge of $clock"
+      }
+      set early [expr {$early eq "none" ? $low : min($early, $low)}]
+      set late [expr {$late eq "none" ? $high : max($late, $high)}]
+    }
+  }
+  return [list $early $late]
+}
+
 # Write the worst setup and hold slack of every compared port
+# Outputs also get their earliest and latest arrival.
 set file [open $::env(CCF_RESULT) w]
 foreach {group patterns} $groups($mode) {
   set ports [get_ports $patterns]
@@ -281,6 +319,29 @@ foreach {group patterns} $groups($mode) {
       puts $file [join [list $group [get_name $port] $direction $check \
           [expr {$slack eq "none" ? $slack : [format %.2f $slack]}]] \t]
     }
+    if {$direction eq "output"} {
+      lassign [output_arrival $port] early late
+      foreach {check time} [list early $early late $late] {
+        puts $file [join [list $group [get_name $port] $direction $check \
+            [expr {$time eq "none" ? $time : [format %.2f $time]}]] \t]
+      }
+    }
   }
 }
 close $file
+
+# Report the worst paths of the traced ports in full
+# CCF_TRACE names ports whose setup and hold paths are written out with the
+# clock paths expanded, for a comparison of the flat and the view session.
+if {[info exists ::env(CCF_TRACE)] && $::env(CCF_TRACE) ne ""} {
+  set file [open $::env(CCF_RESULT).paths w]
+  foreach port [get_ports $::env(CCF_TRACE)] {
+    set ends [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    foreach delay {max min} {
+      with_output_to_variable text [list report_checks $ends $port -path_delay $delay \
+          -format full_clock_expanded -fields {slew cap} -digits 2]
+      puts $file $text
+    }
+  }
+  close $file
+}
