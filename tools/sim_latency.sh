@@ -9,14 +9,13 @@ fail() {
     exit 1
 }
 
+source tools/sim_netlist.sh
+
 design=${1:-}
 work=${2:-build/checks/latency}
 starts=${LATENCY_STARTS:-random:1 random:2 random:3 ones}
 period_ns=${PERIOD_NS:-0.709}
 threads=${SIM_THREADS:-4}
-flow_home=${FLOW_HOME:-/opt/orfs/flow}
-kit_models=$flow_home/platforms/asap7/verilog/stdcell
-divider=${DIVIDER_INSTANCE:-u_clocks/div_q}
 
 [ -n "$design" ] || fail "no design given, usage: tools/sim_latency.sh NETLIST.v|rtl [WORK_DIR]"
 command -v poppy >/dev/null || fail "poppy is not on PATH"
@@ -28,54 +27,10 @@ if [ "$design" = rtl ]; then
     echo "sim_latency: RTL from rtl/, flops from a two-state start"
     design_files=(rtl/*.sv tb/models/asap7_cells.v)
 else
-    [ -f "$design" ] || fail "netlist $design not found"
-    grep -q '^module ccf\b' "$design" || fail "$design holds no module ccf"
-    [ -d "$kit_models" ] || fail "kit cell models not found in $kit_models"
+    prepare_netlist "$design" "$work" "${DIVIDER_DELAY_NS:-0.02}"
     echo "sim_latency: netlist $design, sha256 $(sha256sum "$design" | cut -c1-16)"
-
-    # Copy the kit's cell models for every Vt
-    # The kit ships models for RVT alone, so each module is repeated with the LVT
-    # and SLVT suffixes. Flop outputs get 50 ps of delay so that flops on deeper
-    # branches of the unannotated clock tree never see the new value of their
-    # input in the same time step.
-    cells=$work/asap7_cells.v
-    awk '
-    /^[ \t]*module[ \t]/ { inside = 1; text = "" }
-    inside { text = text $0 "\n" }
-    !inside { print }
-    inside && /^[ \t]*endmodule/ {
-        inside = 0
-        if (text ~ /module (DFF|SDF)/)
-            sub(/buf \(Q/, "buf #0.05 (Q", text)
-        split("L SL R", vt, " ")
-        for (i = 1; i <= 3; i++) {
-            copy = text
-            gsub(/_ASAP7_75t_R/, "_ASAP7_75t_" vt[i], copy)
-            printf "%s", copy
-        }
-    }' "$kit_models"/asap7sc7p5t_*.v "$kit_models/empty.v" > "$cells" \
-        || fail "cannot copy the cell models"
-    [ "$(grep -c 'buf #0.05 (Q' "$cells")" -gt 0 ] || fail "flop outputs in the cell models not found"
-
-    # Give the cfg_clk divider flop an earlier output
-    # With equal flop delays cfg_clk would rise in the same time step as the
-    # core_clk flop outputs that feed the register side, a race that the layout
-    # settles by meeting hold. The divider output at 20 ps puts every cfg_clk
-    # edge after the core_clk captures and before any new core_clk data.
-    divider_lines=$(grep -cE "^\s*[A-Za-z0-9_]+\s+\\\\$divider\S*\s" "$design")
-    [ "$divider_lines" -eq 1 ] || fail "$divider_lines instances match the divider flop $divider"
-    divider_cell=$(grep -E "^\s*[A-Za-z0-9_]+\s+\\\\$divider\S*\s" "$design" | awk '{print $1}')
-    grep -q "^module $divider_cell " "$cells" || fail "no model of the divider cell $divider_cell"
-    awk -v cell="$divider_cell" '
-    $0 ~ "^module " cell " " { inside = 1; sub("module " cell " ", "module " cell "_divider ") }
-    inside { print }
-    inside && /^endmodule/ { inside = 0 }' "$cells" | sed 's/buf #0.05 (Q/buf #0.02 (Q/' > "$work/divider_cell.v"
-    grep -q 'buf #0.02 (Q' "$work/divider_cell.v" || fail "cannot write the divider cell model"
-    sed -E "s/^(\s*)$divider_cell(\s+\\\\$(sed 's/[/.]/\\&/g' <<< "$divider"))/\1${divider_cell}_divider\2/" \
-        "$design" > "$work/netlist.v" || fail "cannot copy the netlist"
-    [ "$(grep -c "${divider_cell}_divider " "$work/netlist.v")" -eq 1 ] || fail "divider flop not retyped in the netlist copy"
-    echo "sim_latency: zero delay cells without specify paths, flop outputs 50 ps, divider $divider_cell 20 ps"
-    design_files=("$work/netlist.v" "$cells" "$work/divider_cell.v")
+    echo "sim_latency: zero delay cells without specify paths, flop outputs 50 ps, divider $divider_model"
+    design_files=("${netlist_files[@]}")
 fi
 
 # Run the workload from each start state
