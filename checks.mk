@@ -69,6 +69,13 @@ latency: $(ROUTED)
 	diff $(CHECK_OUT)/latency/rtl/latency.txt $(CHECK_OUT)/latency/final/latency.txt
 	@echo "latency: PASS, the routed netlist and the RTL print the same table"
 
+# Cycle of every AXI handshake of the axi and workload runs, on the routed
+# netlist and on the RTL, which must agree
+.PHONY: axi_cycles
+axi_cycles: $(ROUTED)
+	@mkdir -p $(CHECK_OUT)
+	tools/sim_axi_cycles.sh rtl $(FINAL)/ccf.v $(CHECK_OUT)/axi_cycles | tee $(CHECK_OUT)/axi_cycles.log
+
 equivalence: $(STAMPS)/final.done
 	$(EQUIV_CMD) $(FINAL)/ccf.v
 
@@ -77,7 +84,8 @@ project_checks:
 
 # Continuous integration: the bench, the flow through routing, the hand-off
 # views and the checks
-PROJECT_CHECKS = vt_mix check_floorplan clock_report gating_report scan_check xcheck latency check_views views_case
+PROJECT_CHECKS = vt_mix check_floorplan clock_report gating_report scan_check xcheck latency axi_cycles \
+    check_views views_case
 
 ci:
 	$(MAKE) model_tests

@@ -294,6 +294,36 @@ ends                                            ready outputs rise only once
                                                 reset
 ==============================================  ===============================
 
+Response timing
+^^^^^^^^^^^^^^^
+
+The slave raises its ready outputs for one ``cfg_clk`` cycle from the edge
+after the first one at which it sees your request, so an address is
+transferred at the second ``cfg_clk`` edge at which you offer it. With
+``s_axi_bready`` and ``s_axi_rready`` held high, the response is transferred
+at the ``cfg_clk`` edge that the table gives, counted from the edge of the
+address transfer. A response held by a low ready waits until it is taken.
+
+================================================  ===================
+Transaction                                       Response at edge
+================================================  ===================
+a read of any address, OKAY or SLVERR             1
+a write of TAP_ADDR or of a staging register, a   1
+write without a command bit, CLEAR_ERROR alone,
+and every write answered SLVERR at once (ID,
+STATUS, outside the map, WRITE with READ)
+TAP_COMMAND with WRITE or READ, done              4
+TAP_COMMAND with WRITE or READ, refused           3
+(SWAP_PENDING or a core reset)
+CONTROL with SWAP, OKAY or SLVERR                 3
+================================================  ===================
+
+These are the hardware's figures, from simulation of the routed netlist. The
+RTL simulation answers a TAP_COMMAND with WRITE at edge 3, and takes the
+first request after a cfg reset one ``cfg_clk`` cycle earlier, because it
+settles the crossing from ``core_clk`` to ``cfg_clk`` differently (see the
+Thirlmere-CCF specification, section Units).
+
 Resets
 ------
 

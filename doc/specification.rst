@@ -611,6 +611,32 @@ Signal                                      Direction   Meaning
 
 The B response of a command is offered only after the core's answer.
 
+``cfg_clk`` rises at every second rising edge of ``core_clk``, and static
+timing checks each crossing between the nearest edges. A path from a
+``core_clk`` register into a ``cfg_clk`` register is checked for setup from
+the ``core_clk`` edge between two ``cfg_clk`` edges to the next ``cfg_clk``
+edge (709 ps), and for hold at each ``cfg_clk`` edge against the ``core_clk``
+edge that coincides with it. At each of its edges the register side therefore
+takes the value that the core held before that edge. A value launched at an
+edge that the two clocks share is taken two ``core_clk`` cycles later, and one
+launched at the edge between them one cycle later. A path from a ``cfg_clk``
+register into the core is checked for setup at the next ``core_clk`` edge and
+for hold at the same edge, so the core takes it one cycle after the
+``cfg_clk`` edge that launched it. ``cfg_close`` changes only at ``cfg_clk``
+edges. Its paths into the register side and to the AXI outputs have two
+``core_clk`` periods for setup and hold at the same edge, so the register side
+sees each change one ``cfg_clk`` cycle later.
+
+The RTL simulation differs at the first kind of crossing. The divider flop
+updates together with the ``core_clk`` registers, so the register side is
+clocked after them in the same time step and takes a value launched at that
+very edge. The RTL therefore answers a tap WRITE, and opens the AXI port after
+a cfg reset, one ``cfg_clk`` cycle earlier than the hardware. A tap READ, a
+SWAP and a refused command are answered at the same cycle in both, because
+the core's answer comes at an edge between two ``cfg_clk`` edges. The run
+record "AXI response cycles on the routed netlist" compares the two, and the
+fix is an open item below.
+
 Inside the core the main signals are:
 
 ================================  ====================  =========================
@@ -803,3 +829,37 @@ IR drop                    3% per rail                                       sig
 layers                     signals M1 to M7, supply M8 and M9                sign-off
 macro power                3.8 mW each (estimate)                            power and IR report
 =========================  ================================================  ===========================
+
+Open items
+----------
+
+The clock gating open items are given in section Clock gating.
+
+The RTL simulation takes ``core_clk`` values into the register side one
+``cfg_clk`` cycle earlier than the hardware (see Units). The proposed fix, for
+the next release and its own review, makes ``cfg_clk`` with a clock gate on
+``core_clk``, enabled by ``cfg_edge`` (``~div_q & ~divider_hold``), with
+``test_mode`` on the gate's test enable in place of ``u_test_mux`` and
+``u_cfg_buf``. The gate's output rises in the same time step as ``core_clk``,
+as at the 30 clock gates that the RTL already has, so the simulation then
+takes the values that the hardware takes.
+
+* Clock tree: ``cfg_clk`` becomes a gated branch of the ``core_clk`` tree,
+  balanced with the others. The divider's own clock path goes (about 121 ps
+  at SS from the divider's clock pin, itself 34.7 ps from the port, through
+  its output, inverter, buffer and mux), ``cfg_clk``'s insertion follows
+  ``core_clk``'s (now 284.4 ps against 283.9 ps), and the 450 ps target
+  through the divider is no longer needed.
+* Constraints: ``cfg_clk`` is generated on the gate's output with edges 1, 2
+  and 5 of ``core_clk`` (25% duty, with no logic on its falling edge). The
+  crossings keep one ``core_clk`` period for setup and the same edge for hold,
+  and the ``cfg_close`` exception stays, because ``cfg_close`` still moves only
+  on ``cfg_clk`` edges.
+* Ports: the AXI4-Lite budgets stay at 780 ps against a ``cfg_clk`` register.
+  The reference and the launching registers both move to the core tree, so the
+  port slack should change little, but it must be timed again. The divider's
+  source spread (16.4 ps at SS), which flat timing charges to the paths from
+  ``cfg_close`` to the AXI outputs, goes too.
+* Behaviour: the RTL answers a tap WRITE after 8 ``core_clk`` cycles, as the
+  routed netlist does now, and the testbench's total cycle count rises from
+  11,470 to about 11,600.

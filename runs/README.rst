@@ -34,4 +34,5 @@ Run   Record                                               Made by
 13    Clock gating report                                  ``make gating_report``
 14    Release 1.0                                          ``make signoff`` from a clean checkout,
                                                            ``signoff run signoff/ccf.toml --release``
+15    AXI response cycles on the routed netlist            ``make axi_cycles``
 ====  ===================================================  ===========================================

@@ -2558,6 +2558,33 @@ module ccf_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Handshake log
+
+  // With +axi_log, every AXI handshake after the power-on reset has acted is printed with its
+  // core_clk edge, counted as the monitor counts cycles, so that the cycle timing of the RTL and of
+  // a netlist can be compared.
+  bit axi_log = 0;
+  longint log_edge = 0;
+
+  initial axi_log = $test$plusargs("axi_log");
+
+  always @(posedge core_clk) begin
+    log_edge++;
+    if (axi_log && judging && cfg_phase === 1'b1) begin
+      if (s_axi_awvalid && s_axi_awready !== 1'b0)
+        $display("AXI %0d AW %03h", log_edge, s_axi_awaddr);
+      if (s_axi_wvalid && s_axi_wready !== 1'b0)
+        $display("AXI %0d W %08h %04b", log_edge, s_axi_wdata, s_axi_wstrb);
+      if (s_axi_arvalid && s_axi_arready !== 1'b0)
+        $display("AXI %0d AR %03h", log_edge, s_axi_araddr);
+      if (s_axi_bready && s_axi_bvalid !== 1'b0)
+        $display("AXI %0d B %02b", log_edge, s_axi_bresp);
+      if (s_axi_rready && s_axi_rvalid !== 1'b0)
+        $display("AXI %0d R %02b %08h", log_edge, s_axi_rresp, s_axi_rdata);
+    end
+  end
+
+  // -------------------------------------------------------------------------
   // Sequence
 
   initial begin
