@@ -6,7 +6,8 @@ SIGNOFF_OUT = build/signoff
 CHECK_OUT = $(BUILD)/checks
 FINAL = $(BUILD)/final
 
-.PHONY: bench mutants coverage early early_synth flow_checks clock_report scan_check xcheck \
+.PHONY: bench mutants coverage early early_synth flow_checks clock_report scan_check xcheck xstart \
+    hold_index_proof hold_index_equivalence \
     equivalence project_checks signoff ci handoff check_views views_case model_tests worst_paths
 
 # Testbench, mutants and coverage on the RTL
@@ -59,6 +60,21 @@ scan_check: $(ROUTED)
 xcheck:
 	tools/sim_xcheck.sh rtl $(CHECK_OUT)/xcheck
 
+# Mutant 90 of sign-off's draw: a proof by induction that it is equivalent,
+# and the equivalence tool's attempt, which ends without an answer
+MUTANT_90 = tests/cases/mutants/hold_index_load_stuck1.patch
+
+hold_index_proof:
+	scripts/prove_hold_index $(MUTANT_90) $(CHECK_OUT)/hold_index
+
+hold_index_equivalence:
+	$(MUTANT_EQUIV_CMD) $(MUTANT_90) $(CHECK_OUT)/hold_index_equivalence
+
+# Every testbench run from an all-unknown start, on the RTL and on the routed netlist
+xstart: $(ROUTED)
+	tools/sim_xstart.sh rtl $(CHECK_OUT)/xstart/rtl
+	tools/sim_xstart.sh $(FINAL)/ccf.v $(CHECK_OUT)/xstart/final
+
 # Latency of every chain around the workload's tap swap, on the routed netlist
 # and on the RTL, which must print the same table
 .PHONY: latency
@@ -84,8 +100,8 @@ project_checks:
 
 # Continuous integration: the bench, the flow through routing, the hand-off
 # views and the checks
-PROJECT_CHECKS = vt_mix check_floorplan clock_report gating_report scan_check xcheck latency axi_cycles \
-    check_views views_case
+PROJECT_CHECKS = vt_mix check_floorplan clock_report gating_report scan_check xcheck xstart hold_index_proof \
+    latency axi_cycles check_views views_case
 
 ci:
 	$(MAKE) model_tests

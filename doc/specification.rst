@@ -442,7 +442,9 @@ Signal           Behaviour
 ``core_rst``     rises at least one cycle after ``core_close``. On release it
                  falls first, and ``core_close`` falls at least one cycle later
 ``cfg_close``    rises with the register request and forces the AXI ready
-                 outputs low at the next ``cfg_clk`` edge
+                 outputs low at the next ``cfg_clk`` edge. While the divider
+                 is held it is loaded at every ``core_clk`` edge, which
+                 matters only from an unknown power-on state
 ``cfg_rst``      rises only after a ``cfg_clk`` edge has sampled
                  ``cfg_close``. On release it is held until the request has
                  gone and two ``cfg_clk`` rising edges with the divider running

@@ -236,6 +236,7 @@ module ccf_tb;
   bit judging = 0;
   bit settled = 0;
   bit phase_previous = 0;
+  int phase_low_cycles = 0;
   bit restart_wait = 0;
   longint restart_deadline = 0;
   logic [71:0] axi_previous = '0;
@@ -331,6 +332,19 @@ module ccf_tb;
   function automatic logic [71:0] axi_outputs();
     return {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid,
             s_axi_rresp, s_axi_rdata};
+  endfunction
+
+  // compare two samples of the AXI outputs
+  // Until the ports have settled after the power-on reset, a bit that leaves the unknown state
+  // is not a change. In four-state simulation the divider is unknown until the reset holds it,
+  // so the ports take their first known values without a visible cfg_clk edge.
+  function automatic bit axi_changed(logic [71:0] previous, logic [71:0] current);
+    if (settled)
+      return current !== previous;
+    for (int i = 0; i < $bits(previous); i++)
+      if (!$isunknown(previous[i]) && current[i] !== previous[i])
+        return 1;
+    return 0;
   endfunction
 
   function automatic logic [31:0] active_bits();
@@ -482,6 +496,7 @@ module ccf_tb;
     bit core_released;
     bit cfg_released;
     bit both_low;
+    bit cfg_stopped;
     bit reset_quiet;
     int result;
     output_beat_t head;
@@ -492,6 +507,7 @@ module ccf_tb;
 
     cycle++;
     cfg_edge = cfg_phase === 1'b1;
+    phase_low_cycles = cfg_phase === 1'b0 ? phase_low_cycles + 1 : 0;
 
     // track resets
     core_released = core_rst_n && core_low_edges > 0;
@@ -515,6 +531,10 @@ module ccf_tb;
     end
     if (cfg_rst_n && cycle - cfg_release_cycle > CFG_OPEN_EDGES)
       cfg_closed = 0;
+
+    // take a stopped cfg_clk in a reset of both domains as the register side closed and reset
+    // The clock stops only after both, and from an all-unknown start no cfg_clk edge marks them.
+    cfg_stopped = both_low && phase_low_cycles >= 2;
 
     // start judging once the power-on reset has acted on both domains
     if (both_low_edges == JUDGE_EDGES)
@@ -554,7 +574,7 @@ module ccf_tb;
     end
 
     // check that the AXI outputs change only on cfg_clk edges
-    if (judging && axi_previous_valid && !phase_previous && axi_outputs() !== axi_previous)
+    if (judging && axi_previous_valid && !phase_previous && axi_changed(axi_previous, axi_outputs()))
       fail($sformatf("AXI outputs changed without a cfg_clk edge (%018h to %018h)", axi_previous, axi_outputs()));
     axi_previous = axi_outputs();
     axi_previous_valid = judging;
@@ -568,7 +588,7 @@ module ccf_tb;
     end
 
     // apply the register reset once the register logic takes it
-    if (cfg_edge && cfg_low_edges >= CFG_LOGIC_EDGE && !cfg_logic_reset) begin
+    if (((cfg_edge && cfg_low_edges >= CFG_LOGIC_EDGE) || cfg_stopped) && !cfg_logic_reset) begin
       cfg_logic_reset = 1;
       clear_mirror();
     end
@@ -635,7 +655,7 @@ module ccf_tb;
     end
 
     // close the register side after the last transfer, which loses any response still owed
-    if (cfg_edge && cfg_low_edges >= CFG_LAST_EDGE && !cfg_closed) begin
+    if (((cfg_edge && cfg_low_edges >= CFG_LAST_EDGE) || cfg_stopped) && !cfg_closed) begin
       cfg_closed = 1;
       if (write_outstanding && accepted_addr[11:2] == REG_TAP_COMMAND[11:2] && accepted_data[0])
         bank_known[!model.active][mirror_tap_addr[5:2]][mirror_tap_addr[1:0]] = 0;
