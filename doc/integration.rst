@@ -276,7 +276,11 @@ Known limits
 * The DRC deck runs on windows that sign-off draws. The release run and five
   more draws of 62 windows each passed; the die has 308.
 * One mutant of the testbench's mutation run (mutant 90, in the input hold
-  register's index) survives. It is argued, not proved, to be equivalent.
+  register's index) survives. It is proved equivalent by induction, so no
+  test can kill it.
+* The RTL simulation answers a tap WRITE, and opens the AXI port after a cfg
+  reset, one ``cfg_clk`` cycle earlier than the hardware. The response timing
+  of the Thirlmere-CCF interface (section Response timing) is the hardware's.
 * The block keeps no hold margin of its own for the chip's flat timing. Its
   worst hold slack is 8.9 ps in scan shift and 13.5 ps at FF in ``func``.
 * The four input pins whose hold margin is given above.
