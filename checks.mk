@@ -223,9 +223,9 @@ views_case:
 	        > $(CASE_WORK)/$$variant.txt || true; \
 	    grep 'FAIL\|PASS\|s_axi_rvalid' $(CASE_WORK)/$$variant.txt; \
 	done
-	grep -q '^check_views: FAIL func SS AXI4-Lite output' $(CASE_WORK)/constrained.txt \
+	@grep -q '^check_views: FAIL func SS AXI4-Lite output' $(CASE_WORK)/constrained.txt \
 	    || { echo "views_case: FAIL, the constrained model was not caught"; exit 1; }
-	grep -q '^check_views: PASS' $(CASE_WORK)/handoff.txt \
+	@grep -q '^check_views: PASS' $(CASE_WORK)/handoff.txt \
 	    || { echo "views_case: FAIL, the hand-off's model differs from the case's layout"; exit 1; }
 	@echo "views_case: PASS, the check fails the constrained model and passes the hand-off's"
 

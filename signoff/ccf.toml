@@ -106,6 +106,28 @@ command = "make latency NO_BUILD=1"
 says = "chain 5 latency differs across the swap"
 needs = ["build/flow/final/ccf.v"]
 
+# All-unknown start: cfg_close never loads its request, so the AXI ports stay open in a reset
+[[fault]]
+name = "open_axi_port"
+build = "sed -i '/u_clocks[/]cfg_close[$]_DFFE_PP_ /,/;/ s/[.]D([^)]*)/.D(1\\x27b0)/' build/flow/final/ccf.v"
+command = "XSTART_TESTS=axi make xstart NO_BUILD=1"
+says = "sim_xstart: FAIL: 0 of 1 runs passed"
+needs = ["build/flow/final/ccf.v"]
+
+# Mutant 90 proof: a mutant that is not equivalent in its place
+[[fault]]
+name = "unequal_mutant"
+build = "cp tests/cases/mutants/slot_beat_take_stuck1.patch tests/cases/mutants/hold_index_load_stuck1.patch"
+command = "make hold_index_proof"
+says = "prove_hold_index: FAIL"
+
+# Divided clock case: the model session without cfg_clk on the cfg_close clock pin
+[[fault]]
+name = "single_launch_clock"
+build = "sed -i 's| u_clocks/cfg_close[*]/CLK||' flow/handoff.tcl"
+command = "make views_case"
+says = "views_case: FAIL, the hand-off's model differs from the case's layout"
+
 # Hand-off views, committed and rebuilt by make handoff
 [[rebuilt]]
 committed = "views/ccf.lef"
