@@ -37,4 +37,6 @@ Run   Record                                               Made by
 15    AXI response cycles on the routed netlist            ``make axi_cycles``
 16    Testbench runs from an all-unknown start             ``make xstart``
 17    Mutant 90 of the mutation run                        ``make hold_index_proof``, ``make mutants``
+18    Release 1.0.1                                        ``make signoff`` from a clean checkout,
+                                                           ``signoff run signoff/ccf.toml --release``
 ====  ===================================================  ===========================================
