@@ -24,10 +24,10 @@ equal to the ones just built.
 
     SIGNOFF PASS ccf: 30 passed; not applicable: lock, frozen, antenna, levels   (make signoff, clean clone)
     SIGNOFF PASS ccf: 30 passed; not applicable: lock, frozen, antenna, levels   (--release, clean clone)
-    eqcheck: PASS, build/flow/final/ccf.v is equivalent to the RTL (12 s)
     project_checks: 2 open items listed in signoff/pending
     10 passed, 0 failed
 
+The equivalence proof of the final netlist against the RTL passed in 12 s.
 The clean clone has no copy of the locked limits beside it, so its lock check
 has nothing to compare. The same release run in the working checkout, where
 the copy stands, passed the lock check as well (31 passed). The faults check
