@@ -3,7 +3,6 @@
   "files": [
     "rtl/ccf_sync.sv",
     "rtl/ccf_clock_gate.sv",
-    "rtl/ccf_clock_mux.sv",
     "rtl/ccf_sram_256x64.sv",
     "rtl/ccf_sram_64x256.sv",
     "rtl/ccf_booth_recode.sv",

@@ -190,6 +190,7 @@ module ccf #(
     .cfg_clk       (cfg_clk),
     .cfg_rst       (cfg_rst),
     .cfg_close     (cfg_close),
+    .scan_en       (scan_en),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_awaddr  (s_axi_awaddr),
@@ -262,6 +263,7 @@ module ccf #(
   ccf_sequencer u_sequencer (
     .clk             (core_clk),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .round_written   (round_written),
     .round_index     (round_index),
     .round_first     (round_first),
@@ -303,6 +305,7 @@ module ccf #(
     .core_rst        (core_rst),
     .cfg_rst         (cfg_rst),
     .both_rst        (both_rst),
+    .scan_en         (scan_en),
     .tap_req         (tap_req),
     .tap_write       (tap_write),
     .tap_addr        (tap_addr),

@@ -24,7 +24,6 @@ module ccf_clocks (
   logic [3:0] running_age;
   logic       divider_hold;
   logic       div_q;
-  logic       div_clk;
   logic       cfg_edge;
   logic       core_rst_next;
   logic       cfg_rst_next;
@@ -102,17 +101,14 @@ module ccf_clocks (
   always_ff @(posedge core_clk)
     cfg_phase <= test_mode | (~div_next & ~hold_next);
 
-  // Drive cfg_clk from the divider
-  BUFx4_ASAP7_75t_L u_cfg_buf (
-    .A (div_q),
-    .Y (div_clk)
-  );
-
-  ccf_clock_mux u_test_mux (
-    .clk0   (div_clk),
-    .clk1   (core_clk),
-    .select (test_mode),
-    .clk    (cfg_clk)
+  // Gate cfg_clk from core_clk
+  // The gate passes the core_clk edge that the divider rises on, so cfg_clk keeps the divider's rising
+  // edges, and as a core_clk branch it shares the core tree with the registers that it crosses to.
+  ccf_clock_gate u_cfg_gate (
+    .clk         (core_clk),
+    .enable      (cfg_edge),
+    .test_enable (test_mode),
+    .gclk        (cfg_clk)
   );
 
 endmodule

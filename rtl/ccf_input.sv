@@ -57,6 +57,10 @@ module ccf_input (
   logic        stream_start;
   logic        take;
   logic        guard_hold;
+  logic        chain_load;
+  logic        chain_clk;
+  logic        row_load;
+  logic        row_clk;
 
   // Write register and hold register
   logic        write_valid;
@@ -103,31 +107,63 @@ module ccf_input (
   assign take = (beat_valid & synced & ~chain_mismatch & ~slot_misplaced) | stream_start;
 
   // Step the stream position
-  // A resynchronization keeps the round number, so the new stream reuses the slot of the discarded round
-  // and the rounds still waiting to be read keep their place.
-  always_ff @(posedge clk) begin
+  assign chain_load = rst | order_fault | take;
+
+  ccf_clock_gate u_chain_gate (
+    .clk         (clk),
+    .enable      (chain_load),
+    .test_enable (scan_en),
+    .gclk        (chain_clk)
+  );
+
+  always_ff @(posedge chain_clk) begin
     if (rst) begin
       synced <= 1'b0;
       expect_chain <= '0;
-      expect_row <= '0;
-      write_round <= '0;
-      first_round <= 1'b1;
     end
     else if (order_fault) begin
       synced <= 1'b0;
       expect_chain <= '0;
-      expect_row <= '0;
-      first_round <= 1'b1;
     end
-    else if (take) begin
+    else begin
       synced <= 1'b1;
       expect_chain <= expect_chain + 4'd1;
-      if (expect_chain == 4'd15)
-        expect_row <= expect_row + 5'd1;
-      if (round_last_beat) begin
-        write_round <= write_round + 2'd1;
-        first_round <= 1'b0;
-      end
+    end
+  end
+
+  // Step the row
+  assign row_load = rst | order_fault | (take & (expect_chain == 4'd15));
+
+  ccf_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (row_load),
+    .test_enable (scan_en),
+    .gclk        (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    if (rst)
+      expect_row <= '0;
+    else if (order_fault)
+      expect_row <= '0;
+    else
+      expect_row <= expect_row + 5'd1;
+  end
+
+  // Step the round
+  // A resynchronization keeps the round number, so the new stream reuses the slot of the discarded round
+  // and the rounds still waiting to be read keep their place.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_round <= '0;
+      first_round <= 1'b1;
+    end
+    else if (order_fault) begin
+      first_round <= 1'b1;
+    end
+    else if (take & round_last_beat) begin
+      write_round <= write_round + 2'd1;
+      first_round <= 1'b0;
     end
   end
 
@@ -201,16 +237,6 @@ module ccf_input (
       write_valid <= take;
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      write_macro <= {write_round[0], expect_chain[1:0]};
-      write_addr <= {expect_chain[3:2], write_round[1], expect_row};
-      write_last <= round_last_beat;
-      write_index <= write_round;
-      write_first <= first_round;
-    end
-  end
-
   ccf_clock_gate u_write_gate (
     .clk         (clk),
     .enable      (take),
@@ -218,8 +244,14 @@ module ccf_input (
     .gclk        (write_clk)
   );
 
-  always_ff @(posedge write_clk)
+  always_ff @(posedge write_clk) begin
+    write_macro <= {write_round[0], expect_chain[1:0]};
+    write_addr <= {expect_chain[3:2], write_round[1], expect_row};
     write_data <= beat_data;
+    write_last <= round_last_beat;
+    write_index <= write_round;
+    write_first <= first_round;
+  end
 
   // Arbitrate the writes against the history reads
   // A read always goes first. A held write goes as soon as its buffer is free, and a new write to the
@@ -250,16 +282,6 @@ module ccf_input (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hold_load) begin
-      hold_macro <= write_macro;
-      hold_addr <= write_addr;
-      hold_last <= write_last;
-      hold_index <= write_index;
-      hold_first <= write_first;
-    end
-  end
-
   ccf_clock_gate u_hold_gate (
     .clk         (clk),
     .enable      (hold_load),
@@ -267,8 +289,14 @@ module ccf_input (
     .gclk        (hold_clk)
   );
 
-  always_ff @(posedge hold_clk)
+  always_ff @(posedge hold_clk) begin
+    hold_macro <= write_macro;
+    hold_addr <= write_addr;
     hold_data <= write_data;
+    hold_last <= write_last;
+    hold_index <= write_index;
+    hold_first <= write_first;
+  end
 
   // Report the round once its last beat is in the buffer
   always_ff @(posedge clk) begin
@@ -302,6 +330,7 @@ module ccf_input (
 
   ccf_sram_256x64 u_ib0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (buffer_ce[0]),
     .we    (buffer_we[0]),
     .addr  (buffer_addr[0]),
@@ -311,6 +340,7 @@ module ccf_input (
 
   ccf_sram_256x64 u_ib1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (buffer_ce[1]),
     .we    (buffer_we[1]),
     .addr  (buffer_addr[1]),
@@ -320,6 +350,7 @@ module ccf_input (
 
   ccf_sram_256x64 u_ib2 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (buffer_ce[2]),
     .we    (buffer_we[2]),
     .addr  (buffer_addr[2]),
@@ -329,6 +360,7 @@ module ccf_input (
 
   ccf_sram_256x64 u_ib3 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (buffer_ce[3]),
     .we    (buffer_we[3]),
     .addr  (buffer_addr[3]),
@@ -338,6 +370,7 @@ module ccf_input (
 
   ccf_sram_256x64 u_ib4 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (buffer_ce[4]),
     .we    (buffer_we[4]),
     .addr  (buffer_addr[4]),
@@ -347,6 +380,7 @@ module ccf_input (
 
   ccf_sram_256x64 u_ib5 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (buffer_ce[5]),
     .we    (buffer_we[5]),
     .addr  (buffer_addr[5]),
@@ -356,6 +390,7 @@ module ccf_input (
 
   ccf_sram_256x64 u_ib6 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (buffer_ce[6]),
     .we    (buffer_we[6]),
     .addr  (buffer_addr[6]),
@@ -365,6 +400,7 @@ module ccf_input (
 
   ccf_sram_256x64 u_ib7 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (buffer_ce[7]),
     .we    (buffer_we[7]),
     .addr  (buffer_addr[7]),

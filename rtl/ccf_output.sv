@@ -50,6 +50,8 @@ module ccf_output (
   logic [5:0]  owed_total;
   logic        transfer_seen;
   logic        restart_pending;
+  logic        prime_load;
+  logic        prime_clk;
 
   // Round bookkeeping
   logic [3:0]  round_complete;
@@ -58,6 +60,11 @@ module ccf_output (
   logic [4:0]  read_row;
   logic [1:0]  read_round;
   logic        read_slot;
+  logic        restart_go;
+  logic        read_chain_load;
+  logic        read_chain_clk;
+  logic        read_row_load;
+  logic        read_row_clk;
 
   // Read pipeline
   logic        issue;
@@ -92,16 +99,27 @@ module ccf_output (
   logic [63:0] buffer_rdata [4];
 
   // Count the priming beats
-  always_ff @(posedge clk) begin
-    if (rst | resync) begin
+  assign prime_load = rst | resync | (stream_beat & ~primed);
+
+  ccf_clock_gate u_prime_gate (
+    .clk         (clk),
+    .enable      (prime_load),
+    .test_enable (scan_en),
+    .gclk        (prime_clk)
+  );
+
+  always_ff @(posedge prime_clk) begin
+    if (rst | resync)
       prime_count <= '0;
-      primed <= 1'b0;
-    end
-    else if (stream_beat & ~primed) begin
+    else
       prime_count <= prime_count + 10'd1;
-      if (prime_count == 10'(LAG_BEATS - 1))
-        primed <= 1'b1;
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | resync)
+      primed <= 1'b0;
+    else if (stream_beat & ~primed & (prime_count == 10'(LAG_BEATS - 1)))
+      primed <= 1'b1;
   end
 
   assign credit = stream_beat & primed;
@@ -144,30 +162,61 @@ module ccf_output (
   // After a resynchronization the position moves to the new stream's first round once the owed beats
   // have left, and no credit can arrive before that because the output is priming again.
   assign read_slot = (read_row == 5'd0) & (read_chain == 4'd0) & slot_flag[read_round];
+  assign restart_go = restart_pending & (owed_total == 6'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_chain <= '0;
-      read_row <= '0;
       read_round <= '0;
       restart_pending <= 1'b0;
     end
     else if (resync) begin
       restart_pending <= 1'b1;
     end
-    else if (restart_pending & (owed_total == 6'd0)) begin
-      read_chain <= '0;
-      read_row <= '0;
+    else if (restart_go) begin
       read_round <= write_round;
       restart_pending <= 1'b0;
     end
-    else if (issue) begin
-      read_chain <= read_chain + 4'd1;
-      if (read_chain == 4'd15)
-        read_row <= read_row + 5'd1;
-      if ((read_chain == 4'd15) & (read_row == 5'd31))
-        read_round <= read_round + 2'd1;
+    else if (issue & (read_chain == 4'd15) & (read_row == 5'd31)) begin
+      read_round <= read_round + 2'd1;
     end
+  end
+
+  // Step the chain
+  assign read_chain_load = rst | (~resync & (restart_go | issue));
+
+  ccf_clock_gate u_read_chain_gate (
+    .clk         (clk),
+    .enable      (read_chain_load),
+    .test_enable (scan_en),
+    .gclk        (read_chain_clk)
+  );
+
+  always_ff @(posedge read_chain_clk) begin
+    if (rst)
+      read_chain <= '0;
+    else if (restart_go)
+      read_chain <= '0;
+    else
+      read_chain <= read_chain + 4'd1;
+  end
+
+  // Step the row
+  assign read_row_load = rst | (~resync & (restart_go | (issue & (read_chain == 4'd15))));
+
+  ccf_clock_gate u_read_row_gate (
+    .clk         (clk),
+    .enable      (read_row_load),
+    .test_enable (scan_en),
+    .gclk        (read_row_clk)
+  );
+
+  always_ff @(posedge read_row_clk) begin
+    if (rst)
+      read_row <= '0;
+    else if (restart_go)
+      read_row <= '0;
+    else
+      read_row <= read_row + 5'd1;
   end
 
   assign readout_round = read_round;
@@ -208,6 +257,7 @@ module ccf_output (
 
   ccf_sram_256x64 u_ob0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (buffer_ce[0]),
     .we    (write_here[0]),
     .addr  (buffer_addr[0]),
@@ -217,6 +267,7 @@ module ccf_output (
 
   ccf_sram_256x64 u_ob1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (buffer_ce[1]),
     .we    (write_here[1]),
     .addr  (buffer_addr[1]),
@@ -226,6 +277,7 @@ module ccf_output (
 
   ccf_sram_256x64 u_ob2 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (buffer_ce[2]),
     .we    (write_here[2]),
     .addr  (buffer_addr[2]),
@@ -235,6 +287,7 @@ module ccf_output (
 
   ccf_sram_256x64 u_ob3 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (buffer_ce[3]),
     .we    (write_here[3]),
     .addr  (buffer_addr[3]),

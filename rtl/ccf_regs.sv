@@ -6,6 +6,7 @@ module ccf_regs #(
   input  logic         cfg_clk,
   input  logic         cfg_rst,
   input  logic         cfg_close,
+  input  logic         scan_en,
 
   input  logic         s_axi_awvalid,
   output logic         s_axi_awready,
@@ -80,6 +81,17 @@ module ccf_regs #(
   logic [23:0] stage [8];
   logic [31:0] read_value;
   logic        read_unmapped;
+  logic        write_accept;
+  logic        stage_write;
+  logic        stage_read_back;
+  logic        write_request_load;
+  logic        write_request_clk;
+  logic        read_request_load;
+  logic        read_request_clk;
+  logic        read_data_load;
+  logic        read_data_clk;
+  logic        tap_addr_load;
+  logic        tap_addr_clk;
 
   // Gate the handshake outputs while the ports are closed
   // cfg_close needs no cfg_clk, so the outputs are low in a reset even from a random power-on state.
@@ -95,9 +107,37 @@ module ccf_regs #(
   assign s_axi_rresp = {read_error, 1'b0};
   assign s_axi_rdata = {4'd0, read_id, read_id, 2'd0, read_word};
 
-  // Pack the staging registers
+  // Load the staging registers by byte lane
+  // A write loads the lanes of its strobes in one entry, and a tap read-back loads every lane.
+  assign write_accept = (state == WRITE_TAKE) & ~cfg_close & s_axi_awvalid & s_axi_wvalid;
+  assign stage_write = write_accept & (write_index[9:3] == ADDR_STAGE);
+  assign stage_read_back = (state == TAP_WAIT) & tap_req & tap_ack & ~tap_write & ~tap_err;
+
   for (genvar index = 0; index < 8; index++) begin : g_stage
     assign tap_stage[24*index +: 24] = stage[index];
+
+    for (genvar lane = 0; lane < 3; lane++) begin : g_lane
+      logic stage_load;
+      logic stage_clk;
+
+      assign stage_load = cfg_rst | (stage_write & (write_index[2:0] == 3'(index)) & write_strobe[lane]) | stage_read_back;
+
+      ccf_clock_gate u_gate (
+        .clk         (cfg_clk),
+        .enable      (stage_load),
+        .test_enable (scan_en),
+        .gclk        (stage_clk)
+      );
+
+      always_ff @(posedge stage_clk) begin
+        if (cfg_rst)
+          stage[index][8*lane +: 8] <= '0;
+        else if (stage_write)
+          stage[index][8*lane +: 8] <= write_data[8*lane +: 8];
+        else
+          stage[index][8*lane +: 8] <= tap_rdata[24*index + 8*lane +: 8];
+      end
+    end
   end
 
   // Select the read data
@@ -134,21 +174,11 @@ module ccf_regs #(
       write_reply <= 1'b0;
       write_error <= 1'b0;
       read_reply <= 1'b0;
-      read_word <= '0;
-      read_id <= 1'b0;
-      read_error <= 1'b0;
-      write_index <= '0;
-      write_data <= '0;
-      write_strobe <= '0;
-      read_index <= '0;
       clear_after_swap <= 1'b0;
       clear_error <= 1'b0;
       tap_req <= 1'b0;
       tap_write <= 1'b0;
-      tap_addr <= '0;
       swap_req <= 1'b0;
-      for (int index = 0; index < 8; index++)
-        stage[index] <= '0;
     end
     else begin
       clear_error <= 1'b0;
@@ -158,14 +188,10 @@ module ccf_regs #(
         IDLE: begin
           if (s_axi_awvalid & s_axi_wvalid & ~cfg_close) begin
             write_ready <= 1'b1;
-            write_index <= s_axi_awaddr[11:2];
-            write_data <= s_axi_wdata;
-            write_strobe <= s_axi_wstrb;
             state <= WRITE_TAKE;
           end
           else if (s_axi_arvalid & ~cfg_close) begin
             read_ready <= 1'b1;
-            read_index <= s_axi_araddr[11:2];
             state <= READ_TAKE;
           end
         end
@@ -180,9 +206,6 @@ module ccf_regs #(
             state <= IDLE;
           end
           else if (write_index[9:3] == ADDR_STAGE) begin
-            for (int lane = 0; lane < 3; lane++)
-              if (write_strobe[lane])
-                stage[write_index[2:0]][8*lane +: 8] <= write_data[8*lane +: 8];
             write_reply <= 1'b1;
             state <= WRITE_RESPONSE;
           end
@@ -200,8 +223,6 @@ module ccf_regs #(
                 end
               end
               ADDR_TAP_ADDR: begin
-                if (write_strobe[0])
-                  tap_addr <= write_data[5:0];
                 write_reply <= 1'b1;
                 state <= WRITE_RESPONSE;
               end
@@ -236,9 +257,6 @@ module ccf_regs #(
             write_error <= tap_err;
             write_reply <= 1'b1;
             state <= WRITE_RESPONSE;
-            if (~tap_write & ~tap_err)
-              for (int index = 0; index < 8; index++)
-                stage[index] <= tap_rdata[24*index +: 24];
           end
           else if (~tap_ack) begin
             tap_req <= 1'b1;
@@ -272,9 +290,6 @@ module ccf_regs #(
             state <= IDLE;
           end
           else begin
-            read_word <= read_value[23:0];
-            read_id <= read_value[26];
-            read_error <= read_unmapped;
             read_reply <= 1'b1;
             state <= READ_RESPONSE;
           end
@@ -292,6 +307,86 @@ module ccf_regs #(
         end
       endcase
     end
+  end
+
+  // Capture the write request
+  assign write_request_load = cfg_rst | ((state == IDLE) & s_axi_awvalid & s_axi_wvalid & ~cfg_close);
+
+  ccf_clock_gate u_write_request_gate (
+    .clk         (cfg_clk),
+    .enable      (write_request_load),
+    .test_enable (scan_en),
+    .gclk        (write_request_clk)
+  );
+
+  always_ff @(posedge write_request_clk) begin
+    if (cfg_rst) begin
+      write_index <= '0;
+      write_data <= '0;
+      write_strobe <= '0;
+    end
+    else begin
+      write_index <= s_axi_awaddr[11:2];
+      write_data <= s_axi_wdata;
+      write_strobe <= s_axi_wstrb;
+    end
+  end
+
+  // Capture the read request
+  assign read_request_load = cfg_rst | ((state == IDLE) & ~(s_axi_awvalid & s_axi_wvalid) & s_axi_arvalid & ~cfg_close);
+
+  ccf_clock_gate u_read_request_gate (
+    .clk         (cfg_clk),
+    .enable      (read_request_load),
+    .test_enable (scan_en),
+    .gclk        (read_request_clk)
+  );
+
+  always_ff @(posedge read_request_clk) begin
+    if (cfg_rst)
+      read_index <= '0;
+    else
+      read_index <= s_axi_araddr[11:2];
+  end
+
+  // Capture the read data
+  assign read_data_load = cfg_rst | ((state == READ_TAKE) & ~cfg_close & s_axi_arvalid);
+
+  ccf_clock_gate u_read_data_gate (
+    .clk         (cfg_clk),
+    .enable      (read_data_load),
+    .test_enable (scan_en),
+    .gclk        (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    if (cfg_rst) begin
+      read_word <= '0;
+      read_id <= 1'b0;
+      read_error <= 1'b0;
+    end
+    else begin
+      read_word <= read_value[23:0];
+      read_id <= read_value[26];
+      read_error <= read_unmapped;
+    end
+  end
+
+  // Capture the tap address
+  assign tap_addr_load = cfg_rst | (write_accept & (write_index == ADDR_TAP_ADDR) & write_strobe[0]);
+
+  ccf_clock_gate u_tap_addr_gate (
+    .clk         (cfg_clk),
+    .enable      (tap_addr_load),
+    .test_enable (scan_en),
+    .gclk        (tap_addr_clk)
+  );
+
+  always_ff @(posedge tap_addr_clk) begin
+    if (cfg_rst)
+      tap_addr <= '0;
+    else
+      tap_addr <= write_data[5:0];
   end
 
 endmodule

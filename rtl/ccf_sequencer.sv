@@ -3,6 +3,7 @@
 module ccf_sequencer (
   input  logic       clk,
   input  logic       rst,
+  input  logic       scan_en,
 
   input  logic       round_written,
   input  logic [1:0] round_index,
@@ -53,6 +54,7 @@ module ccf_sequencer (
   // Gain state and bank tag of every block, by parity and chain
   logic [1:0] gain_store [2][16];
   logic       tag_store [2][16];
+  logic       store_clk;
 
   // Block being read and the block that starts next
   logic       active;
@@ -68,6 +70,10 @@ module ccf_sequencer (
   logic [1:0] round_distance;
   logic       round_ready;
   logic       start_now;
+  logic       block_load;
+  logic       block_clk;
+  logic       block_cycle_load;
+  logic       block_cycle_clk;
 
   // Tap word for the next block
   logic       taps_requested;
@@ -80,6 +86,8 @@ module ccf_sequencer (
   logic       abort_armed;
   logic       old_tap_work;
   logic       abort_pulse;
+  logic       tap_rd_load;
+  logic       tap_rd_clk;
 
   // Read of the current cycle
   logic       history;
@@ -116,19 +124,11 @@ module ccf_sequencer (
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
-      block_cycle <= '0;
-      block_chain <= '0;
-      block_round <= '0;
       block_first <= 1'b0;
-      next_chain <= '0;
       next_round <= '0;
     end
     else if (start_now) begin
       active <= 1'b1;
-      block_cycle <= '0;
-      block_chain <= next_chain;
-      block_round <= next_round;
-      next_chain <= next_chain + 4'd1;
       if (next_chain == 4'd15)
         next_round <= next_round + 2'd1;
       if (next_chain == 4'd0)
@@ -137,9 +137,49 @@ module ccf_sequencer (
     else if (last_cycle) begin
       active <= 1'b0;
     end
-    else if (active) begin
-      block_cycle <= block_cycle + 6'd1;
+  end
+
+  // Gate the block and chain counters
+  // The gates also open on rst, since the reset is synchronous and needs an edge.
+  assign block_load = rst | start_now;
+
+  ccf_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (block_load),
+    .test_enable (scan_en),
+    .gclk        (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    if (rst) begin
+      block_chain <= '0;
+      block_round <= '0;
+      next_chain <= '0;
     end
+    else begin
+      block_chain <= next_chain;
+      block_round <= next_round;
+      next_chain <= next_chain + 4'd1;
+    end
+  end
+
+  // Gate the cycle counter
+  assign block_cycle_load = rst | start_now | (active & ~last_cycle);
+
+  ccf_clock_gate u_block_cycle_gate (
+    .clk         (clk),
+    .enable      (block_cycle_load),
+    .test_enable (scan_en),
+    .gclk        (block_cycle_clk)
+  );
+
+  always_ff @(posedge block_cycle_clk) begin
+    if (rst)
+      block_cycle <= '0;
+    else if (start_now)
+      block_cycle <= '0;
+    else
+      block_cycle <= block_cycle + 6'd1;
   end
 
   // Track the written rounds
@@ -165,11 +205,18 @@ module ccf_sequencer (
   assign ib_busy = written;
 
   // Store gain and bank tag at each row 0 beat
-  always_ff @(posedge clk) begin
-    if (row0_valid) begin
-      gain_store[row0_parity][row0_chain] <= row0_gain;
-      tag_store[row0_parity][row0_chain] <= row0_tag;
-    end
+  // An entry holds three flops, under the gating threshold, so the whole store takes one gate on row0_valid
+  // and each entry keeps its own select.
+  ccf_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (row0_valid),
+    .test_enable (scan_en),
+    .gclk        (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    gain_store[row0_parity][row0_chain] <= row0_gain;
+    tag_store[row0_parity][row0_chain] <= row0_tag;
   end
 
   // Mark the chain 0 row 0 beat of each round
@@ -199,17 +246,30 @@ module ccf_sequencer (
   assign tap_issue = ~taps_requested & ~taps_ready & tap_info_ok & tap_slot_ok & ~discard_next;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       tap_rd_en <= 1'b0;
+    else
+      tap_rd_en <= tap_issue;
+  end
+
+  // Gate the tap read address
+  assign tap_rd_load = rst | tap_issue;
+
+  ccf_clock_gate u_tap_rd_gate (
+    .clk         (clk),
+    .enable      (tap_rd_load),
+    .test_enable (scan_en),
+    .gclk        (tap_rd_clk)
+  );
+
+  always_ff @(posedge tap_rd_clk) begin
+    if (rst) begin
       tap_rd_bank <= 1'b0;
       tap_rd_addr <= '0;
     end
     else begin
-      tap_rd_en <= tap_issue;
-      if (tap_issue) begin
-        tap_rd_bank <= tag_store[next_round[0]][next_chain];
-        tap_rd_addr <= {next_chain, gain_store[next_round[0]][next_chain]};
-      end
+      tap_rd_bank <= tag_store[next_round[0]][next_chain];
+      tap_rd_addr <= {next_chain, gain_store[next_round[0]][next_chain]};
     end
   end
 

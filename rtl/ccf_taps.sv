@@ -8,6 +8,7 @@ module ccf_taps #(
   input  logic               core_rst,
   input  logic               cfg_rst,
   input  logic               both_rst,
+  input  logic               scan_en,
 
   input  logic               tap_req,
   input  logic               tap_write,
@@ -55,6 +56,8 @@ module ccf_taps #(
   logic           active_read;
   logic [1:0]     bank_ce;
   logic [1:0]     bank_we;
+  logic [1:0]     bank_read;
+  logic [1:0]     bank_command;
   logic [5:0]     bank_addr [2];
   logic [255:0]   bank_rdata [2];
   logic [255:0]   bank_wdata;
@@ -64,6 +67,10 @@ module ccf_taps #(
   logic           read_bank;
   logic [191:0]   active_word;
   logic [36*TAPS-1:0] recoded;
+  logic           tap_rdata_load;
+  logic           tap_rdata_clk;
+  logic           next_taps_load;
+  logic           next_taps_clk;
 
   // Take a tap command from the registers
   // A command seen during a core reset, or while a swap is pending, is answered with an error and not done.
@@ -123,9 +130,17 @@ module ccf_taps #(
   end
 
   // Capture the shadow word of a read command
-  always_ff @(posedge core_clk)
-    if (command_state == COMMAND_CAPTURE)
-      tap_rdata <= bank_rdata[command_bank][191:0];
+  assign tap_rdata_load = command_state == COMMAND_CAPTURE;
+
+  ccf_clock_gate u_tap_rdata_gate (
+    .clk         (core_clk),
+    .enable      (tap_rdata_load),
+    .test_enable (scan_en),
+    .gclk        (tap_rdata_clk)
+  );
+
+  always_ff @(posedge tap_rdata_clk)
+    tap_rdata <= bank_rdata[command_bank][191:0];
 
   // Answer a swap request
   // The decision is taken with the acknowledge, and the request is committed when the registers drop
@@ -203,17 +218,23 @@ module ccf_taps #(
   // Active reads and commands never meet on one macro, since commands are refused while the old bank is read.
   assign active_read = tap_rd_en & ~core_rst;
 
+  // Decode the access of each bank
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_read[bank] = active_read & (tap_rd_bank == bank[0]);
+      bank_command[bank] = command_go & (~bank_select == bank[0]);
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     for (int bank = 0; bank < 2; bank++) begin
-      if (active_read & (tap_rd_bank == bank[0])) begin
+      if (bank_read[bank]) begin
         bank_ce[bank] <= 1'b1;
         bank_we[bank] <= 1'b0;
-        bank_addr[bank] <= tap_rd_addr;
       end
-      else if (command_go & (~bank_select == bank[0])) begin
+      else if (bank_command[bank]) begin
         bank_ce[bank] <= 1'b1;
         bank_we[bank] <= tap_write;
-        bank_addr[bank] <= tap_addr;
       end
       else begin
         bank_ce[bank] <= 1'b0;
@@ -222,11 +243,33 @@ module ccf_taps #(
     end
   end
 
+  // Gate each macro address
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank_addr
+    logic bank_addr_load;
+    logic bank_addr_clk;
+
+    assign bank_addr_load = bank_read[bank] | bank_command[bank];
+
+    ccf_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (bank_addr_load),
+      .test_enable (scan_en),
+      .gclk        (bank_addr_clk)
+    );
+
+    always_ff @(posedge bank_addr_clk)
+      if (bank_read[bank])
+        bank_addr[bank] <= tap_rd_addr;
+      else
+        bank_addr[bank] <= tap_addr;
+  end
+
   // Write the staging registers as they stand, since they hold still during a command
   assign bank_wdata = {64'd0, tap_stage};
 
   ccf_sram_64x256 u_tb0 (
     .clk   (core_clk),
+    .scan_en (scan_en),
     .ce    (bank_ce[0]),
     .we    (bank_we[0]),
     .addr  (bank_addr[0]),
@@ -236,6 +279,7 @@ module ccf_taps #(
 
   ccf_sram_64x256 u_tb1 (
     .clk   (core_clk),
+    .scan_en (scan_en),
     .ce    (bank_ce[1]),
     .we    (bank_we[1]),
     .addr  (bank_addr[1]),
@@ -277,8 +321,17 @@ module ccf_taps #(
     );
   end
 
-  always_ff @(posedge core_clk)
-    if (read_ready)
-      next_taps <= recoded;
+  // Gate the next-tap register
+  assign next_taps_load = read_ready;
+
+  ccf_clock_gate u_next_taps_gate (
+    .clk         (core_clk),
+    .enable      (next_taps_load),
+    .test_enable (scan_en),
+    .gclk        (next_taps_clk)
+  );
+
+  always_ff @(posedge next_taps_clk)
+    next_taps <= recoded;
 
 endmodule
