@@ -31,3 +31,4 @@ ORFS_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Equivalence
 EQUIV_CMD = RTL_FILES='$(RTL_FILES)' SYNTH_DIR=$(SYNTH_DIR) FLOW_HOME=$(FLOW_HOME) tools/eqcheck.sh
 MUTANT_EQUIV_CMD = FLOW_HOME=$(FLOW_HOME) tools/eqcheck_mutant.sh
+GATE_EQUIV_CMD = FLOW_HOME=$(FLOW_HOME) tools/eqcheck_gates.sh
