@@ -70,6 +70,37 @@ hold_index_proof:
 hold_index_equivalence:
 	$(MUTANT_EQUIV_CMD) $(MUTANT_90) $(CHECK_OUT)/hold_index_equivalence
 
+# Equivalence of the RTL with the frozen RTL, every clock gate and the divided
+# clock read as a load enable on core_clk
+FROZEN_COMMIT ?= bec4ac4
+GATE_CASES = tests/cases/gating
+GATE_FAULTS = tap_addr_gate_no_reset tap_addr_wrong_value sram_gate_on_write cfg_gate_wrong_phase \
+    prime_latch_gate unknown_gate_cell prime_renamed_register
+GATE_CHECK = GATE_PROVER='$(GATE_EQUIV_CMD)' scripts/gate_equivalence
+
+.PHONY: gate_equivalence gate_equivalence_cases
+gate_equivalence:
+	$(GATE_CHECK) --commit $(FROZEN_COMMIT) $(CHECK_OUT)/gate_equivalence
+
+# The gated edit of the frozen RTL must pass, and each fault and a missing
+# commit must fail
+gate_equivalence_cases:
+	@mkdir -p $(CHECK_OUT)/gate_cases
+	$(GATE_CHECK) --commit $(FROZEN_COMMIT) --patch $(GATE_CASES)/gated_edit.patch $(CHECK_OUT)/gate_cases/gated_edit
+	@for fault in $(GATE_FAULTS) missing_commit; do \
+	    echo "gate_equivalence_cases: $$fault"; \
+	    if [ $$fault = missing_commit ]; then \
+	        options="--commit 0000000"; \
+	    else \
+	        options="--commit $(FROZEN_COMMIT) --patch $(GATE_CASES)/$$fault.patch"; \
+	    fi; \
+	    if $(GATE_CHECK) $$options $(CHECK_OUT)/gate_cases/$$fault > $(CHECK_OUT)/gate_cases/$$fault.log 2>&1; then \
+	        echo "gate_equivalence_cases: FAIL, $$fault passed"; exit 1; \
+	    fi; \
+	    grep -E 'FAIL|diagnosis: points|error:' $(CHECK_OUT)/gate_cases/$$fault.log | head -3; \
+	done
+	@echo "gate_equivalence_cases: PASS, the gated edit passes and every fault fails"
+
 # Every testbench run from an all-unknown start, on the RTL and on the routed netlist
 xstart: $(ROUTED)
 	tools/sim_xstart.sh rtl $(CHECK_OUT)/xstart/rtl
@@ -100,7 +131,7 @@ project_checks:
 
 # Continuous integration: the bench, the flow through routing, the hand-off
 # views and the checks
-PROJECT_CHECKS = vt_mix check_floorplan clock_report gating_report scan_check xcheck xstart hold_index_proof \
+PROJECT_CHECKS = vt_mix check_floorplan clock_report gating_report scan_check xcheck xstart hold_index_proof gate_equivalence \
     latency axi_cycles check_views views_case
 
 ci:

@@ -5,10 +5,10 @@ source /opt/signoff/sdc.tcl
 # Clocks
 create_clock -name core_clk -period 709 [get_ports core_clk]
 
-# The divider flop's own output would crash the tree builder, so cfg_clk is
-# generated on the kit buffer that follows it.
-create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 \
-    [get_pins u_clocks/u_cfg_buf/Y]
+# cfg_clk is core_clk gated open in every second cycle, so it rises on the
+# core_clk edges that the divider marks and falls half a core period later.
+create_generated_clock -name cfg_clk -source [get_ports core_clk] -edges {1 2 5} \
+    [get_pins u_clocks/u_cfg_gate/u_cell/GCLK]
 
 # Add the 60 ps skew budget to setup until the tree is built
 set skew_budget 0
@@ -19,17 +19,18 @@ set_clock_uncertainty -setup [expr {21 + $skew_budget}] [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode
-# test_mode low selects the divided clock at the test clock mux.
-set_case_analysis 0 [get_ports test_mode]
-
-# scan_en is held low for sign-off. The layout flow sets CCF_SCAN_EN_FREE so
-# that the shift paths between scan flops also get hold repair.
+# test_mode low leaves the cfg_clk gate to its enable, and scan_en low keeps
+# every flop on its functional input. Both are held so for sign-off. The
+# layout flow sets CCF_SCAN_EN_FREE, so that the shift paths between scan
+# flops also get hold repair, and the test pins' own nets get slew repair,
+# which a net held by case analysis does not.
 if {![info exists ::env(CCF_SCAN_EN_FREE)] || !$::env(CCF_SCAN_EN_FREE)} {
+    set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    # scan_en is static in functional operation and is timed in the shift
-    # mode, so the layout flow leaves its own paths untimed here.
-    set_false_path -from [get_ports scan_en]
+    # test_mode and scan_en are static in functional operation and are timed
+    # in the shift mode, so the layout flow leaves their own paths untimed here.
+    set_false_path -from [get_ports {test_mode scan_en}]
 
     # scan_out is gated low by scan_en outside scan shift and is timed in
     # the shift mode, so the layout flow leaves the paths to it untimed.

@@ -3,14 +3,13 @@
 source /opt/signoff/sdc.tcl
 
 # Clock
-# The test clock mux passes core_clk to the register side, so one clock
-# reaches every scan flop.
+# test_mode opens the cfg_clk gate, so one clock reaches every scan flop.
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode
-# test_mode high makes the test clock mux pass core_clk to the register side.
+# test_mode high opens the cfg_clk gate in every cycle.
 set_case_analysis 1 [get_ports test_mode]
 
 # scan_en high selects the scan input of every scan flop for the shift.

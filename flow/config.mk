@@ -46,6 +46,7 @@ export IO_PLACER_V = M5
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CCF_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(CCF_ROOT)/flow/input_buffers.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60

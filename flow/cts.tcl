@@ -42,48 +42,56 @@ proc place_near {inst x y} {
         -location [list [expr {$x - $width / 2.0}] [expr {$y - $height / 2.0}]]
 }
 
-# Find the divider behind the source of cfg_clk
-# cfg_clk is generated on the kit buffer after the divider flop, and an
-# inverter stands between the flop's QN and that buffer.
+# Find the cfg_clk gate
+# cfg_clk is generated on the output of a clock gate on core_clk, and the
+# divider flop that drives the gate's enable is an ordinary core_clk sink.
 set cfg_source [sta::sta_to_db_pin [get_property [get_clocks cfg_clk] sources]]
-set divider_cells [list [$cfg_source getInst]]
-set term [input_term [$cfg_source getInst]]
-set divider NULL
-for {set step 0} {$step < 4 && $divider eq "NULL"} {incr step} {
-    set driver [[[$term getNet] getFirstOutput] getInst]
-    if {[[$driver getMaster] isSequential]} {
-        set divider $driver
-    } else {
-        lappend divider_cells $driver
-        set term [input_term $driver]
+set cfg_gate [$cfg_source getInst]
+if {![string match ICG* [[$cfg_gate getMaster] getName]]} {
+    utl::error FLW 931 "cfg_clk is not generated on a clock gate: [$cfg_source getName]"
+}
+set divider [$block findInst u_clocks/div_q\$_DFF_P_]
+if {$divider eq "NULL"} {
+    foreach inst [$block getInsts] {
+        if {[string match u_clocks/div_q* [$inst getName]] && [[$inst getMaster] isSequential]} {
+            set divider $inst
+        }
     }
 }
 if {$divider eq "NULL"} {
-    utl::error FLW 931 "No divider flop found behind [$cfg_source getName]"
+    utl::error FLW 932 "No divider flop u_clocks/div_q found"
 }
-
-# Find the test clock mux and the net that carries cfg_clk to its registers
-set test_mux [[lindex [loads [$cfg_source getNet]] 0] getInst]
-set cfg_net [[$test_mux findITerm Y] getNet]
-lappend divider_cells $test_mux
-puts "cts: divider [$divider getName], cfg_clk tree on [$cfg_net getName]"
+puts "cts: cfg_clk gate [$cfg_gate getName], divider [$divider getName]"
 
 # Sort the loads of the clock port
 set clock_term [$block findBTerm core_clk]
 set root [$clock_term getNet]
-set early_loads {}
-set tree_loads {}
+set tree_loads [loads $root]
+
+# Find every clock gate below the port, gates behind gates included
 set gates {}
-foreach term [loads $root] {
-    set inst [$term getInst]
-    if {$inst eq $divider || $inst eq $test_mux} {
-        lappend early_loads $term
-    } else {
-        lappend tree_loads $term
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            lappend gates $inst
+set pending [lmap term $tree_loads {$term getInst}]
+while {[llength $pending] > 0} {
+    set inst [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $gates} {
+        lappend gates $inst
+        foreach term [loads [[$inst findITerm GCLK] getNet]] {
+            lappend pending [$term getInst]
         }
     }
+}
+
+# Sinks below a term, through gates
+proc leaf_sinks {inst} {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        return [list $inst]
+    }
+    set sinks {}
+    foreach term [loads [[$inst findITerm GCLK] getNet]] {
+        lappend sinks {*}[leaf_sinks [$term getInst]]
+    }
+    return $sinks
 }
 
 # Take the centroid of the core_clk sinks, registers behind the gates included
@@ -91,13 +99,7 @@ set sum_x 0.0
 set sum_y 0.0
 set count 0
 foreach term $tree_loads {
-    set inst [$term getInst]
-    if {$inst in $gates} {
-        set sinks [lmap load [loads [[$inst findITerm GCLK] getNet]] {$load getInst}]
-    } else {
-        set sinks [list $inst]
-    }
-    foreach sink $sinks {
+    foreach sink [leaf_sinks [$term getInst]] {
         lassign [center $sink $dbu] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
@@ -158,43 +160,45 @@ foreach point $points {
     lappend taps $net
     puts [format "cts: trunk buffer %d at %.1f %.1f um" $index {*}$point]
 }
-set first_tap [lindex $taps 0]
 set last_tap [lindex $taps end]
 
-# Hang the divider and the test mux on the first tap, and all other sinks,
-# macros included, on the last
-foreach term $early_loads {
-    $term disconnect
-    $term connect $first_tap
-}
+# Hang every sink of the port, gates and macros included, on the last tap
 foreach term $tree_loads {
     $term disconnect
     $term connect $last_tap
 }
 
-# Move the divider and the cells of its clock path beside the first tap
-lassign [lindex $points 0] x y
-foreach inst [concat [list $divider] $divider_cells] {
-    set x [expr {$x + 1.5}]
-    place_near $inst $x $y
-}
-
-# Size up the cfg_clk source path
-# Synthesis leaves the divider and the inverter behind it at their smallest,
-# which made the path from the first tap to the cfg_clk buffer 213 ps long
-# at SS, most of the register side's insertion delay.
-$divider swapMaster [$db findMaster SDFHx4_ASAP7_75t_L]
-foreach inst $divider_cells {
-    if {[string match INV* [[$inst getMaster] getName]]} {
-        $inst swapMaster [$db findMaster INVx3_ASAP7_75t_L]
-    }
-}
-
-# Move each clock gate to the centroid of its registers
-# The placer leaves a gate near its enable logic, up to 80 um from the
-# registers that it clocks, and that length comes on top of its branch.
-foreach gate $gates {
+# Place each clock gate
+# A gate that clocks a macro stands on the row nearest the macro's clock pin,
+# since the pin channels hold no rows. Any other gate moves to the centroid
+# of its loads, since the placer leaves a gate near its enable logic, up to
+# 80 um from the registers that it clocks. Gates behind gates are placed
+# first, so that their own gate sees them where they stay.
+foreach gate [lreverse $gates] {
     set sinks [loads [[$gate findITerm GCLK] getNet]]
+    set macro_pin NULL
+    foreach term $sinks {
+        if {[[[$term getInst] getMaster] isBlock]} {
+            set macro_pin $term
+        }
+    }
+    if {$macro_pin ne "NULL"} {
+        lassign [$macro_pin getAvgXY] found pin_x pin_y
+        set best {}
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            set x [expr {min(max($pin_x, [$box xMin] + 2 * $dbu), [$box xMax] - 2 * $dbu)}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+            set distance [expr {hypot($x - $pin_x, $y - $pin_y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $x $y]
+            }
+        }
+        lassign $best distance x y
+        place_near $gate [expr {$x / $dbu}] [expr {$y / $dbu}]
+        puts [format "cts: gate %s %.1f um from its macro's clock pin" [$gate getName] [expr {$distance / $dbu}]]
+        continue
+    }
     set sum_x 0.0
     set sum_y 0.0
     foreach term $sinks {
@@ -205,52 +209,11 @@ foreach gate $gates {
     place_near $gate [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
 }
 
-# Split the data loads off the cfg_clk source path
-# The divider's QN and the inverter after it also drive logic and a scan
-# chain. Loads on a net of the clock path take no hold buffers, so each net
-# of the path keeps only the next cell of the path and a buffer for the rest.
-set clock_path [concat [list $divider] [lreverse [lrange $divider_cells 0 end-1]]]
-for {set i 1} {$i < [llength $clock_path]} {incr i} {
-    set next [lindex $clock_path $i]
-    set others {}
-    foreach term [loads [[input_term $next] getNet]] {
-        if {[$term getInst] ne $next} {
-            lappend others [sta::db_to_sta_pin $term]
-        }
-    }
-    if {[llength $others] > 0} {
-        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $others \
-            -buffer_name divider_load -net_name divider_load]
-        lassign [center $next $dbu] x y
-        place_near [sta::sta_to_db_inst $buffer] $x [expr {$y + 0.27}]
-        set_dont_touch $buffer
-        puts "cts: [llength $others] data loads of the cfg_clk path moved behind [get_full_name $buffer]"
-    }
-}
-
-# Balance the test clock path against the divider
-# In scan shift the test clock mux passes the first tap straight to the
-# register side, which then clocked some 210 ps ahead of its functional
-# timing, and hold from the register side into the tap banks missed in that
-# mode alone. Buffers on the mux's test input make up the divider path's
-# delay at SS, to within half a buffer.
-set test_pin [sta::db_to_sta_pin [$test_mux findITerm A1]]
-set cfg_pin [sta::db_to_sta_pin [$test_mux findITerm B1]]
-lassign [center $test_mux $dbu] mux_x mux_y
-set_propagated_clock [all_clocks]
-for {set count 0} {$count < 24} {incr count} {
-    estimate_parasitics -placement
-    set gap [expr {[get_property $cfg_pin arrival_max_rise] - [get_property $test_pin arrival_max_rise]}]
-    if {$gap < 8.0} {
-        break
-    }
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $test_pin] \
-        -buffer_name test_clock_delay -net_name test_clock_delay]
-    place_near [sta::sta_to_db_inst $buffer] [expr {$mux_x - 1.0 - 0.5 * $count}] [expr {$mux_y + 0.54}]
-    set_dont_touch $buffer
-}
-unset_propagated_clock [all_clocks]
-puts [format "cts: %d buffers on the test clock path, %.1f ps short of the divider path" $count $gap]
+# Put the divider beside the cfg_clk gate
+# The divider drives the gate's enable. As an ordinary sink beside it, the
+# divider is clocked after the gate, which the gate's hold check needs.
+lassign [center $cfg_gate $dbu] x y
+place_near $divider [expr {$x + 1.5}] $y
 
 # Legalize, then fix the trunk
 detailed_placement
@@ -266,11 +229,40 @@ if {[info exists ::env(CCF_TREE_OPTIONS)]} {
     set tree_options $::env(CCF_TREE_OPTIONS)
 }
 
-# Build the branches behind the clock gates and the cfg_clk tree
-set branch_nets [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}]
-lappend branch_nets [$cfg_net getName]
-puts "cts: building [llength $branch_nets] branches"
-clock_tree_synthesis -clk_nets $branch_nets {*}$tree_options
+# Take cfg_clk out of the constraints while the tree is built
+# The builder stops at the source of a generated clock and clocks the cfg_clk
+# gate as a plain sink, which put the register side 100 ps behind the core
+# sinks. Without it the gate is a gate like the others, and the tree below
+# the last tap balances the register side with the core sinks. The post-tree
+# hook reads the constraints again.
+delete_generated_clock [get_clocks cfg_clk]
+
+# Build the branches behind the clock gates, deepest first
+# A branch is balanced only against the branches below it that are built
+# already. The register side's own gates stand behind the cfg_clk gate, and
+# built in one call with it they arrived up to 60 ps after its ungated flops.
+foreach gate $gates {
+    set depth($gate) 0
+}
+foreach gate $gates {
+    foreach term [loads [[$gate findITerm GCLK] getNet]] {
+        set inst [$term getInst]
+        if {[info exists depth($inst)]} {
+            set depth($inst) [expr {max($depth($inst), $depth($gate) + 1)}]
+        }
+    }
+}
+set deepest [tcl::mathfunc::max {*}[lmap gate $gates {set depth($gate)}]]
+for {set level $deepest} {$level >= 0} {incr level -1} {
+    set branch_nets {}
+    foreach gate $gates {
+        if {$depth($gate) == $level} {
+            lappend branch_nets [[[$gate findITerm GCLK] getNet] getName]
+        }
+    }
+    puts "cts: building [llength $branch_nets] branches at depth $level"
+    clock_tree_synthesis -clk_nets $branch_nets {*}$tree_options
+}
 
 # Leave the tree below the last tap to the step's own call
 # Built after the branches, that tree sees their delay behind the gates and

@@ -25,14 +25,15 @@ read_spef $::env(CCF_SPEF)
 # its early and its late arcs alike. The five AXI handshake outputs are gated
 # by cfg_close, a core_clk register, and would lose their cfg_clk register
 # paths. cfg_close loads only at core_clk edges that are cfg_clk rising edges,
-# so defining cfg_clk on its clock pin too launches it at the same edges as its
-# two-cycle path does, and the writer then keeps the paths of both registers.
+# so defining cfg_clk on its clock pin too, beside the gate's output, launches
+# it at the same edges as its two-cycle path does, and the writer then keeps
+# the paths of both registers.
 # CCF_MODEL_AS_CONSTRAINED keeps the constraints' clocks, as the models of
 # release 1.0 had them, to show the writer's fault on the divided clock case.
 set as_constrained [expr {[info exists ::env(CCF_MODEL_AS_CONSTRAINED)] && $::env(CCF_MODEL_AS_CONSTRAINED)}]
 if {[llength [get_clocks -quiet cfg_clk]] && !$as_constrained} {
-  create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 \
-      [get_pins {u_clocks/u_cfg_buf/Y u_clocks/cfg_close*/CLK}]
+  create_generated_clock -name cfg_clk -source [get_ports core_clk] -edges {1 2 5} \
+      [get_pins {u_clocks/u_cfg_gate/u_cell/GCLK u_clocks/cfg_close*/CLK}]
   set_propagated_clock [all_clocks]
 }
 

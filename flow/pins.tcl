@@ -27,9 +27,11 @@ set band_top [expr {$core_top - $bank_height - 2.0}]
 proc ports_like {patterns} {
     set names {}
     foreach pattern $patterns {
+        set matched {}
         foreach port [get_ports $pattern] {
-            lappend names [get_name $port]
+            lappend matched [get_name $port]
         }
+        lappend names {*}[lsort -dictionary $matched]
     }
     return $names
 }
@@ -41,9 +43,35 @@ place_pin -pin_name core_clk -layer M5 -location [list [expr {$core_left + 1.0}]
 set_io_pin_constraint -pin_names [ports_like {core_rst_n cfg_rst_n cfg_phase}] \
     -region [format "bottom:%.2f-%.2f" [expr {$core_left + 2.0}] [expr {$core_left + 12.0}]]
 
-# AXI4-Lite south, east of the input buffers
-set_io_pin_constraint -pin_names [ports_like {s_axi_*}] \
-    -region [format "bottom:%.2f-%.2f" $input_end $output_start]
+# Find the rows between the tap banks and the output buffers
+# Rows stop a halo short of each macro side. The tap banks share their
+# columns, as do the output buffer pairs, so one stretch serves both edges.
+set halo $::env(MACRO_ROWS_HALO_X)
+set rows_start [expr {$bank_end + $halo}]
+set rows_end [expr {$output_start - $halo}]
+set track [expr {double([[[$db getTech] findLayer M5] getPitch]) / $dbu}]
+
+# Space pins at whole tracks, from the west end of a stretch
+proc spread_pins {names y start end track} {
+    set pitch [expr {floor(($end - $start) / [llength $names] / $track) * $track}]
+    if {$pitch < 2 * $track} {
+        utl::error FLW 931 [format "%d pins do not fit in %.2f um" [llength $names] [expr {$end - $start}]]
+    }
+    set first [expr {$start + $pitch / 2}]
+    set x $first
+    foreach name $names {
+        place_pin -pin_name $name -layer M5 -location [list $x $y] -force_to_die_boundary
+        set x [expr {$x + $pitch}]
+    }
+    puts [format "pins: %d pins at %.3f um pitch from %.2f to %.2f um, in front of rows from %.2f to %.2f um" \
+        [llength $names] $pitch $first [expr {$x - $pitch}] $start $end]
+}
+
+# AXI4-Lite south, in front of the register side and nearest the clock
+# The pins take the whole stretch, because evenly spaced pins leave each
+# input buffer a free site in the row in front of its own pin.
+set axi [ports_like {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}]
+spread_pins $axi 0 $rows_start $rows_end $track
 
 # Input stream west
 set_io_pin_constraint -pin_names [ports_like {in_*}] \
@@ -53,6 +81,11 @@ set_io_pin_constraint -pin_names [ports_like {in_*}] \
 set_io_pin_constraint -pin_names [ports_like {out_*}] \
     -region [format "right:%.2f-%.2f" $band_bottom $band_top]
 
-# Test and scan north, over the logic between the tap bank and the outputs
-set_io_pin_constraint -pin_names [ports_like {test_mode scan_en scan_in* scan_out*}] \
-    -region [format "top:%.2f-%.2f" $bank_end $output_start]
+# Test and scan north, between the tap bank and the outputs
+# Chains are numbered from west to east, so each chain's pins sit together
+# in the same order.
+set test [list test_mode scan_en]
+for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
+    lappend test "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+spread_pins $test [expr {double([[$block getDieArea] yMax]) / $dbu}] $rows_start $rows_end $track

@@ -34,7 +34,51 @@ set_propagated_clock [all_clocks]
 # Limits of the specification, in ps
 set limit(core_clk) 380.0
 set limit(cfg_clk) 450.0
+set cfg_target 380.0
 set skew_limit 60.0
+
+proc fail {text} {
+  puts "clock_report: FAIL, $text"
+  exit 1
+}
+
+proc arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+    fail "no clock arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+
+# Find the cfg_clk gate
+# cfg_clk must be generated on the output of a clock gate whose clock is core_clk.
+if {[llength [get_clocks -quiet cfg_clk]] != 1} {
+  fail "the constraints define no cfg_clk"
+}
+set cfg_sources [get_property [get_clocks cfg_clk] sources]
+if {[llength $cfg_sources] != 1} {
+  fail "cfg_clk has [llength $cfg_sources] source pins, not one"
+}
+set cfg_source [lindex $cfg_sources 0]
+set cfg_gate [get_cells -of_objects $cfg_source]
+set cfg_cell [get_lib_cells -of_objects $cfg_gate]
+if {[get_property $cfg_cell is_clock_gate] != 1 || [get_property $cfg_source direction] ne "output"} {
+  fail "cfg_clk is generated on [get_full_name $cfg_source] ([get_name $cfg_cell]), not on a clock gate output"
+}
+set gate_clock_pin ""
+foreach pin [get_pins -of_objects $cfg_gate] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  foreach clock [get_property $pin clocks] {
+    if {[get_name $clock] eq "core_clk"} {
+      set gate_clock_pin $pin
+    }
+  }
+}
+if {$gate_clock_pin eq ""} {
+  fail "the cfg_clk gate [get_full_name $cfg_gate] has no pin clocked by core_clk"
+}
 
 # Sort the clock pins of registers and macros by clock
 set divider_pins {}
@@ -44,43 +88,39 @@ foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   set clocks [get_property $pin clocks]
   if {[llength $clocks] == 0} {
-    puts "clock_report: FAIL, $name has no clock"
-    exit 1
+    fail "$name has no clock"
   }
   set clock [get_name [lindex $clocks 0]]
+  if {![info exists group($clock)]} {
+    fail "$name is clocked by $clock, which the report does not know"
+  }
+  lappend group($clock) $pin
   if {[string match "u_clocks/div_q*" $name]} {
     lappend divider_pins $pin
-  } elseif {[info exists group($clock)]} {
-    lappend group($clock) $pin
-  } else {
-    puts "clock_report: FAIL, $name is clocked by $clock, which the report does not know"
-    exit 1
   }
+}
+set group(both) [concat $group(core_clk) $group(cfg_clk)]
+
+# Check the divider, an ordinary core_clk sink
+if {[llength $divider_pins] != 1} {
+  fail "expected one divider flop u_clocks/div_q, found [llength $divider_pins]"
+}
+set divider_pin [lindex $divider_pins 0]
+if {[lsearch -exact $group(core_clk) $divider_pin] < 0} {
+  fail "the divider [get_full_name $divider_pin] is not clocked by core_clk"
 }
 
 # Report insertion and skew of each group
 set failed 0
-proc arrival {pin} {
-  set value [get_property $pin arrival_max_rise]
-  if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
-    puts "clock_report: FAIL, no clock arrival at [get_full_name $pin]"
-    exit 1
-  }
-  return $value
-}
-
 puts [format "%-10s %7s %10s %10s %10s %10s" clock sinks earliest latest mean skew]
-foreach clock {core_clk cfg_clk} {
+foreach clock {core_clk cfg_clk both} {
   set count [llength $group($clock)]
   if {$count == 0} {
-    puts "clock_report: FAIL, no sinks on $clock"
-    exit 1
+    fail "no sinks on $clock"
   }
   set earliest 1e9
   set latest -1e9
   set sum 0.0
-  set latest_pin ""
-  set earliest_pin ""
   foreach pin $group($clock) {
     set value [arrival $pin]
     set sum [expr {$sum + $value}]
@@ -97,11 +137,19 @@ foreach clock {core_clk cfg_clk} {
   puts [format "%-10s %7d %10.1f %10.1f %10.1f %10.1f" $clock $count $earliest $latest [expr {$sum / $count}] $skew]
   puts "  earliest $earliest_pin"
   puts "  latest   $latest_pin"
-  puts [format "FIGURE clock_%s_insertion_ps %.1f" $clock $latest]
-  puts [format "FIGURE clock_%s_skew_ps %.1f" $clock $skew]
-  if {$latest > $limit($clock)} {
-    puts [format "clock_report: %s insertion %.1f ps over %.1f ps" $clock $latest $limit($clock)]
-    set failed 1
+  if {$clock ne "both"} {
+    puts [format "FIGURE clock_%s_insertion_ps %.1f" $clock $latest]
+    puts [format "FIGURE clock_%s_skew_ps %.1f" $clock $skew]
+    if {$latest > $limit($clock)} {
+      puts [format "clock_report: %s insertion %.1f ps over %.1f ps" $clock $latest $limit($clock)]
+      set failed 1
+    }
+  } else {
+    puts [format "FIGURE clock_both_skew_ps %.1f" $skew]
+  }
+  if {$clock eq "cfg_clk"} {
+    set verdict [expr {$latest <= $cfg_target ? "meets" : "misses"}]
+    puts [format "  insertion %.1f ps %s the %.1f ps target, limit %.1f ps" $latest $verdict $cfg_target $limit($clock)]
   }
   if {$skew > $skew_limit} {
     puts [format "clock_report: %s skew %.1f ps over %.1f ps" $clock $skew $skew_limit]
@@ -109,13 +157,77 @@ foreach clock {core_clk cfg_clk} {
   }
 }
 
-# List the divider apart
-foreach pin $divider_pins {
-  puts [format "divider    %s %.1f ps" [get_full_name $pin] [arrival $pin]]
+# List the divider and the cfg_clk gate apart
+set divider_arrival [arrival $divider_pin]
+set gate_arrival [arrival $gate_clock_pin]
+puts [format "divider       %-40s %7.1f ps, in core_clk" [get_full_name $divider_pin] $divider_arrival]
+puts [format "cfg_clk gate  %-40s %7.1f ps" [get_full_name $gate_clock_pin] $gate_arrival]
+puts [format "FIGURE clock_divider_ps %.1f" $divider_arrival]
+puts [format "FIGURE clock_cfg_gate_ps %.1f" $gate_arrival]
+
+# Compare launch and capture clock arrivals on crossing paths
+# Each endpoint gives up to 1000 paths, so that every startpoint that reaches it is seen.
+proc clock_pin_of {pin} {
+  foreach candidate [get_pins -of_objects [get_cells -of_objects $pin]] {
+    if {[get_property $candidate is_register_clock]} {
+      return $candidate
+    }
+  }
+  return ""
 }
-if {[llength $divider_pins] != 1} {
-  puts "clock_report: FAIL, expected one divider flop, found [llength $divider_pins]"
-  exit 1
+
+puts ""
+puts [format "%-20s %7s %13s %13s" crossing pairs "launch after" "launch before"]
+foreach {from to} {core_clk cfg_clk cfg_clk core_clk} {
+  set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
+               -group_path_count 1000000 -endpoint_path_count 1000 -unique_paths_to_endpoint]
+  set seen [dict create]
+  set gate_seen [dict create]
+  set late -1e9
+  set early -1e9
+  foreach path $paths {
+    set launch [clock_pin_of [get_property $path startpoint]]
+    set capture [get_property $path endpoint_clock_pin]
+    if {$launch eq "" || $capture eq ""} {
+      continue
+    }
+    set key "[get_full_name $launch] [get_full_name $capture]"
+    if {[dict exists $seen $key] || [dict exists $gate_seen $key]} {
+      continue
+    }
+
+    # Count enables of clock gates apart
+    # A gate's clock pin leads its flops by the branch behind it, by design,
+    # and sign-off times the enable with the gate's own check.
+    if {[string match ICG* [get_property [get_cells -of_objects $capture] ref_name]]} {
+      dict set gate_seen $key 1
+      continue
+    }
+    dict set seen $key 1
+    set difference [expr {[arrival $launch] - [arrival $capture]}]
+    if {$difference > $late} {
+      set late $difference
+      set late_pair $key
+    }
+    if {-$difference > $early} {
+      set early [expr {-$difference}]
+      set early_pair $key
+    }
+  }
+  set pairs [dict size $seen]
+  if {$pairs == 0} {
+    fail "no register path from $from to $to"
+  }
+  puts [format "%-20s %7d %13.1f %13.1f" "$from -> $to" $pairs $late $early]
+  puts "  [dict size $gate_seen] more pairs end on a clock gate's enable and are not compared"
+  puts "  launch after capture   [join $late_pair { -> }]"
+  puts "  launch before capture  [join $early_pair { -> }]"
+  set worst [expr {max($late, $early)}]
+  puts [format "FIGURE clock_%s_to_%s_difference_ps %.1f" $from $to $worst]
+  if {$worst > $skew_limit} {
+    puts [format "clock_report: %s -> %s clock arrival difference %.1f ps over %.1f ps" $from $to $worst $skew_limit]
+    set failed 1
+  }
 }
 
 if {$failed} {

@@ -26,6 +26,20 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
 
+# Power and static drop
+# The requirements assume 3 mW per SRAM macro at full access. With gated
+# clocks a macro draws about 1 mW at the workload by its Liberty, so the
+# assumption is added to every macro instance for the drop.
+[power]
+macro_mw.fakeram_256x64 = 3.0
+macro_mw.fakeram7_64x256 = 3.0
+
+# Register side bench
+[[extra_bench]]
+top = "regs_tb"
+files = ["tests/regs_tb.sv"]
+plusargs = ["+test=all"]
+
 # Asynchronous resets
 [[crossing]]
 scheme = "reset"
@@ -127,6 +141,21 @@ name = "single_launch_clock"
 build = "sed -i 's| u_clocks/cfg_close[*]/CLK||' flow/handoff.tcl"
 command = "make views_case"
 says = "views_case: FAIL, the hand-off's model differs from the case's layout"
+
+# AXI response cycles: cfg_clk from the divider flop in the RTL, as in 1.0
+[[fault]]
+name = "divider_cfg_clock"
+patch = "tests/cases/faults/divider_cfg_clock.patch"
+command = "make axi_cycles NO_BUILD=1"
+says = "sim_axi_cycles: FAIL"
+needs = ["build/flow/final/ccf.v"]
+
+# Equivalence with the frozen RTL: a gate enable without its group's reset
+[[fault]]
+name = "stage_gate_no_reset"
+patch = "tests/cases/faults/stage_gate_no_reset.patch"
+command = "make gate_equivalence"
+says = "gate_equivalence: FAIL: no proof"
 
 # Hand-off views, committed and rebuilt by make handoff
 [[rebuilt]]

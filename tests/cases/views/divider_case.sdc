@@ -4,8 +4,8 @@ source /opt/signoff/sdc.tcl
 
 # Clocks
 create_clock -name core_clk -period 709 [get_ports core_clk]
-create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 \
-    [get_pins u_clocks/u_cfg_buf/Y]
+create_generated_clock -name cfg_clk -source [get_ports core_clk] -edges {1 2 5} \
+    [get_pins u_clocks/u_cfg_gate/u_cell/GCLK]
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 

@@ -7,16 +7,17 @@ module divider_case (core_clk, s_axi_wvalid, s_axi_rvalid, in_valid, out_valid);
   output s_axi_rvalid;
   output out_valid;
 
-  wire clk_root, core_leaf, core_leaf_2, div_qn, div_clk, cfg_leaf, cfg_leaf_2;
+  wire clk_root, core_leaf, core_leaf_2, div_qn, div_clk, cfg_leaf, cfg_leaf_2, test_low;
   wire wvalid_qn, reply_qn, reply_late, close_qn, held_qn, in_qn, out_qn, spare_qn;
   wire [3:0] delay;
 
-  // Clock trunk, with the divider on its first buffer
+  // Clock trunk, with the divider and the cfg_clk gate as core sinks
   BUFx12_ASAP7_75t_L clock_trunk_buffer_0 (.A(core_clk), .Y(clk_root));
   BUFx4_ASAP7_75t_L core_buffer_1 (.A(clk_root), .Y(core_leaf));
   BUFx4_ASAP7_75t_L core_buffer_2 (.A(core_leaf), .Y(core_leaf_2));
-  DFFHQNx1_ASAP7_75t_L \u_clocks/div_q (.CLK(clk_root), .D(div_qn), .QN(div_qn));
-  BUFx4_ASAP7_75t_L \u_clocks/u_cfg_buf (.A(div_qn), .Y(div_clk));
+  DFFHQNx1_ASAP7_75t_L \u_clocks/div_q (.CLK(core_leaf_2), .D(div_qn), .QN(div_qn));
+  TIELOx1_ASAP7_75t_L test_tie (.L(test_low));
+  ICGx1_ASAP7_75t_L \u_clocks/u_cfg_gate/u_cell (.CLK(core_leaf), .ENA(div_qn), .SE(test_low), .GCLK(div_clk));
   BUFx4_ASAP7_75t_L cfg_buffer_1 (.A(div_clk), .Y(cfg_leaf));
   BUFx4_ASAP7_75t_L cfg_buffer_2 (.A(cfg_leaf), .Y(cfg_leaf_2));
 
