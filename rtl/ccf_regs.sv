@@ -78,7 +78,7 @@ module ccf_regs #(
   logic [3:0]  write_strobe;
   logic [9:0]  read_index;
   logic        clear_after_swap;
-  logic [23:0] stage [8];
+  logic [0:7][23:0] stage;
   logic [31:0] read_value;
   logic        read_unmapped;
   logic        write_accept;

@@ -58,7 +58,7 @@ module ccf_taps #(
   logic [1:0]     bank_we;
   logic [1:0]     bank_read;
   logic [1:0]     bank_command;
-  logic [5:0]     bank_addr [2];
+  logic [0:1][5:0] bank_addr;
   logic [255:0]   bank_rdata [2];
   logic [255:0]   bank_wdata;
   logic           read_issued;
