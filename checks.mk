@@ -60,15 +60,22 @@ scan_check: $(ROUTED)
 xcheck:
 	tools/sim_xcheck.sh rtl $(CHECK_OUT)/xcheck
 
-# Mutant 90 of sign-off's draw: a proof by induction that it is equivalent,
-# and the equivalence tool's attempt, which ends without an answer
+# Mutant 90 of sign-off's draw in release 1.0: a proof by induction that it
+# is equivalent on the RTL of the 1.0 freeze, and an equivalence run that the
+# same mutant of the RTL, its gates read as load enables, equals it there.
+# With the gate equivalence of the RTL itself, the mutant is equivalent in the
+# RTL too. The equivalence tool's own attempt on the mutant ends without an
+# answer.
 MUTANT_90 = tests/cases/mutants/hold_index_load_stuck1.patch
+MUTANT_90_NOW = tests/cases/mutants/hold_index_free_clock.patch
 
 hold_index_proof:
-	scripts/prove_hold_index $(MUTANT_90) $(CHECK_OUT)/hold_index
+	scripts/prove_hold_index --commit $(FROZEN_COMMIT) $(MUTANT_90) $(CHECK_OUT)/hold_index
+	$(GATE_CHECK) --commit $(FROZEN_COMMIT) --golden-patch $(MUTANT_90) --work-patch $(MUTANT_90_NOW) \
+	    $(CHECK_OUT)/hold_index_gated
 
 hold_index_equivalence:
-	$(MUTANT_EQUIV_CMD) $(MUTANT_90) $(CHECK_OUT)/hold_index_equivalence
+	$(MUTANT_EQUIV_CMD) $(MUTANT_90_NOW) $(CHECK_OUT)/hold_index_equivalence
 
 # Equivalence of the RTL with the frozen RTL, every clock gate and the divided
 # clock read as a load enable on core_clk
