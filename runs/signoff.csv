@@ -1,19 +1,19 @@
 name,figure,value
-ccf,bench_cycles,11470
+ccf,bench_cycles,11600
 ccf,bench_latency_spread_cycles,0
 ccf,bench_max_load_pct,84.5
 ccf,bench_stall_cycles,0
-ccf,cell_area_um2,7605.74
+ccf,cell_area_um2,7454.61
 ccf,core_area_um2,28651.1
 ccf,die_area_um2,30174.7
-ccf,excepted_endpoints,582
+ccf,excepted_endpoints,480
 ccf,exceptions,10
-ccf,hold_slack_ns,0.008901
+ccf,hold_slack_ns,0.012827
 ccf,max_delays_ns,0.709
 ccf,multicycles,3
 ccf,period_ns,0.709
-ccf,power_mw,77.9717
-ccf,setup_slack_ns,0.050077
-ccf,synth_cells,40145
-ccf,timed_endpoints,30281
-ccf,wire_length_um,565027
+ccf,power_mw,70.5667
+ccf,setup_slack_ns,0.040581
+ccf,synth_cells,39102
+ccf,timed_endpoints,30393
+ccf,wire_length_um,548117
