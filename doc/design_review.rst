@@ -4,7 +4,9 @@ Thirlmere-CCF design review
 The review of the plan worked concrete cases through the requirements and the
 plan and reported each fault that it could show with a failing case. The plan
 was then fixed. A second review of the plan found four
-more faults in the sequencer, the swap, the resets and the order errors. The
+more faults in the sequencer, the swap, the resets and the order errors, and
+a review of the release 1.1 change found eight in the new clock structure,
+the gates and the floorplan. The
 tables give the failing case, its severity, the fix and what covers it. The
 named runs are testbench runs, and every run compares every output beat with
 the reference model.
@@ -169,6 +171,106 @@ A second review of the plan
        ``in_ready`` stays low meanwhile. The last 1008 beats of the old stream
        are not delivered.
      - ``errors``
+
+Review of the release 1.1 change
+--------------------------------
+
+Release 1.1 takes ``cfg_clk`` from a clock gate on ``core_clk``, puts every
+register group with a load enable and every SRAM clock pin behind a gate, and
+moves the AXI4-Lite and test pins to edges that face rows. The change was
+reviewed in the same way before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-17
+     - At 7 beats in 10 cycles a gated input buffer is accessed in about 19%
+       of cycles, an output buffer in about 35% and a tap bank once per
+       block, so the 14 macros draw about 13 mW by their Liberty against the
+       42 mW that the requirements' 3 mW per macro at full access gives. The
+       static drop would be judged at too low a power.
+     - serious
+     - The sign-off power settings add 3 mW to every macro instance, and the
+       power is stated with and without the addition.
+     - the sign-off IR check, against 1.56% and 1.85% in 1.0
+   * - R-18
+     - 63 AXI4-Lite pins face TB1's pin channel and 22 face TB1, and the
+       channel holds no rows, so the first cell of ``s_axi_awvalid`` lies
+       about 45 µm from its pin and the hand-off model reads its hold 5.2 ps
+       better than flat timing.
+     - serious
+     - Each interface's pins face rows on their own edge (AXI4-Lite east of
+       TB1's halo, the test pins between TB0 and the output buffers), every
+       input but ``core_clk`` drives a buffer on the nearest row, and the
+       moves are listed in the integration notes.
+     - the floorplan check (distance from each input pin to its first cell),
+       the view check at 5 ps
+   * - R-19
+     - STAGE0 is written with 0x00ABCDEF and ``cfg_rst_n`` is held low for 16
+       cycles. A read of STAGE0 then returns 0x00ABCDEF, because a gate
+       enabled by the staging write alone stays closed through the reset, and
+       a synchronous reset needs a clock edge. After a core reset alone
+       ``u_input`` keeps ``synced`` and ``expect_chain`` in the same way.
+     - serious
+     - A gate's enable is the group's load condition ORed with every reset
+       and clear that the group takes.
+     - ``core_reset``, ``cfg_reset``, ``both_reset``, ``reset_axi``,
+       ``swap_reset``, the equivalence run against the RTL of 1.0 with each
+       gate read as a load enable
+   * - R-20
+     - A divider clocked from the trunk's first tap (34.7 ps at SS) brings
+       ``cfg_edge`` to the gate's enable at about 110 ps, while the gate,
+       balanced with the register side, is clocked at 130 to 200 ps. The
+       gate's hold check fails by 30 to 100 ps, and the latch then passes the
+       wrong edge, so ``cfg_clk`` rises one core cycle after the edge that
+       ``cfg_phase`` marks.
+     - serious
+     - The divider flop and the gate stand together and are ordinary
+       ``core_clk`` sinks in its skew group.
+     - clock gating hold at SS and FF in sign-off, the clock report with the
+       divider among the core sinks
+   * - R-21
+     - The clock report expects one divider flop apart from the core sinks,
+       the gating report the test clock mux and ``scan_en`` on every test
+       enable, and the clock tree hook stops without a divider behind
+       ``cfg_clk``'s source.
+     - minor
+     - The three follow the new clock structure, and each still fails on a
+       bad input.
+     - the clock and gating reports and their planted faults
+   * - R-22
+     - The clock pins of IB0 to IB3 and TB0 lie 40 to 49 µm from the nearest
+       row, so an SRAM gate placed beside its macro's pin would stand in a
+       pin channel, which holds no rows.
+     - minor
+     - Each SRAM gate stands on the row nearest its macro's clock pin, and
+       the tree balances the macro pins through their gates.
+     - the clock report (skew with the macro pins)
+   * - R-23
+     - The output buffers' clock pins were the earliest sinks of 1.0 (235.2 ps
+       against a mean of 272.0 ps). Behind their gates they arrive about 37 ps
+       later, more than the 15.1 ps FF hold margin of ``ob_wdata`` and
+       ``ob_wr_addr``.
+     - minor
+     - Hold repair on the output buffer write paths is budgeted.
+     - hold at FF in sign-off
+   * - R-24
+     - The specification's wrapper table gives every gate ``scan_en`` on its
+       test enable, and the hand-off flow defines ``cfg_clk`` on the divider
+       buffer and on ``cfg_close``'s clock pin, neither of which exists in
+       1.1.
+     - minor
+     - The table gives ``test_mode`` for the ``cfg_clk`` gate. The model
+       session defines ``cfg_clk`` on the gate's output with edges 1, 2 and
+       5, and keeps ``cfg_close``'s clock pin as a second source point for
+       the model writer's launch clock.
+     - the view check, the divided clock case of the views
 
 Found by the testbench
 ----------------------

@@ -20,16 +20,37 @@ Interface                          Pins   Edge    Layer  Range (µm)
 =================================  =====  ======  =====  ======================
 ``core_clk``, ``core_rst_n``,      4      south   M5     x 3.180 to 14.124,
 ``cfg_rst_n``, ``cfg_phase``                             ``core_clk`` at 3.180
-input stream (``in_*``)            73     west    M4     y 67.884 to 84.012
-output stream (``out_*``)          71     east    M4     y 50.988 to 68.364
-AXI4-Lite (``s_axi_*``)            106    south   M5     x 89.100 to 173.868
-``test_mode``, ``scan_en``,        34     north   M5     x 132.396 to 173.868
+input stream (``in_*``)            73     west    M4     y 64.140 to 79.500
+output stream (``out_*``)          71     east    M4     y 50.988 to 68.748
+AXI4-Lite (``s_axi_*``)            106    south   M5     x 137.676 to 167.916
+``test_mode``, ``scan_en``,        34     north   M5     x 138.012 to 168.108
 ``scan_in``, ``scan_out``
 =================================  =====  ======  =====  ======================
 
 The input stream edge faces the down-converter, which abuts the block, and
-the output stream edge faces the beamformer across a channel. The budgets
-that the block was closed to are these:
+the output stream edge faces the beamformer across a channel. The AXI4-Lite
+pins stand on the stretch of the south edge between TB1 and the output
+buffers, and the test pins on the same stretch of the north edge, between
+TB0 and the output buffers, because only there do standard-cell rows reach
+the edge. Every input that the block reads, ``core_clk`` aside, drives one
+buffer on the row nearest its pin, 2.3 to 3.0 µm away, and 46 µm for the two
+resets, whose corner faces IB4. The 13 AXI4-Lite inputs that the register map
+leaves unread drive nothing.
+
+Release 1.1 moved pins, so its abstract differs from 1.0's:
+
+=============================  ================================  ================================
+Interface                      1.0                               1.1
+=============================  ================================  ================================
+AXI4-Lite, south               x 89.100 to 173.868, in front of  x 137.676 to 167.916, in front
+                               TB1 and its pin channel           of the register side
+test pins, north               x 132.396 to 173.868, partly in   x 138.012 to 168.108
+                               front of TB0
+input stream, west             y 67.884 to 84.012                y 64.140 to 79.500
+output stream, east            y 50.988 to 68.364                y 50.988 to 68.748
+=============================  ================================  ================================
+
+The budgets that the block was closed to are these:
 
 =============================  ==============================================
 Interface                      Budget in ``func``
@@ -51,10 +72,10 @@ Clock
 -----
 
 You drive ``core_clk`` at 1.41 GHz (709 ps) into the pin at the south-west
-corner. The block divides it by two for ``cfg_clk`` inside, so there is no
-second clock pin. The divider is one flop (``u_clocks/div_q``), whose clock
-pin sits 34.7 ps after the pin at SS. ``cfg_clk`` leaves it through a clock
-mux that selects ``core_clk`` in scan shift.
+corner. The block makes ``cfg_clk`` inside with a clock gate on ``core_clk``
+that opens in every second cycle, so there is no second clock pin. The gate
+and the divider flop that enables it are ``core_clk`` sinks of the block's
+tree, and ``test_mode`` holds the gate open in scan shift.
 
 The clock report of the release run gives, at SS with the routed parasitics
 and the macros counted as sinks:
@@ -62,18 +83,18 @@ and the macros counted as sinks:
 =========================  ==========  ==========  =========  ======  ======
 Clock                      Sinks       Earliest    Latest     Skew    Target
 =========================  ==========  ==========  =========  ======  ======
-``core_clk``               6,584       235.2 ps    283.9 ps   48.7    380 ps
-``cfg_clk``, through the   284         281.8 ps    284.4 ps   2.6     450 ps
-divider
+``core_clk``               6,585       248.5 ps    289.0 ps   40.5    380 ps
+``cfg_clk``                284         265.2 ps    288.2 ps   23.0    380 ps
+both together              6,869       248.5 ps    289.0 ps   40.5
 =========================  ==========  ==========  =========  ======  ======
 
-The skew target is 60 ps in each clock. The earliest ``core_clk`` sink is the
-clock pin of an output buffer SRAM (``u_output/u_ob1/u_macro``) and the latest
-a lane register. Balance the chip's tree to the block's mean ``core_clk``
-insertion of 272.0 ps at SS, not to zero. The port budgets count from a
-register near that mean, whose clock arrives between 235.8 and 276.2 ps at SS
-(152.7 and 177.2 ps at FF), so the timing models already hold the block's
-tree.
+The skew target is 60 ps in each clock and across both. The earliest sink is
+the clock pin of an input buffer SRAM (``u_input/u_ib3/u_macro``) and the
+latest an input hold register. Balance the chip's tree to the block's mean
+``core_clk`` insertion of 268.0 ps at SS, not to zero. The port budgets
+count from a register near that mean, whose clock arrives between 229.2 and
+269.5 ps at SS (147.6 and 172.0 ps at FF), so the timing models already hold
+the block's tree.
 
 AXI master on ``core_clk``
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -145,16 +166,18 @@ and M2 rails, and every SRAM has straps of its own. Connect the chip's grid to
 every M9 stripe along its whole length. M8 is blocked over the whole block,
 and signals inside it use M2 to M7.
 
-The block's own static drop is 1.56% on VDD and 1.85% on VSS at the
-workload, taken from its M9 pins as ideal sources. The limit is 3% per rail,
-so the drop of the chip's grid down to the pins must fit in what the chip's
-supply budget leaves after that.
+The block's own static drop is 1.43% on VDD and 1.57% on VSS at the
+workload, taken from its M9 pins as ideal sources, with 3 mW added to each
+SRAM macro for the drop, the requirements' figure for a macro at full
+access. The limit is 3% per rail, so the drop of the chip's grid down to the
+pins must fit in what the chip's supply budget leaves after that.
 
-Power at the workload is 78.0 mW at the typical corner. The SRAMs take
-55.0 mW of it: 3.93 mW for each of the twelve 256x64 macros (input and output
-buffers) and 3.92 mW for each of the two 64x256 tap banks. Flops and their
-clock tree take 12.7 mW (see the clock gating table of the specification).
-The SRAM figures rest on the typical-only macro Liberty and are estimates.
+Power at the workload is 28.6 mW at the typical corner, or 70.6 mW with the
+3 mW added to each macro. Every SRAM clock is gated by the macro's own
+access, so the SRAMs take 8.3 mW: 0.54 to 0.59 mW for each input buffer, 0.82
+to 0.89 mW for each output buffer and 0.16 to 0.19 mW for each tap bank. The
+clock tree takes 3.7 mW and the flops 6.6 mW. The SRAM figures rest on the
+typical-only macro Liberty and are estimates.
 
 Scan
 ----
@@ -162,10 +185,10 @@ Scan
 The block has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]`` on
 the north edge, with 428 or 429 flops each (6,855 in all). In shift you hold
 ``test_mode`` and ``scan_en`` high and run ``core_clk`` at 100 MHz.
-``test_mode`` then selects ``core_clk`` for the register side too, so one
-clock shifts every chain. The scan ports are timed with 3.0 ns of input and
-output delay in that mode. Every clock gate takes ``scan_en`` on its test
-enable. Outside scan shift ``scan_out`` is 0. In functional operation tie
+``test_mode`` then holds the ``cfg_clk`` gate open, so one clock shifts
+every chain. The scan ports are timed with 3.0 ns of input and output delay
+in that mode. Every other clock gate takes ``scan_en`` on its test enable, so
+the SRAM clocks run in the shift too. Outside scan shift ``scan_out`` is 0. In functional operation tie
 ``test_mode`` and ``scan_en`` low. Note that the chains invert at each flop,
 because the scan flop has only an inverted output, so a pattern generator
 must read the netlist rather than assume a plain shift register.
@@ -186,57 +209,41 @@ budgets above, and compares it with flat timing of the routed block at the
 same corner. An output is compared by its earliest and latest arrival, and
 an input by its worst slack. Worst slack in ps for each group, and the
 largest difference at one port (view minus flat, positive where the view
-reads better), from the 1.0.1 run (see the run record of the hand-off
-views):
+reads better), from the check on the layout of release 1.1 (see the run
+record "Clock gating throughout"):
 
-===========================  =====  =======  =======  =====  =======  =======  =====
-Group                        Check  SS flat  SS view  port   FF flat  FF view  port
-===========================  =====  =======  =======  =====  =======  =======  =====
-input stream, inputs         setup  138.96   139.98   +1.0   249.05   249.76   +0.7
-input stream, inputs         hold   75.10    74.55    -0.6   26.94    26.39    -0.6
-``in_ready``                 setup  214.52   213.59   -0.9   290.19   289.51   -0.7
-``in_ready``                 hold   116.26   116.96   +0.7   60.20    60.74    +0.5
-``out_ready``                setup  50.08    53.11    +3.0   176.64   178.31   +1.7
-``out_ready``                hold   57.42    58.08    +0.7   20.57    20.68    +0.1
-output stream, outputs       setup  145.21   144.22   -1.1   238.35   237.60   -0.8
-output stream, outputs       hold   111.46   112.36   +1.0   55.81    56.46    +0.7
-AXI4-Lite, inputs            setup  185.62   185.31   -4.1   379.45   378.90   -2.7
-AXI4-Lite, inputs            hold   41.35    43.49    +5.6   17.43    18.55    +4.0
-AXI4-Lite, outputs           setup  415.62   417.77   -1.2   497.71   502.99   -1.0
-AXI4-Lite, outputs           hold   109.49   110.50   +1.1   57.12    57.79    +0.7
-``cfg_phase``                setup  208.61   207.75   -0.9   263.16   262.46   -0.7
-``cfg_phase``                hold   97.47    98.30    +0.8   53.24    53.81    +0.6
-test inputs, shift           setup  6712.73  6705.34  -7.4   6828.05  6821.34  -6.7
-test inputs, shift           hold   42.27    45.62    +10.6  14.03    16.91    +7.6
-test outputs, shift          setup  6486.69  6487.23  +1.6   6738.07  6738.04  -1.1
-test outputs, shift          hold   115.30   116.07   +1.4   57.84    58.51    +0.8
-===========================  =====  =======  =======  =====  =======  =======  =====
+===========================  =====  =======  =======  ======  =======  =======  =====
+Group                        Check  SS flat  SS view  port    FF flat  FF view  port
+===========================  =====  =======  =======  ======  =======  =======  =====
+input stream, inputs         setup  149.67   150.61   +1.0    254.69   255.39   +0.7
+input stream, inputs         hold   67.51    66.93    -0.6    22.33    21.73    -0.6
+``in_ready``                 setup  215.27   214.44   -0.8    291.67   290.96   -0.7
+``in_ready``                 hold   115.39   116.05   +0.7    58.42    58.99    +0.6
+``out_ready``                setup  41.13    43.89    +2.8    175.91   177.41   +1.5
+``out_ready``                hold   63.75    63.90    +0.2    23.31    23.30    -0.0
+output stream, outputs       setup  126.77   125.76   -1.1    231.79   231.05   -0.9
+output stream, outputs       hold   119.73   120.66   +1.0    60.16    60.85    +0.7
+AXI4-Lite, inputs            setup  245.96   246.98   -1.9    412.06   412.75   -1.6
+AXI4-Lite, inputs            hold   77.05    76.41    -12.1   34.53    34.00    -7.0
+AXI4-Lite, outputs           setup  378.42   384.06   -1.3    503.67   506.29   -0.9
+AXI4-Lite, outputs           hold   100.43   101.29   +1.0    48.39    48.96    +0.7
+``cfg_phase``                setup  196.06   195.51   -0.6    262.58   261.90   -0.7
+``cfg_phase``                hold   108.27   109.13   +0.9    55.16    55.79    +0.6
+test inputs, shift           setup  6727.00  6728.13  +1.1    6847.21  6847.91  +0.7
+test inputs, shift           hold   45.65    45.06    -0.7    18.08    17.48    -0.6
+test outputs, shift          setup  6602.29  6601.59  -1.2    6790.56  6789.53  -1.2
+test outputs, shift          hold   119.19   119.88   +1.3    59.72    60.25    +0.7
+===========================  =====  =======  =======  ======  =======  =======  =====
 
-The AXI4-Lite outputs' slack from the views can read up to 13 ps better than
-flat timing at the five handshake outputs, while their arrivals agree within
-1.2 ps. The difference lies in the budget, not in the block. Flat timing
-takes the budget's ``cfg_clk`` reference register with the divider's early
-and late spread (16.4 ps at SS, 8.8 ps at FF), and credits it only to paths
-launched through the divider. The handshake outputs are also reached from
-``cfg_close``, a ``core_clk`` register. Your AXI master on ``core_clk`` does
-not see the block's divider, so no margin is needed for this.
-
-Four inputs read hold better from the views than flat, because their first
-cell lies 48 to 109 µm from the pin and the model lumps the wire's
-capacitance into the pin. Keep this hold margin at them, or time them from the
-block's netlist and SPEF:
-
-==================  ====  ==========  ==========
-Pin                 Mode  SS margin   FF margin
-==================  ====  ==========  ==========
-``scan_in[1]``      shift 11 ps       8 ps
-``scan_in[0]``      shift 7 ps        6 ps
-``s_axi_wdata[20]`` func  6 ps        5 ps
-``s_axi_awvalid``   func  6 ps        4 ps
-==================  ====  ==========  ==========
-
-Every other pin agrees with flat timing within 5 ps, and the stream pins,
-``cfg_phase`` and ``scan_out`` within 3.1 ps.
+Every port agrees with flat timing within 3.1 ps but three AXI4-Lite inputs,
+whose hold the models read worse than flat timing: ``s_axi_awvalid`` and
+``s_axi_wvalid`` by 12.1 ps at SS and 7.0 ps at FF, and ``s_axi_bready`` by
+5.9 and 3.2 ps. The layout tool that writes the models times cells on their
+paths faster than the open timer does, among them an AO32x1 whose A2 and A3
+share a net, and the input buffer behind the model's ideal pin edge. The models are then the
+pessimistic side, so no margin is needed. In release 1.0 four inputs read
+hold up to 10.6 ps better, because their first cell lay 48 to 109 µm from the
+pin. Their pins now face rows and that difference is gone.
 
 Hand-off views
 --------------
@@ -273,14 +280,19 @@ Known limits
 * The SRAMs have a typical timing view only. Paths through them are timed
   with a 10% derate and are estimates, in the models too, and so are the
   SRAM power and its share of the IR drop.
-* The DRC deck runs on windows that sign-off draws. The release run and five
-  more draws of 62 windows each passed; the die has 308.
-* One mutant of the testbench's mutation run (mutant 90, in the input hold
-  register's index) survives. It is proved equivalent by induction, so no
-  test can kill it.
-* The RTL simulation answers a tap WRITE, and opens the AXI port after a cfg
-  reset, one ``cfg_clk`` cycle earlier than the hardware. The response timing
-  of the Thirlmere-CCF interface (section Response timing) is the hardware's.
+* The DRC deck runs on windows that sign-off draws, 62 of the die's 308 in
+  each run.
+* The mutation run of release 1.0 left mutant 90 (the input hold register's
+  index loaded in every cycle), which is proved equivalent, so no test can
+  kill it. Release 1.1's mutation run left no survivor.
+* The models read the hold of three AXI4-Lite inputs up to 12.1 ps worse than
+  flat timing (see Port timing from the views).
 * The block keeps no hold margin of its own for the chip's flat timing. Its
-  worst hold slack is 8.9 ps in scan shift and 13.5 ps at FF in ``func``.
-* The four input pins whose hold margin is given above.
+  worst hold slack is 12.8 ps at FF, in ``func`` and in scan shift alike.
+* Synthesis maps most 2-2 AND-OR functions to an AO32x1 with A2 and A3 on
+  one net (6,804 cells). The open timer of sign-off times such a cell from
+  one switching input, and the layout tool's timer faster, as if both
+  switched together (19.2 against 30.3 ps at SS on the one cell traced). The
+  faster figure is the safer one for hold, so sign-off's hold slack through
+  these cells may read too well by as much.
+  The timing models carry the layout tool's figures.

@@ -9,7 +9,8 @@ the registers, fully enough to build a bus model and a checker from it.
 
 All signals are active high unless the name ends in ``_n``. Every port except
 the resets is synchronous to ``core_clk``, or to ``cfg_clk`` where the table
-says so. ``cfg_clk`` is ``core_clk`` divided by two inside the block. Its rising
+says so. ``cfg_clk`` is ``core_clk`` gated open in every second cycle inside
+the block, so it rises at every second rising edge of ``core_clk``. Its rising
 edges are shown to you by ``cfg_phase``, which is high during the
 ``core_clk`` cycle that ends on a ``cfg_clk`` rising edge. An AXI master that
 runs on ``core_clk`` samples and drives the AXI ports only at those edges.
@@ -318,11 +319,9 @@ TAP_COMMAND with WRITE or READ, refused           3
 CONTROL with SWAP, OKAY or SLVERR                 3
 ================================================  ===================
 
-These are the hardware's figures, from simulation of the routed netlist. The
-RTL simulation answers a TAP_COMMAND with WRITE at edge 3, and takes the
-first request after a cfg reset one ``cfg_clk`` cycle earlier, because it
-settles the crossing from ``core_clk`` to ``cfg_clk`` differently (see the
-Thirlmere-CCF specification, section Units).
+The RTL and the routed netlist give these figures alike, in every handshake
+of the testbench's ``axi`` and ``workload`` runs (see the Thirlmere-CCF
+specification, section Units).
 
 Resets
 ------

@@ -13,9 +13,14 @@ What you see at the ports and in the registers is given in the Thirlmere-CCF
 interface. This page gives the structure behind it, the floorplan and the
 clocking, and the budgets that sign-off holds the block to.
 
-The RTL is frozen at commit ``bec4ac4``. From then on an RTL change needs a
-reason from a sign-off report, a review finding or a failing test, which its
-commit and run record give.
+The RTL of release 1.1 is frozen at commit ``0812c77``. It changed the RTL
+of the 1.0 freeze (``bec4ac4``) for reasons that the project's reports gave:
+1,001 flops kept a load enable in front of the flop and none of the 14 SRAM
+clock pins was gated (the clock gating report), and the RTL simulation took
+``core_clk`` values into the register side one ``cfg_clk`` edge earlier than
+the layout (the AXI response cycle run). From the freeze on an RTL change
+needs a reason from a sign-off report, a review finding or a failing test,
+which its commit and run record give.
 
 TAPS, the number of complex taps per chain, is a parameter from 3 to 8. It is
 set at the first synthesis to bring the block nearest 80,000 cells, and the RTL
@@ -315,18 +320,22 @@ Clock          Source                                           Period   Sinks
 =============  ===============================================  =======  ===============
 ``core_clk``   port at the south-west corner                    709 ps   all but
                                                                          ``ccf_regs``
-``cfg_clk``    generated on the buffer cell after the           1418 ps  ``ccf_regs``
-               divide-by-two flop (``u_clocks/u_cfg_buf``)
+``cfg_clk``    clock gate on ``core_clk``                       1418 ps  ``ccf_regs``
+               (``u_clocks/u_cfg_gate``), open in every
+               second cycle
 =============  ===============================================  =======  ===============
 
-The divider flop toggles on every ``core_clk`` edge and is held at 0 only
-while both resets are asserted (see Resets). The test clock mux
-(``u_clocks/u_test_mux``) follows the buffer and selects ``core_clk`` for
-``cfg_clk`` when ``test_mode`` is high. The paths between the two clocks are
-synchronous and timed, with no synchronizers. ``cfg_clk`` reaches its sinks
-later than ``core_clk`` reaches the core sinks (450 ps against 380 ps of
-insertion), so the paths from ``core_clk`` to ``cfg_clk`` need hold padding,
-which the budget allows for.
+The divider flop (``div_q``) toggles on every ``core_clk`` edge and is held at
+0 only while both resets are asserted (see Resets). It no longer drives a
+clock. Its enable, ``cfg_edge`` (``~div_q & ~divider_hold``), opens the
+``cfg_clk`` gate for the ``core_clk`` edge on which the divider rises, so
+``cfg_clk`` rises on the same edges as in release 1.0 and is high for half a
+``core_clk`` period (edges 1, 2 and 5 of ``core_clk``). The register side uses
+only the rising edge. The gate takes ``test_mode`` on its test enable, so in
+``shift`` it passes every ``core_clk`` edge. The paths between the two clocks
+are synchronous and timed, with no synchronizers. Both clocks come from one
+tree, so a crossing has one ``core_clk`` period for setup and is checked for
+hold at the same edge.
 
 ``cfg_phase`` is a ``core_clk`` register at the port. It is high in the
 ``core_clk`` cycle that ends on a ``cfg_clk`` rising edge, so a master outside
@@ -335,95 +344,117 @@ can align to ``cfg_clk``, and it stays low while ``cfg_clk`` is stopped.
 Clock gating
 ^^^^^^^^^^^^
 
-A register that holds its value for many cycles is clocked through a clock
-gate (``ccf_clock_gate``) in its own unit. The datapath follows the word bit.
-The window shifts on ``win_shift``, and in each lane and product group the
-registers of edges 3 to 6 have one gate for each edge, enabled by the word bit
-as it moves down the pipeline (``word_valid``, then ``stage_valid``). The
-active tap registers load through a gate on ``load_armed``, the registered
-``tap_load``, and the output buffer write data through a gate on
-``round_enable``. At the ports the input register is clocked only by a taken
-beat (``port_take``), and the output register only when a beat moves to the
-port (``out_load``). Every gate takes ``scan_en`` on its test enable, so every
-flop is clocked in ``shift``.
+Every register group that holds its value for some cycles is clocked through
+a clock gate (``ccf_clock_gate``) in its own unit. A group is the set of flops
+that share one load condition. Reset is synchronous, so a gate's enable is the
+group's load condition ORed with every reset and clear that the group takes
+(``core_rst``, ``cfg_rst``, ``both_rst`` and the unit's own clears, such as
+``resync`` in ``u_output``). A gate whose enable left a reset out would keep
+the group's old value through the reset. Inside a gated group the flops load
+on every edge that the gate passes.
 
-The figures below come from ``make gating_report`` on the layout of commit
-``a3b7fe3``. The report follows the clock pin of every flop through the clock
-tree to a clock gate or to the clock root, and counts each flop in its own
-unit. It fails on a clock pin that it cannot trace, on a gate that drives
-nothing, and on a unit that has an enable in this table but no flop behind a
-gate.
+The datapath follows the word bit. The window shifts on ``win_shift``, and in
+each lane and product group the registers of edges 3 to 6 have one gate for
+each edge, enabled by the word bit as it moves down the pipeline
+(``word_valid``, then ``stage_valid``). The active tap registers load through
+a gate on ``load_armed``, the next-tap register on ``read_ready`` and the
+output buffer write data on ``round_enable``. At the ports the input register
+is clocked only by a taken beat (``port_take``), and the output register only
+when a beat moves to the port (``out_load``). The register side's gates stand
+behind the ``cfg_clk`` gate, one for each staging entry and byte lane, one for
+the write request, the read request, the read data and TAP_ADDR.
 
-===============  ================================================  =====  =======  =====
-Unit             Enable of its clock gates                         Gated  Ungated  Gates
-===============  ================================================  =====  =======  =====
-(top)            ``port_take``                                     71     2        1
-``u_clocks``     none                                              0      24       0
-``u_regs``       none                                              0      284      0
-``u_input``      ``take``, ``hold_load``                           128    61       2
-``u_sequencer``  none                                              0      281      0
-``u_taps``       none                                              0      511      0
-``u_window``     ``win_shift``                                     288    1        1
-``u_lane0``      ``load_armed``, ``word_valid``, ``stage_valid``   2350   8        10
-``u_lane1``      ``load_armed``, ``word_valid``, ``stage_valid``   2350   8        10
-``u_round``      ``round_enable``                                  64     0        1
-``u_output``     ``data_valid`` for each FIFO entry, ``out_load``  345    79       5
-total                                                              5596   1259     30
-===============  ================================================  =====  =======  =====
+Each SRAM's clock pin has a gate of its own inside the SRAM wrapper, enabled
+by the macro's ``ce``. The gate opens for the cycle in which ``ce`` is high
+at the macro, so the macro sees the same accesses as with a free clock, and
+the models hold ``rd_out`` while the clock is stopped as they do with ``ce``
+low. The macro's Liberty charges every clock edge whether ``ce`` is high or
+not, so the gate saves most of the SRAM power.
 
-The flops left on the free-running clock are these:
+Every gate but the ``cfg_clk`` gate takes ``scan_en`` on its test enable, so
+every flop and macro is clocked in ``shift``. The ``cfg_clk`` gate takes
+``test_mode``.
 
-===============  ==============================================================
-Unit             Ungated flops
-===============  ==============================================================
-(top)            ``beat_valid`` and ``in_ready``, which are written in every
-                 cycle
-``u_clocks``     the divider, the reset synchronizers and the reset sequencing,
-                 which must see every ``core_clk`` edge
-``u_regs``       the AXI4-Lite slave, its handshake and the staging registers
-                 on the half-rate ``cfg_clk``, whose enables are open items
-``u_input``      the order check, the write address and the hold control,
-                 which move on nearly every beat
-``u_sequencer``  the read schedule and the delay line of the output buffer
-                 write controls (``addr_pipe``), which shift in every cycle,
-                 and the gain and bank tag store, an open item
-``u_taps``       the bank controls and the tap read tracking, which change on
-                 every tap read, and the next-tap register and the read
-                 capture, open items
-``u_window``     ``word_valid``, the word bit itself
-``u_lane0``,     ``load_armed`` and ``stage_valid``, the enables of the lane's
-``u_lane1``      gates
-``u_output``     the priming count, the credits and the read-out pipeline,
-                 which run in every cycle of the read-out
-===============  ==============================================================
+Threshold
+"""""""""
 
-The 14 SRAM clock pins are not behind a clock gate either. Their power is the
-estimate given in Power grid.
+A group smaller than 4 flops keeps its enable as a select in front of the
+flop. In the power run of release 1.0 at the workload (typical corner) a
+flop with an enable on the free clock drew 2.28 µW, its own 1.49 µW and
+0.80 µW of clock tree, and a clock gate drew 1.76 µW on average, about
+2.6 µW with a sink's share of the tree. Many enables follow the input beat,
+which is high in up to 7 of 10 cycles, and then a gate saves about
+2.28 × 0.3 = 0.68 µW for each flop behind it. A group therefore needs
+2.6 / 0.68 ≈ 3.8, or 4 flops, before its gate draws less than it saves. The
+gain and tag store is made of entries of 3 flops, each with its own write,
+so the whole store takes one gate on ``row0_valid`` and every entry keeps its
+own select.
 
-Open items
-""""""""""
+The figures below come from ``make gating_report`` on the layout of
+release 1.1. The report follows the clock pin of every flop and macro through
+the clock tree to a clock gate or to the clock root, and counts each flop in
+its own unit. A flop behind the ``cfg_clk`` gate alone counts as ungated on
+``cfg_clk``. The report fails on a clock pin that it cannot trace, on a gate
+that drives nothing, on a gate whose test enable is not ``scan_en`` (or
+``test_mode`` for the ``cfg_clk`` gate), on an SRAM clock pin without a gate,
+and on an ungated register with an enable and 4 or more flops.
 
-Synthesis kept an enable, as a select in front of the flop, on 1001 of the
-ungated flops. A clock gate could replace each of these selects, but the RTL
-is frozen, so they stay as they are. The table gives the power of each group at
-the workload, from the power run of sign-off on the same layout at the typical
-corner. It adds the flops' own power and their share of the clock tree, in
-which each buffer's power is split equally among the sinks below it. Together
-these flops draw 2.29 mW of the block's 78.0 mW. A gate saves a group's clock
-power only in the cycles in which its enable is low, and costs about 2 µW of
-its own, so the figures bound what gating the group can gain.
+===============  =====  =======  =====  ============
+Unit             Gated  Ungated  Gates  SRAM pins
+===============  =====  =======  =====  ============
+(top)            71     2        1
+``u_clocks``     0      24       1
+``u_regs``       271    13       28
+``u_input``      166    23       12     8 of 8
+``u_sequencer``  119    162      4
+``u_taps``       492    19       6      2 of 2
+``u_window``     288    1        1
+``u_lane0``      2350   8        10
+``u_lane1``      2350   8        10
+``u_round``      64     0        1
+``u_output``     364    60       12     4 of 4
+total            6535   320      86     14 of 14
+===============  =====  =======  =====  ============
 
-==========================  ======================================  =====  ==========
-Register                    Enable                                  Flops  Power (mW)
-==========================  ======================================  =====  ==========
-``u_taps/next_taps``        ``read_ready``, once in each block      288    0.760
-``u_taps/tap_rdata``        capture of a shadow read command        192    0.514
-``u_regs/stage``            staging write, or a shadow read's data  192    0.253
-``u_sequencer/gain_store``  ``row0_valid``                          64     0.158
-``u_sequencer/tag_store``   ``row0_valid``                          32     0.078
-74 other registers                                                  233    0.523
-total                                                               1001   2.286
-==========================  ======================================  =====  ==========
+The ``u_clocks`` gate is the ``cfg_clk`` gate. The flops left on the free
+clock either load in every cycle or belong to a group under the threshold:
+
+===============  =========================================  =========================================
+Unit             Loads in every cycle                       Under the threshold (flops)
+===============  =========================================  =========================================
+(top)            ``beat_valid``, ``in_ready``
+``u_clocks``     the divider, ``divider_hold``, the reset   ``cfg_close`` (1)
+                 synchronizers and the reset sequencing
+``u_regs``       ``clear_error``                            ``state`` (3), ``clear_after_swap``,
+                                                            ``read_ready``, ``read_reply``,
+                                                            ``swap_req``, ``tap_req``, ``tap_write``,
+                                                            ``write_error``, ``write_ready``,
+                                                            ``write_reply`` (1 each)
+``u_input``      the row 0 record, the stream and round     ``write_round`` (2), ``error_hold``,
+                 strobes, ``write_valid``                   ``first_round``, ``hold_valid``,
+                                                            ``order_error`` (1 each)
+``u_sequencer``  the read schedule, the window controls     ``next_round``, ``row0_seen``,
+                 and the delay lines of the output buffer   ``written``, ``written_first`` (2 each,
+                 write controls                             one flop for each parity),
+                                                            ``abort_armed``, ``active``,
+                                                            ``block_first``, ``taps_discard``,
+                                                            ``taps_ready``, ``taps_requested``
+                                                            (1 each)
+``u_taps``       the bank enables and the tap read          ``command_state`` (2), ``bank_select``,
+                 tracking                                   ``command_bank``, ``command_write``,
+                                                            ``draining``, ``swap_ack``,
+                                                            ``swap_err``, ``swap_requested``,
+                                                            ``tap_err`` (1 each)
+``u_window``     ``word_valid``
+``u_lane0``,     ``load_armed`` and ``stage_valid``, the
+``u_lane1``      enables of the lane's gates
+``u_output``     the read-out fetch and data stages, the    ``pop_ptr``, ``push_ptr`` (3 each),
+                 credits, ``output_hold``,                  ``read_round`` (2),
+                 ``transfer_seen``                          ``round_complete``, ``slot_flag`` (four
+                                                            flags of 1), ``out_valid``,
+                                                            ``primed``, ``restart_pending``
+                                                            (1 each)
+===============  =========================================  =========================================
 
 Resets
 ------
@@ -513,13 +544,14 @@ Scan
 ----
 
 The modes are ``func`` and ``shift``. In ``shift``, ``core_clk`` runs at
-100 MHz, ``test_mode`` selects ``core_clk`` for ``cfg_clk`` through the test
-clock mux, and ``scan_en`` is high. There are 16 scan chains (``scan_in[15:0]``
+100 MHz, ``test_mode`` opens the ``cfg_clk`` gate in every cycle, and
+``scan_en`` is high. There are 16 scan chains (``scan_in[15:0]``
 to ``scan_out[15:0]``). Flops are swapped for scan flops after the floorplan and
 stitched by location after global placement. No chain ends on the first stage
 of a synchronizer, so that ``scan_out`` never shows a flop that samples an
-asynchronous input directly. Every clock gate takes ``scan_en`` on its test
-enable.
+asynchronous input directly. Every clock gate but the ``cfg_clk`` gate takes
+``scan_en`` on its test enable, so every flop and macro is clocked in the
+shift.
 
 Units
 -----
@@ -531,7 +563,7 @@ says otherwise. The module of each unit is in its own file in ``rtl/``.
 Instance           Module             Job
 =================  =================  ==========================================
 (top)              ``ccf``            port registers, instances
-``u_clocks``       ``ccf_clocks``     divider, test clock mux, ``cfg_phase``,
+``u_clocks``       ``ccf_clocks``     divider, ``cfg_clk`` gate, ``cfg_phase``,
                                       reset synchronizers and sequencing
 ``u_regs``         ``ccf_regs``       AXI4-Lite slave on ``cfg_clk``
                                       (``cfg_rst``, ``cfg_close``), staging,
@@ -572,14 +604,17 @@ Cells and macros are used only behind these wrappers:
 =====================  ============================================  ==========================
 Wrapper                Ports                                         Contents
 =====================  ============================================  ==========================
-``ccf_sram_256x64``    ``clk``, ``ce``, ``we``, ``addr[7:0]``,       fakeram_256x64
-                       ``wdata[63:0]``, ``rdata[63:0]``
-``ccf_sram_64x256``    ``clk``, ``ce``, ``we``, ``addr[5:0]``,       fakeram7_64x256
-                       ``wdata[255:0]``, ``rdata[255:0]``
+``ccf_sram_256x64``    ``clk``, ``scan_en``, ``ce``, ``we``,         fakeram_256x64 ``u_macro``,
+                       ``addr[7:0]``, ``wdata[63:0]``,               its clock gate ``u_gate``
+                       ``rdata[63:0]``                               enabled by ``ce``
+``ccf_sram_64x256``    ``clk``, ``scan_en``, ``ce``, ``we``,         fakeram7_64x256 ``u_macro``,
+                       ``addr[5:0]``, ``wdata[255:0]``,              its clock gate ``u_gate``
+                       ``rdata[255:0]``                              enabled by ``ce``
 ``ccf_clock_gate``     ``clk``, ``enable``, ``test_enable``,         ICGx1_ASAP7_75t_L
                        ``gclk``                                      ``u_cell``, ``test_enable``
-                                                                     tied to ``scan_en``
-``ccf_clock_mux``      ``clk0``, ``clk1``, ``select``, ``clk``       one kit cell
+                                                                     tied to ``scan_en``, but
+                                                                     to ``test_mode`` at the
+                                                                     ``cfg_clk`` gate
 ``ccf_sync``           ``clk``, ``d``, ``q``                         two flops, ``u_stage1``
                                                                      and ``u_stage2``
 =====================  ============================================  ==========================
@@ -613,31 +648,28 @@ Signal                                      Direction   Meaning
 
 The B response of a command is offered only after the core's answer.
 
-``cfg_clk`` rises at every second rising edge of ``core_clk``, and static
-timing checks each crossing between the nearest edges. A path from a
-``core_clk`` register into a ``cfg_clk`` register is checked for setup from
-the ``core_clk`` edge between two ``cfg_clk`` edges to the next ``cfg_clk``
-edge (709 ps), and for hold at each ``cfg_clk`` edge against the ``core_clk``
-edge that coincides with it. At each of its edges the register side therefore
-takes the value that the core held before that edge. A value launched at an
-edge that the two clocks share is taken two ``core_clk`` cycles later, and one
-launched at the edge between them one cycle later. A path from a ``cfg_clk``
-register into the core is checked for setup at the next ``core_clk`` edge and
-for hold at the same edge, so the core takes it one cycle after the
-``cfg_clk`` edge that launched it. ``cfg_close`` changes only at ``cfg_clk``
-edges. Its paths into the register side and to the AXI outputs have two
-``core_clk`` periods for setup and hold at the same edge, so the register side
-sees each change one ``cfg_clk`` cycle later.
+``cfg_clk`` rises at every second rising edge of ``core_clk``, and both come
+from one tree. A path from a ``core_clk`` register into a ``cfg_clk``
+register is checked for setup from the ``core_clk`` edge between two
+``cfg_clk`` edges to the next ``cfg_clk`` edge (709 ps), and for hold at each
+``cfg_clk`` edge against the ``core_clk`` edge that coincides with it. At each
+of its edges the register side therefore takes the value that the core held
+before that edge. A value launched at an edge that the two clocks share is
+taken two ``core_clk`` cycles later, and one launched at the edge between them
+one cycle later. A path from a ``cfg_clk`` register into the core is checked
+for setup at the next ``core_clk`` edge and for hold at the same edge, so the
+core takes it one cycle after the ``cfg_clk`` edge that launched it.
+``cfg_close`` changes only at ``cfg_clk`` edges. Its paths into the register
+side and to the AXI outputs have two ``core_clk`` periods for setup and hold
+at the same edge, so the register side sees each change one ``cfg_clk`` cycle
+later. An assertion in ``ccf_clocks`` checks that ``cfg_close`` holds between
+``cfg_clk`` edges.
 
-The RTL simulation differs at the first kind of crossing. The divider flop
-updates together with the ``core_clk`` registers, so the register side is
-clocked after them in the same time step and takes a value launched at that
-very edge. The RTL therefore answers a tap WRITE, and opens the AXI port after
-a cfg reset, one ``cfg_clk`` cycle earlier than the hardware. A tap READ, a
-SWAP and a refused command are answered at the same cycle in both, because
-the core's answer comes at an edge between two ``cfg_clk`` edges. The run
-record "AXI response cycles on the routed netlist" compares the two, and the
-fix is an open item below.
+The RTL simulation takes the same values. The ``cfg_clk`` gate's output rises
+in the same time step as ``core_clk``, before any ``core_clk`` register has
+updated, as at every other gate. The run record "AXI response cycles on the
+routed netlist" compares every AXI handshake of the RTL and the routed
+netlist.
 
 Inside the core the main signals are:
 
@@ -740,33 +772,35 @@ builder works below the trunk's taps. The output buffers and port registers in
 the east are about 380 µm of Manhattan distance from the clock pin, so the
 trunk's layer and buffer spacing are chosen for 380 ps of insertion delay.
 
-The divider flop takes its clock from the trunk's first tap and is left out of
-``core_clk``'s skew group (DR-8). If it were balanced with the core sinks it
-would be clocked at 320 ps or later, and the roughly 200 ps from its clock pin
-to the ``cfg_clk`` sinks (clock to output, the generated-clock cell, the test
-mux and two tree levels) would end past the 450 ps limit. From the first tap,
-the divider has about 250 ps to receive its clock.
+The ``cfg_clk`` gate, the divider flop and every other clock gate are
+ordinary ``core_clk`` sinks below the trunk. The divider stands beside the
+``cfg_clk`` gate, at the centroid of the register side. It is clocked with
+the core sinks, after the gate, whose own clock pin is earlier by the delay
+of the ``cfg_clk`` branch, so the enable meets the gate's hold check. Each
+clock gate stands at the centroid of its loads, except an SRAM gate, which
+stands on the row nearest its macro's clock pin, since the pin channels hold
+no rows. The branches behind the gates are built first, the deepest first,
+and the tree below the trunk then balances the free sinks against them. The
+register side's gates stand behind the ``cfg_clk`` gate, so they are built
+before it.
 
-The divider is an SDFHx4 and the inverter behind it an INVx3, placed beside
-the first tap, so that ``cfg_clk`` reaches its sinks at about the time
-``core_clk`` reaches the core sinks. In scan shift the test clock mux passes
-the first tap to the register side. A short chain of buffers on the mux's test
-input makes up the divider path's delay at SS, so that the register side keeps
-its functional timing against the core in both modes and the hold repair of
-the functional mode also serves scan shift.
+While the tree is built, ``cfg_clk`` is taken out of the constraints. The tree
+builder stops at the source of a generated clock and would clock the
+``cfg_clk`` gate as a plain sink, which put the register side about 100 ps
+after the core sinks. The constraints are read again after the tree.
 
 ============================  ===========
 Figure at SS                  Target
 ============================  ===========
 ``core_clk`` insertion        380 ps
-``cfg_clk`` insertion,        450 ps
-through the divider
-skew in each clock, macros    60 ps
-included
+``cfg_clk`` insertion         380 ps (450 ps limit)
+skew in each clock and        60 ps
+across both, macros included
 ============================  ===========
 
-The project's clock report lists the core sinks, the ``cfg_clk`` sinks and the
-divider apart.
+The project's clock report lists the divider and the ``cfg_clk`` gate's clock
+pin among the core sinks, and gives the difference of clock arrival between
+the launching and capturing registers of every crossing path.
 
 Power grid
 ----------
@@ -794,9 +828,12 @@ the M8 mesh. The M6 to M7 cuts are spaced at 78 nm and the M8 to M9 cuts at
 114 nm, because the default spacing breaks the kit's via rules.
 
 The macros' Liberty gives 1.345 pJ on each clock edge, which is 3.8 mW for a
-macro clocked every cycle (estimate, typical-only model). That is above the
-3 mW per macro that the requirements assume at full access, so no further
-macro power is added (DR-12).
+macro clocked every cycle (estimate, typical-only model). Behind their gates
+the macros are clocked only when accessed, and draw about 1 mW each at the
+workload, below the 3 mW per macro that the requirements assume at full
+access. The sign-off power settings therefore add 3 mW to every macro
+instance for the static drop, and the power is stated with and without that
+addition.
 
 Budgets
 -------
@@ -818,7 +855,8 @@ cells                      about 80,000 at the first synthesis, ceiling      sig
 Vt mix                     SLVT at most 32% of cells                         project script
 utilization                62% at the first floorplan, at most 63% in the    project script
                            fixed outline
-insertion, skew            380 ps, 450 ps through the divider, 60 ps         project clock report
+insertion, skew            380 ps each clock (450 ps limit on ``cfg_clk``),    project clock report
+                           60 ps in each clock and across both
 datapath latency           8 cycles (at most 10), every chain and tap set    RTL constant, testbench
 end-to-end latency         126 samples every chain, constant in cycles at    testbench on RTL and the
                            7 beats in 10 cycles, before and after a swap     routed netlist
@@ -829,39 +867,21 @@ reset length               16 ``core_clk`` cycles                            tes
 scan                       16 chains                                         project script
 IR drop                    3% per rail                                       sign-off
 layers                     signals M1 to M7, supply M8 and M9                sign-off
-macro power                3.8 mW each (estimate)                            power and IR report
+macro power                as the workload gives (estimate), and 3 mW added  power and IR report
+                           to each macro for the static drop
 =========================  ================================================  ===========================
 
 Open items
 ----------
 
-The clock gating open items are given in section Clock gating.
-
-The RTL simulation takes ``core_clk`` values into the register side one
-``cfg_clk`` cycle earlier than the hardware (see Units). The proposed fix, for
-the next release and its own review, makes ``cfg_clk`` with a clock gate on
-``core_clk``, enabled by ``cfg_edge`` (``~div_q & ~divider_hold``), with
-``test_mode`` on the gate's test enable in place of ``u_test_mux`` and
-``u_cfg_buf``. The gate's output rises in the same time step as ``core_clk``,
-as at the 30 clock gates that the RTL already has, so the simulation then
-takes the values that the hardware takes.
-
-* Clock tree: ``cfg_clk`` becomes a gated branch of the ``core_clk`` tree,
-  balanced with the others. The divider's own clock path goes (about 121 ps
-  at SS from the divider's clock pin, itself 34.7 ps from the port, through
-  its output, inverter, buffer and mux), ``cfg_clk``'s insertion follows
-  ``core_clk``'s (now 284.4 ps against 283.9 ps), and the 450 ps target
-  through the divider is no longer needed.
-* Constraints: ``cfg_clk`` is generated on the gate's output with edges 1, 2
-  and 5 of ``core_clk`` (25% duty, with no logic on its falling edge). The
-  crossings keep one ``core_clk`` period for setup and the same edge for hold,
-  and the ``cfg_close`` exception stays, because ``cfg_close`` still moves only
-  on ``cfg_clk`` edges.
-* Ports: the AXI4-Lite budgets stay at 780 ps against a ``cfg_clk`` register.
-  The reference and the launching registers both move to the core tree, so the
-  port slack should change little, but it must be timed again. The divider's
-  source spread (16.4 ps at SS), which flat timing charges to the paths from
-  ``cfg_close`` to the AXI outputs, goes too.
-* Behaviour: the RTL answers a tap WRITE after 8 ``core_clk`` cycles, as the
-  routed netlist does now, and the testbench's total cycle count rises from
-  11,470 to about 11,600.
+* The hand-off timing models are written by the layout tool's timer, which
+  times some arcs faster than the open timer of sign-off does: a cell with
+  two inputs on one net, as synthesis maps most 2-2 AND-OR functions to an
+  AO32x1 with A2 and A3 tied, and an input buffer behind the ideal edge at
+  which the model is written. On the hold path from ``s_axi_awvalid`` to
+  ``write_ready`` the model's arc is 12.1 ps larger than flat timing at SS,
+  so the view check fails on three AXI4-Lite inputs (see the run record
+  "Clock gating throughout"). The model is the pessimistic side for hold.
+* The SRAM views are typical only, so the SRAM timing and power are
+  estimates.
+* The block keeps no hold margin of its own for the chip's flat timing.
