@@ -40,3 +40,15 @@ Run   Record                                               Made by
 18    Release 1.0.1                                        ``make signoff`` from a clean checkout,
                                                            ``signoff run signoff/ccf.toml --release``
 ====  ===================================================  ===========================================
+
+Release 1.1 changes the clock structure and the RTL and lays the block out
+again. Slack is sign-off's here.
+
+====  ===================================================  =========  ========  ========  ========  =====  ======
+Run   Record                                               Stage      WNS (ps)  TNS (ps)  Hold      DRC    Area
+                                                                                          (ps)             (um2)
+====  ===================================================  =========  ========  ========  ========  =====  ======
+19    Clock gating throughout                              sign-off   +40.6     0         +12.8     0      18,994
+20    Release 1.1                                          sign-off   +40.6     0         +12.8     0      18,994
+====  ===================================================  =========  ========  ========  ========  =====  ======
+

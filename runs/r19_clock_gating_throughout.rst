@@ -117,7 +117,7 @@ the other way 33.7 and 19.4 ps.
     cfg_clk        284      265.2      288.2      280.8       23.0
     both          6869      248.5      289.0      268.6       40.5
     gating_report: PASS 6535 of 6855 flops behind 86 clock gates, 14 of 14 SRAM clock pins gated, every clock pin traced
-    gating_report: power: block 28.706 mW, flops 6.650 mW, clock tree and gates 3.591 mW, cfg_clk gate 0.004 mW
+    gating_report: power: block 28.567 mW, flops 6.596 mW, clock tree and gates 3.702 mW, cfg_clk gate 0.003 mW
     check_floorplan: PASS input first cells: 145 input pins, 0 with a first cell beyond the nearest row plus 2.0 um, farthest 46.45 um (core_rst_n)
 
 Setup lost 9.5 ps. The worst path now runs inside lane 0, from a stage 5 to
