@@ -136,9 +136,14 @@ equivalence: $(STAMPS)/final.done
 project_checks:
 	scripts/project_checks $(PROJECT_CHECKS)
 
+# No cell with two inputs on one net, in the synthesized and the final netlist
+.PHONY: tied_inputs
+tied_inputs: $(ROUTED)
+	scripts/tied_inputs --platform $(PLATFORM_DIR) $(SYNTH_DIR)/ccf.v $(FINAL)/ccf.v
+
 # Continuous integration: the bench, the flow through routing, the hand-off
 # views and the checks
-PROJECT_CHECKS = vt_mix check_floorplan clock_report gating_report scan_check xcheck xstart hold_index_proof gate_equivalence \
+PROJECT_CHECKS = vt_mix tied_inputs check_floorplan clock_report gating_report scan_check xcheck xstart hold_index_proof gate_equivalence \
     latency axi_cycles check_views views_case
 
 ci:

@@ -157,6 +157,14 @@ patch = "tests/cases/faults/stage_gate_no_reset.patch"
 command = "make gate_equivalence"
 says = "gate_equivalence: FAIL: no proof"
 
+# Tied inputs: the first AO22x1 of the synthesized netlist with A2 on A1's net
+[[fault]]
+name = "tied_ao22"
+build = "perl -0pi -e 's/(AO22x1_ASAP7_75t_L \\S+ \\(\\s*[.]Y\\([^)]*\\),\\s*[.]A1\\(([^)]*)\\),\\s*[.]A2\\()[^)]*/$1$2/' build/flow/synth/ccf.v"
+command = "make tied_inputs NO_BUILD=1"
+says = "tied_inputs: FAIL cells with two inputs on one net"
+needs = ["build/flow/synth/ccf.v", "build/flow/final/ccf.v"]
+
 # Hand-off views, committed and rebuilt by make handoff
 [[rebuilt]]
 committed = "views/ccf.lef"
