@@ -4,16 +4,33 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# Find the flops to replace
+set flops {}
+foreach inst [$block getInsts] {
+    if {[regexp {^DFFHQNx[123]_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName]]} {
+        lappend flops $inst
+    }
+}
+
+# Take the path exceptions off these flops
+# A removed instance leaves every exception that names it behind with an
+# empty list, which the timer then drops and write_sdc leaves out. The
+# constraints are read again below and set them on the scan flops.
+set flop_cells [get_cells [lmap inst $flops {$inst getName}]]
+if {[llength $flop_cells] != [llength $flops]} {
+    utl::error FLW 912 "[llength $flops] flops to replace, but the timer finds [llength $flop_cells]"
+}
+unset_path_exceptions -from $flop_cells
+unset_path_exceptions -through $flop_cells
+unset_path_exceptions -to $flop_cells
+
 # Replace each DFFHQN by the SDFH of the same drive and Vt
 # The SDFH has two more pins than the DFFHQN, so swapMaster refuses it. A new
 # instance takes the old one's name and nets instead, and scan_en drives SE
 # at once. SI stays open until the chains are stitched after placement.
 set swapped 0
-foreach inst [$block getInsts] {
-    set master_name [[$inst getMaster] getName]
-    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL|R)$} $master_name -> drive vt]} {
-        continue
-    }
+foreach inst $flops {
+    regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] -> drive vt
     set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
     set name [$inst getName]
     set nets {}
@@ -44,7 +61,5 @@ if {$plain > 0} {
     utl::error FLW 911 "$plain flops have no scan twin"
 }
 
-# Read the constraints again
-# The timer drops every exception that named a replaced flop, so the file is
-# read once more to restore them on the scan flops of the same names.
+# Read the constraints again, to set the exceptions on the scan flops
 read_sdc $::env(CCF_SDC)
