@@ -191,6 +191,22 @@ worst_paths:
 	done
 	scripts/path_summary --paths $(PATHS_OUT) --signoff $(SIGNOFF_RUN) --count $(PATHS_COUNT) --output $(PATHS_TABLES)
 
+# Hold and setup gap between each stage's own timing and a sign-off run of
+# the same layout, per endpoint class
+GAP_SIGNOFF ?= build/signoff/slack
+GAP_OUT = $(CHECK_OUT)/gap
+GAP_STAGES = 4_cts 5_1_grt 6_final
+
+.PHONY: hold_gap
+hold_gap: $(ROUTED)
+	@mkdir -p $(GAP_OUT)
+	rm -f $(GAP_OUT)/*.tsv
+	for stage in $(GAP_STAGES); do \
+	  CCF_STAGE=$$stage CCF_OUT=$(abspath $(GAP_OUT))/$$stage.tsv $(ORFS_CMD) run \
+	    RUN_SCRIPT=$(abspath scripts/endpoint_slack.tcl) RUN_LOG_NAME_STEM=endpoint_slack_$$stage | grep '^endpoint_slack:'; \
+	done
+	scripts/hold_gap --flow $(GAP_OUT) --signoff $(GAP_SIGNOFF) | tee $(GAP_OUT)/hold_gap.txt
+
 # Hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC
 HANDOFF ?= $(BUILD)/handoff
 
