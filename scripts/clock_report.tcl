@@ -165,6 +165,44 @@ puts [format "cfg_clk gate  %-40s %7.1f ps" [get_full_name $gate_clock_pin] $gat
 puts [format "FIGURE clock_divider_ps %.1f" $divider_arrival]
 puts [format "FIGURE clock_cfg_gate_ps %.1f" $gate_arrival]
 
+# List the stream port registers against the mean core_clk arrival
+# The stream budgets count from the mean arrival of the core_clk registers,
+# which the constraints take from the same registers. A clock gate leads its
+# registers by the branch behind it, so its own pin is listed apart.
+set core_pins [all_registers -rise_clock core_clk -edge_triggered -clock_pins]
+set mean [expr {[tcl::mathop::+ {*}[lmap pin $core_pins {arrival $pin}]] / [llength $core_pins]}]
+puts ""
+puts [format "mean core_clk arrival %.1f ps over %d register and macro clock pins" $mean [llength $core_pins]]
+puts [format "FIGURE clock_core_clk_mean_ps %.1f" $mean]
+set stream_inputs [get_ports {in_valid in_data[*] in_chain[*] in_gain[*] in_slot_start out_ready}]
+set stream_pins [dict create]
+foreach end [get_fanout -from $stream_inputs -endpoints_only] {
+  set cell [get_cells -of_objects $end]
+  if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_register_clock] || ([get_property $cell is_clock_gate] && [get_property $pin is_clock])} {
+      dict set stream_pins [get_full_name $pin] [list $pin [get_property $cell is_clock_gate]]
+    }
+  }
+}
+if {[dict size $stream_pins] == 0} {
+  fail "no register captures a stream input"
+}
+set earliest 1e9
+puts [format "%-50s %10s %10s" "stream port register" "arrival" "to mean"]
+foreach name [lsort [dict keys $stream_pins]] {
+  lassign [dict get $stream_pins $name] pin is_gate
+  set value [arrival $pin]
+  set kind [expr {$is_gate ? "  clock gate" : ""}]
+  puts [format "%-50s %10.1f %+10.1f%s" $name $value [expr {$value - $mean}] $kind]
+  if {!$is_gate} {
+    set earliest [expr {min($earliest, $value - $mean)}]
+  }
+}
+puts [format "FIGURE clock_stream_registers_to_mean_ps %.1f" $earliest]
+
 # Compare launch and capture clock arrivals on crossing paths
 # Each endpoint gives up to 1000 paths, so that every startpoint that reaches it is seen.
 proc clock_pin_of {pin} {
