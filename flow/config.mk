@@ -61,10 +61,10 @@ export POST_CTS_TCL = $(CCF_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Timing repair after global routing
-# Hold margins are set per endpoint class on the clock pins by the routing
-# hooks (flow/hold_margins.tcl), so the repair adds none of its own.
-export HOLD_SLACK_MARGIN = 0
-export POST_GLOBAL_ROUTE_TCL = $(CCF_ROOT)/flow/route_clear.tcl
+# The post-tree hook pads hold to 20 ps and this repair to 15 ps, because the
+# sign-off extraction read register side hold up to 10.5 ps worse at SS than
+# the flow, which repairs hold at FF.
+export HOLD_SLACK_MARGIN = 15
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(CCF_ROOT)/flow/route.tcl

@@ -10,8 +10,3 @@ set_routing_layers -clock M5-M7
 # about 130 tracks, which the detailed router then clears without violations.
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4-M7 0.10
-
-# Pad hold by endpoint class in the repair after global routing
-# The margins stay on the clock pins until the post-routing hook takes them off.
-source [file join [file dirname [info script]] hold_margins.tcl]
-apply_hold_margins route
