@@ -13,6 +13,9 @@ LAYOUT_EXE := $(shell command -v laypnr)
 LAYOUT_CMD = $(LAYOUT_EXE) -exit -no_init
 FLOW_THREADS ?= 8
 
+# Timer settings of the sessions that write the timing models
+MODEL_SETTINGS = tools/model_timer.tcl
+
 # The platform's own barred cells, then every flop without a scan twin
 PLATFORM_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 
