@@ -213,10 +213,12 @@ HANDOFF ?= $(BUILD)/handoff
 # Write one timing model, for one mode at one corner
 # Each model is written in a session of its own, with only that corner's
 # libraries loaded, from constraints without the driving cells, which would
-# count a port driver into every arc of the model.
+# count a port driver into every arc of the model. The ports take the
+# transitions of flat timing instead.
 define timing_model
 	@echo "handoff: writing $(4).lib, $(1) mode at $(2)"
 	CCF_CORNER=$(2) CCF_ODB=$(RESULTS)/6_final.odb CCF_MODEL_SDC=$(HANDOFF)/ccf_$(1)_model.sdc \
+	    CCF_PORT_TRANSITIONS=$(HANDOFF)/ccf_$(1)_$(3)_ports.sdc CCF_MODEL_SETTINGS=$(MODEL_SETTINGS) \
 	    CCF_SPEF=$(HANDOFF)/ccf_$(3).spef CCF_MODEL=$(HANDOFF)/$(4).lib $(5) FLOW_HOME=$(FLOW_HOME) \
 	    $(LAYOUT_CMD) -threads $(FLOW_THREADS) flow/handoff.tcl > $(HANDOFF)/$(4).log
 endef
@@ -230,6 +232,18 @@ handoff: $(ROUTED)
 	    lower=$$(echo $$corner | tr A-Z a-z); \
 	    CCF_CORNER=$$corner CCF_DEF=$(FINAL)/ccf.def CCF_SPEF=$(HANDOFF)/ccf_$$lower.spef FLOW_HOME=$(FLOW_HOME) \
 	        openroad -exit -no_init -threads $(FLOW_THREADS) flow/handoff_rc.tcl > $(HANDOFF)/ccf_$$lower.spef.log; \
+	done
+
+	@# Measure every input's transition in flat timing, per mode and corner
+	for mode in func shift; do \
+	    for corner in SS FF; do \
+	        echo "handoff: measuring the input transitions, $$mode mode at $$corner"; \
+	        lower=$$(echo $$corner | tr A-Z a-z); \
+	        CCF_CORNER=$$corner CCF_DEF=$(FINAL)/ccf.def CCF_SPEF=$(HANDOFF)/ccf_$$lower.spef \
+	            CCF_SDC=constraints/ccf_$$mode.sdc CCF_PORT_TRANSITIONS=$(HANDOFF)/ccf_$${mode}_$${lower}_ports.sdc \
+	            FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(FLOW_THREADS) flow/handoff_ports.tcl \
+	            > $(HANDOFF)/ccf_$${mode}_$${lower}_ports.log; \
+	    done; \
 	done
 
 	@# Timing models of both modes, and the abstract from the slow session
@@ -266,9 +280,13 @@ views_case:
 	    echo "views_case: extracting and writing the models at $$corner"; \
 	    CCF_CORNER=$$corner CCF_DEF=$(CASE_WORK)/case.def CCF_SPEF=$(CASE_WORK)/ccf_$$lower.spef FLOW_HOME=$(FLOW_HOME) \
 	        openroad -exit -no_init -threads 2 flow/handoff_rc.tcl > $(CASE_WORK)/ccf_$$lower.spef.log; \
+	    CCF_CORNER=$$corner CCF_DEF=$(CASE_WORK)/case.def CCF_SPEF=$(CASE_WORK)/ccf_$$lower.spef CCF_SDC=$(CASE).sdc \
+	        CCF_PORT_TRANSITIONS=$(CASE_WORK)/ports_$$lower.sdc FLOW_HOME=$(FLOW_HOME) \
+	        openroad -exit -no_init -threads 2 flow/handoff_ports.tcl > $(CASE_WORK)/ports_$$lower.log; \
 	    for variant in constrained handoff; do \
 	        CCF_MODEL_AS_CONSTRAINED=$$([ $$variant = constrained ] && echo 1 || echo 0) \
 	        CCF_CORNER=$$corner CCF_ODB=$(CASE_WORK)/case.odb CCF_MODEL_SDC=$(CASE_WORK)/model.sdc \
+	        CCF_PORT_TRANSITIONS=$(CASE_WORK)/ports_$$lower.sdc CCF_MODEL_SETTINGS=$(MODEL_SETTINGS) \
 	        CCF_SPEF=$(CASE_WORK)/ccf_$$lower.spef CCF_MODEL=$(CASE_WORK)/$$variant/ccf_$$lower.lib \
 	        CCF_LEF=$(CASE_WORK)/$$variant/ccf.lef FLOW_HOME=$(FLOW_HOME) \
 	            $(LAYOUT_CMD) -threads 2 flow/handoff.tcl > $(CASE_WORK)/$$variant/ccf_$$lower.log; \

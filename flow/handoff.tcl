@@ -9,15 +9,22 @@ foreach lib [lsort [glob $platform/lib/NLDM/*_LVT_${corner}_*.lib* $platform/lib
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 
-# Read the routed layout, its parasitics and its constraints as after the tree
+# Read the routed layout, the timer settings of the models, its parasitics and
+# its constraints as after the tree
 # The parasitics go in first, so that the port budgets take their reference
 # register from the extracted clock tree, and again after the loads are set.
 read_db $::env(CCF_ODB)
+source $::env(CCF_MODEL_SETTINGS)
 read_spef $::env(CCF_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(CCF_MODEL_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(CCF_SPEF)
+
+# Drive the ports with the transitions of flat timing
+# The model constraints name no driving cell, so each input port takes the
+# transition that its driving cell gives in flat timing at this corner.
+read_sdc $::env(CCF_PORT_TRANSITIONS)
 
 # Clock cfg_close as a cfg_clk register in the functional model
 # Where an output is reached from registers of two clocks, the model writer
