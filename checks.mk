@@ -141,9 +141,21 @@ project_checks:
 tied_inputs: $(ROUTED)
 	scripts/tied_inputs --platform $(PLATFORM_DIR) $(SYNTH_DIR)/ccf.v $(FINAL)/ccf.v
 
+# Every exception of the constraints in each stage's written constraints, and
+# no stage log with a warning on an exception
+STAGE_SDCS = $(foreach stage,2_floorplan 3_place 4_cts 5_route 6_final,$(RESULTS)/$(stage).sdc)
+FLOW_LOGS = $(ORFS_WORK)/logs/asap7/ccf/base
+EXCEPTIONS_TIMER ?= openroad -no_splash -no_init -exit
+
+.PHONY: check_exceptions
+check_exceptions: $(ROUTED)
+	CCF_TIMER='$(EXCEPTIONS_TIMER)' FLOW_HOME=$(FLOW_HOME) \
+	    scripts/check_exceptions --constraints $(SDC_FUNC) --def $(FINAL)/ccf.def --logs $(FLOW_LOGS) \
+	    --work $(CHECK_OUT)/exceptions $(STAGE_SDCS)
+
 # Continuous integration: the bench, the flow through routing, the hand-off
 # views and the checks
-PROJECT_CHECKS = vt_mix tied_inputs check_floorplan clock_report gating_report scan_check xcheck xstart hold_index_proof gate_equivalence \
+PROJECT_CHECKS = vt_mix tied_inputs check_exceptions check_floorplan clock_report gating_report scan_check xcheck xstart hold_index_proof gate_equivalence \
     latency axi_cycles check_views views_case
 
 ci:

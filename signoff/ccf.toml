@@ -165,6 +165,14 @@ command = "make tied_inputs NO_BUILD=1"
 says = "tied_inputs: FAIL cells with two inputs on one net"
 needs = ["build/flow/synth/ccf.v", "build/flow/final/ccf.v"]
 
+# Exceptions through the flow: the cfg_close setup multicycle cut from the tree stage's constraints
+[[fault]]
+name = "dropped_multicycle"
+build = "sed -i '/^set_multicycle_path -setup/,+2d' build/flow/orfs/results/asap7/ccf/base/4_cts.sdc"
+command = "make check_exceptions NO_BUILD=1"
+says = "check_exceptions: FAIL 4_cts.sdc leaves out set_multicycle_path -setup -start"
+needs = ["build/flow/final/ccf.def", "build/flow/orfs/results/asap7/ccf/base/2_floorplan.sdc", "build/flow/orfs/results/asap7/ccf/base/3_place.sdc", "build/flow/orfs/results/asap7/ccf/base/4_cts.sdc", "build/flow/orfs/results/asap7/ccf/base/5_route.sdc", "build/flow/orfs/results/asap7/ccf/base/6_final.sdc"]
+
 # Hand-off views, committed and rebuilt by make handoff
 [[rebuilt]]
 committed = "views/ccf.lef"
