@@ -145,7 +145,7 @@ tied_inputs: $(ROUTED)
 # no stage log with a warning on an exception
 STAGE_SDCS = $(foreach stage,2_floorplan 3_place 4_cts 5_route 6_final,$(RESULTS)/$(stage).sdc)
 FLOW_LOGS = $(ORFS_WORK)/logs/asap7/ccf/base
-EXCEPTIONS_TIMER ?= openroad -no_splash -no_init -exit
+EXCEPTIONS_TIMER ?= $(LAYOUT_CMD)
 
 .PHONY: check_exceptions
 check_exceptions: $(ROUTED)
