@@ -52,3 +52,11 @@ Run   Record                                               Stage      WNS (ps)  
 20    Release 1.1                                          sign-off   +40.6     0         +12.8     0      18,994
 ====  ===================================================  =========  ========  ========  ========  =====  ======
 
+The record below belongs to release 1.2. Its change to the layout flow
+leaves the final DEF as it was, so it adds no figures to the tables above.
+
+====  ===================================================  ===========================================
+Run   Record                                               Made by
+====  ===================================================  ===========================================
+22    Exceptions through the layout flow                   ``make final``, ``make check_exceptions``
+====  ===================================================  ===========================================
