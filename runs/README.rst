@@ -52,11 +52,17 @@ Run   Record                                               Stage      WNS (ps)  
 20    Release 1.1                                          sign-off   +40.6     0         +12.8     0      18,994
 ====  ===================================================  =========  ========  ========  ========  =====  ======
 
-The record below belongs to release 1.2. Its change to the layout flow
-leaves the final DEF as it was, so it adds no figures to the tables above.
+Release 1.2 work bars the cell functions that synthesis mapped with two
+inputs on one net. The layout of that synthesis, with the 1.1 floorplan, met
+setup at SS by +77.7 ps and hold at FF by +14.7 ps in sign-off's slack check
+(run record "Margins of 1.2"). The records below belong to that work.
 
 ====  ===================================================  ===========================================
 Run   Record                                               Made by
 ====  ===================================================  ===========================================
+21    Hand-off models against flat timing after the tied   ``make handoff``, ``make check_views``
+      cells
 22    Exceptions through the layout flow                   ``make final``, ``make check_exceptions``
+23    Margins of 1.2                                       ``make hold_gap``, ``signoff run --only
+                                                           slack``
 ====  ===================================================  ===========================================
