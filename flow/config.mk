@@ -36,6 +36,17 @@ export MACRO_PLACEMENT_TCL = $(CCF_ROOT)/flow/macros.tcl
 # the channels hold no rows and the rows beside the macros keep their taps.
 export MACRO_ROWS_HALO_X = 5.2
 export MACRO_ROWS_HALO_Y = 2
+
+# Rows of port cells under IB4 to IB7, below their row halo. The buffers of
+# the resets, cfg_phase and AXI4-Lite take one pin pitch each in the first
+# row, and the wider ones move a row back. Four rows is the fewest that the
+# row cutting keeps between a macro's halo and the core edge: with three,
+# all of them were removed.
+export CCF_PORT_ROWS = 4
+
+# The strip's hard blockage comes after the tap cells, because row cutting
+# removes the rows under a hard blockage.
+export POST_TAPCELL_TCL = $(CCF_ROOT)/flow/port_strip.tcl
 export PDN_TCL = $(CCF_ROOT)/flow/pdn.tcl
 
 # Routing layers

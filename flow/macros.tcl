@@ -42,8 +42,9 @@ proc macro_size {inst dbu} {
     return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
-# Put a macro on the placement grid, flush with the north or south core edge
-proc place_on_grid {inst x row orient core dbu} {
+# Put a macro on the placement grid, flush with the north core edge, or as
+# far above the south core edge as lift
+proc place_on_grid {inst x row orient core dbu {lift 0.0}} {
     lassign $core core_left core_bottom core_right core_top
     set row_height 0.27
     set site_width 0.054
@@ -52,7 +53,7 @@ proc place_on_grid {inst x row orient core dbu} {
     if {$row eq "north"} {
         set y [expr {$core_bottom + floor(($core_top - $height - $core_bottom) / $row_height + 1e-6) * $row_height}]
     } else {
-        set y $core_bottom
+        set y [expr {$core_bottom + $lift}]
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     return [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
@@ -60,18 +61,29 @@ proc place_on_grid {inst x row orient core dbu} {
 
 set buffer_width [lindex [macro_size $macro(ib0) $dbu] 0]
 
+# Size the strip of port cells under the south input buffers
+# The strip holds CCF_PORT_ROWS rows and the row halo of IB4 to IB7.
+set row_height 0.27
+set strip_rows $::env(CCF_PORT_ROWS)
+set strip_height [expr {ceil(($::env(MACRO_ROWS_HALO_Y) + $strip_rows * $row_height) / $row_height - 1e-6) * $row_height}]
+
+# Round the lift down to the M4 tracks, where the macro placement snaps the
+# macros anyway. Rounding up would push the row halo over one more band row.
+set track [expr {double([[[[ord::get_db] getTech] findLayer M4] getPitch]) / $dbu}]
+set strip_height [expr {floor($strip_height / $track + 1e-6) * $track}]
+
 # Input buffers, west
 # Each pair is mirrored so that both pin edges face one channel, and the
 # pairs stand back to back. IB0 to IB3 hold one set, IB4 to IB7 the other.
 set pair_width [expr {2 * $buffer_width + $channel}]
-foreach {row first} {north 0 south 4} {
+foreach {row first lift} [list north 0 0.0 south 4 $strip_height] {
     for {set pair 0} {$pair < 2} {incr pair} {
         set left [expr {$core_left + $pair * ($pair_width + $site_width)}]
         set right [expr {$left + $buffer_width + $channel}]
         set west [expr {$first + 2 * $pair}]
         set east [expr {$west + 1}]
-        set box_west [place_on_grid $macro(ib$west) $left $row MY $core_box $dbu]
-        set box_east [place_on_grid $macro(ib$east) $right $row R0 $core_box $dbu]
+        set box_west [place_on_grid $macro(ib$west) $left $row MY $core_box $dbu $lift]
+        set box_east [place_on_grid $macro(ib$east) $right $row R0 $core_box $dbu $lift]
         lappend channels [list [lindex $box_west 2] [lindex $box_west 1] [lindex $box_east 0] [lindex $box_west 3]]
     }
 }
@@ -108,3 +120,8 @@ foreach box $channels {
     create_blockage -soft -region [list $x1 $y1 $x2 $y2]
     puts [format "macros: channel %.2f %.2f %.2f %.2f (%.2f um)" $x1 $y1 $x2 $y2 [expr {$x2 - $x1}]]
 }
+
+# Report the strip, which the tap cell hook blocks
+set strip_box [list $core_left $core_bottom [lindex $box_south 0] [expr {$core_bottom + $strip_height}]]
+puts [format "macros: port cell strip %.2f %.2f %.2f %.2f (%d rows, %.2f um with the row halo)" {*}$strip_box \
+    $strip_rows $strip_height]

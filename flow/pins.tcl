@@ -21,7 +21,12 @@ set bank_end [expr {$input_end + $channel + $bank_width}]
 set output_start [expr {$core_right - 2 * $buffer_width - $channel}]
 
 # Keep side pins in the middle band, where M4 is free of macros
-set band_bottom [expr {$core_bottom + $bank_height + 2.0}]
+# IB4 to IB7 stand on the strip of port cells, as the macro placement puts
+# them, so the band starts above whichever south macro reaches higher.
+set buffer_height [expr {double([$buffer getHeight]) / $dbu}]
+set row_height 0.27
+set strip_height [expr {ceil(($::env(MACRO_ROWS_HALO_Y) + $::env(CCF_PORT_ROWS) * $row_height) / $row_height - 1e-6) * $row_height}]
+set band_bottom [expr {$core_bottom + max($bank_height, $strip_height + $buffer_height) + 2.0}]
 set band_top [expr {$core_top - $bank_height - 2.0}]
 
 proc ports_like {patterns} {
@@ -37,11 +42,8 @@ proc ports_like {patterns} {
 }
 
 # Clock at the southwest corner
-place_pin -pin_name core_clk -layer M5 -location [list [expr {$core_left + 1.0}] 0] -force_to_die_boundary
-
-# Resets and phase beside the clock
-set_io_pin_constraint -pin_names [ports_like {core_rst_n cfg_rst_n cfg_phase}] \
-    -region [format "bottom:%.2f-%.2f" [expr {$core_left + 2.0}] [expr {$core_left + 12.0}]]
+set clock_x [expr {$core_left + 1.0}]
+place_pin -pin_name core_clk -layer M5 -location [list $clock_x 0] -force_to_die_boundary
 
 # Find the rows between the tap banks and the output buffers
 # Rows stop a halo short of each macro side. The tap banks share their
@@ -67,11 +69,20 @@ proc spread_pins {names y start end track} {
         [llength $names] $pitch $first [expr {$x - $pitch}] $start $end]
 }
 
-# AXI4-Lite south, in front of the register side and nearest the clock
-# The pins take the whole stretch, because evenly spaced pins leave each
-# input buffer a free site in the row in front of its own pin.
+# Resets, phase and AXI4-Lite east of the clock, in one run of pins
+# The run ends within 70 um of the clock pin, at a whole number of tracks
+# per pin, so that each pin keeps a port cell in front of it in the strip.
 set axi [ports_like {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}]
-spread_pins $axi 0 $rows_start $rows_end $track
+set south [concat {core_rst_n cfg_rst_n cfg_phase} $axi]
+set south_reach 70.0
+set pitch [expr {floor($south_reach / ([llength $south] + 1) / $track) * $track}]
+set x $clock_x
+foreach name $south {
+    set x [expr {$x + $pitch}]
+    place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
+}
+puts [format "pins: %d pins at %.3f um pitch east of core_clk, the last %.2f um from it" \
+    [llength $south] $pitch [expr {$x - $clock_x}]]
 
 # Input stream west
 set_io_pin_constraint -pin_names [ports_like {in_*}] \
