@@ -57,7 +57,11 @@ export IO_PLACER_V = M5
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CCF_ROOT)/flow/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(CCF_ROOT)/flow/input_buffers.tcl
+
+# The port cells are fixed at their pins before the timing-driven global
+# placement. This is the first hook after the stream pins are placed, and it
+# runs before the flow buffers the ports, which then skips these.
+export PRE_GLOBAL_PLACE_TCL = $(CCF_ROOT)/flow/port_cells.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
