@@ -91,6 +91,30 @@ command = "make check_floorplan NO_BUILD=1"
 says = "check_floorplan: FAIL outline"
 needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/synth/ccf.v"]
 
+# Floorplan check: one AXI4-Lite pin moved 147 um east of core_clk
+[[fault]]
+name = "far_axi_pin"
+build = 'perl -0pi -e "s/(- s_axi_wdata\[0\] [+] NET.*?[+] FIXED [(] )\d+/\${1}150000/s" build/flow/orfs/results/asap7/ccf/base/3_place.def'
+command = "make check_floorplan NO_BUILD=1"
+says = "check_floorplan: FAIL AXI4-Lite group"
+needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/synth/ccf.v"]
+
+# Floorplan check: the buffer of s_axi_wvalid moved into the middle band
+[[fault]]
+name = "distant_port_cell"
+build = 'perl -pi -e "s/^(\s*- input_buffer_s_axi_wvalid \S+ [+] FIXED [(] )\d+ \d+/\${1}60000 60000/" build/flow/orfs/results/asap7/ccf/base/3_place.def'
+command = "make check_floorplan NO_BUILD=1"
+says = "check_floorplan: FAIL port cells"
+needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/synth/ccf.v"]
+
+# Floorplan check: the first reset synchronizer flop moved into the strip
+[[fault]]
+name = "flop_in_strip"
+build = 'perl -pi -e "s/^(\s*- u_clocks.{2}u_core_sync.{2}sync_stage1\S+ \S+ [+] PLACED [(] )\d+ \d+/\${1}10000 2160/" build/flow/orfs/results/asap7/ccf/base/3_place.def'
+command = "make check_floorplan NO_BUILD=1"
+says = "check_floorplan: FAIL strip contents"
+needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/synth/ccf.v"]
+
 # Scan shift check: the first scan input of the netlist tied low
 [[fault]]
 name = "broken_scan_chain"
