@@ -30,6 +30,13 @@ if {$flop_count < $chain_count} {
     utl::error FLW 921 "only $flop_count scan flops for $chain_count chains"
 }
 
+# Whether the QN of one flop is the net on the D of another
+proc drives_data {from to} {
+    set net [[$from findITerm QN] getNet]
+    return [expr {$net ne "NULL" && $net eq [[$to findITerm D] getNet]}]
+}
+set moved 0
+
 # Cut the die into strips of equal flop count, one chain each
 # A chain runs south along the west half of its strip and back north along
 # the east half, so that it starts and ends near the scan pins in the north.
@@ -52,6 +59,29 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
     }
     set order($chain) [concat $core_side $cfg_side]
+
+    # Never link a flop after the flop that drives its D, since its D and SI
+    # would then share one net: take the next flop in its place.
+    set count [llength $order($chain)]
+    for {set index 1} {$index < $count} {incr index} {
+        set inst [lindex $order($chain) $index]
+        if {![drives_data [lindex $order($chain) [expr {$index - 1}]] $inst]} {
+            continue
+        }
+        for {set other [expr {$index + 1}]} {$other < $count} {incr other} {
+            set candidate [lindex $order($chain) $other]
+            if {![drives_data [lindex $order($chain) [expr {$index - 1}]] $candidate]
+                && ![drives_data $candidate $inst]} {
+                break
+            }
+        }
+        if {$other == $count} {
+            utl::error FLW 922 "chain $chain: no flop to put between [[lindex $order($chain) [expr {$index - 1}]] getName] and [$inst getName]"
+        }
+        set order($chain) [lreplace $order($chain) $other $other $inst]
+        set order($chain) [lreplace $order($chain) $index $index $candidate]
+        incr moved
+    }
 
     # Never end a chain on the first stage of a synchronizer
     set tail [lindex $order($chain) end]
@@ -110,4 +140,4 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$gate findITerm Y] connect $port_net
     puts "scan_stitch: chain $chain holds [llength $order($chain)] flops, ends at [[lindex $order($chain) end] getName]"
 }
-puts "scan_stitch: $flop_count scan flops in $chain_count chains"
+puts "scan_stitch: $flop_count scan flops in $chain_count chains, $moved moved off the flop that drives their D"
