@@ -80,6 +80,16 @@ set_input_delay {*}$cfg_ref -min 0 $axi_in
 set_output_delay {*}$cfg_ref -max 780 $axi_out
 set_output_delay {*}$cfg_ref -min 0 $axi_out
 
+# In shift mode test_mode opens the cfg_clk gate at every core_clk edge, and
+# the shift constraints time the AXI4-Lite inputs from the mean core_clk
+# arrival, which comes before the register side's clock: their hold there is
+# tighter than here. The layout flow reads this file alone, so it adds that
+# minimum delay, and hold repair serves both modes. It sets no maximum, so
+# setup keeps the functional budget.
+if {[info exists ::env(CCF_SCAN_EN_FREE)] && $::env(CCF_SCAN_EN_FREE)} {
+    set_input_delay {*}$core_ref -min 0 -add_delay $axi_in
+}
+
 # Test and phase ports
 set test_in [get_ports {test_mode scan_en scan_in[*]}]
 set_input_delay {*}$core_ref -max 355 $test_in
