@@ -11,10 +11,17 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair setup and hold at both corners
+# Repair setup at both corners
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+
+# Repair hold at both corners
 # Hold is padded to 20 ps here, above the 15 ps of the repair after global
-# routing, because placement estimates miss the routed clock by more.
-repair_timing -setup_margin 0 -hold_margin 20 -repair_tns 100 -verbose
+# routing, because placement estimates miss the routed clock by more. The
+# repair keeps 60 ps of setup slack in hand, so that padding goes to the
+# branches that have it: in one call with setup at 0 ps it put two hold
+# buffers on out_ready's port net, ahead of the output gate and the pop
+# pointer, and cost their setup about 45 ps.
+repair_timing -hold -setup_margin 60 -hold_margin 20 -verbose
 
 # Legalize what the repair added or moved
 detailed_placement
