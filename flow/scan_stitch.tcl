@@ -36,6 +36,7 @@ proc drives_data {from to} {
     return [expr {$net ne "NULL" && $net eq [[$to findITerm D] getNet]}]
 }
 set moved 0
+set ties_removed 0
 
 # Cut the die into strips of equal flop count, one chain each
 # A chain runs south along the west half of its strip and back north along
@@ -128,7 +129,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
                 }
             }
             if {$loads == 0} {
+                set inputs {}
+                foreach other [$driver getITerms] {
+                    if {[$other getNet] ne "NULL" && [$other isInputSignal]} {
+                        lappend inputs [$other getNet]
+                    }
+                }
                 odb::dbInst_destroy $driver
+
+                # Remove a tie cell that the removed buffer leaves without loads
+                foreach input $inputs {
+                    set terms [$input getITerms]
+                    if {[llength $terms] != 1} {
+                        continue
+                    }
+                    set tie [[lindex $terms 0] getInst]
+                    if {[string match TIE* [[$tie getMaster] getName]]} {
+                        odb::dbInst_destroy $tie
+                        odb::dbNet_destroy $input
+                        incr ties_removed
+                    }
+                }
             }
         }
     }
@@ -140,4 +161,4 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$gate findITerm Y] connect $port_net
     puts "scan_stitch: chain $chain holds [llength $order($chain)] flops, ends at [[lindex $order($chain) end] getName]"
 }
-puts "scan_stitch: $flop_count scan flops in $chain_count chains, $moved moved off the flop that drives their D"
+puts "scan_stitch: $flop_count scan flops in $chain_count chains, $moved moved off the flop that drives their D, $ties_removed tie cells removed"
