@@ -20,8 +20,8 @@ design and timing and routes again.
 ===  =======================================  ==========================
 Run  Floorplan                                Source
 ===  =======================================  ==========================
-21a  1.1: IB4 to IB7 flush, AXI4-Lite east    commit ``1289b12``
-21b  1.2: strip of four rows, pins beside     commit ``d6e43a6``
+24a  1.1: IB4 to IB7 flush, AXI4-Lite east    commit ``1289b12``
+24b  1.2: strip of four rows, pins beside     commit ``8fb0b26``
      the clock, port cells
 ===  =======================================  ==========================
 
@@ -82,7 +82,7 @@ from the read data of each input buffer to ``history[0]`` and
 placement parasitics and ideal clocks, as ``make timing`` does.
 
 ============================================  ===================  ===================
-Figure                                        21a (1.1)            21b (1.2)
+Figure                                        24a (1.1)            24b (1.2)
 ============================================  ===================  ===================
 IB4 to IB7 above the core edge                0                    3.216 um
 rows of the middle band over the buffers      166                  154
@@ -104,46 +104,47 @@ overflow after timing repair                  12 tracks            4 tracks
 overflow at the end of global routing         10 tracks            1 track
 ============================================  ===================  ===================
 
-The farthest first cell of 21a is that of ``core_rst_n`` and of 21b that of
+The farthest first cell of 24a is that of ``core_rst_n`` and of 24b that of
 ``in_data[56]``.
 
-In 21a nine of the ten final overflowing tracks lie at x 99.2 to 99.8 um,
+In 24a nine of the ten final overflowing tracks lie at x 99.2 to 99.8 um,
 y 54 to 84 um, between the tap banks, and one at (45.0, 59.3) in the band
-over the input buffers. In 21b the one track lies at (55.9, 84.9), in the
+over the input buffers. In 24b the one track lies at (55.9, 84.9), in the
 band over IB2, and none between the tap banks. The 1.1 record counted 4
-tracks after timing repair on its own netlist, so the 10 of 21a come from
+tracks after timing repair on its own netlist, so the 10 of 24a come from
 the new synthesis as much as from the floorplan.
 
 ::
 
-    21a  [INFO GRT-9010] 10 gcell edges exceed the adjusted capacity by 10 tracks; all have free tracks.
-    21b  [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
-    21b  check_floorplan: PASS AXI4-Lite group: 106 pins from x 5.68 to 71.20 um, nearest 2.50 um and
+    24a  [INFO GRT-9010] 10 gcell edges exceed the adjusted capacity by 10 tracks; all have free tracks.
+    24b  [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+    24b  check_floorplan: PASS AXI4-Lite group: 106 pins from x 5.68 to 71.20 um, nearest 2.50 um and
          farthest 68.02 um from core_clk (at most 15 and 70 um), no other port between
-    21b  check_floorplan: PASS strip contents: strip 2.16 2.16 99.09 5.38 um holds 96 port cells,
+    24b  check_floorplan: PASS strip contents: strip 2.16 2.16 99.09 5.38 um holds 96 port cells,
          8 tie cells behind them and 17 physical-only cells
 
-The buffer reads lose 2 to 4 ps in 21b, on both sets alike: the worst path
+The buffer reads lose 2 to 4 ps in 24b, on both sets alike: the worst path
 of IB4 runs an AO22x1 and an OR4x2 into ``history[1][21]`` with 421.4 ps of
 arrival. No read select of the south set was placed under the macros, since
 the strip holds only port cells, also after the tree and global routing.
 
 The reset synchronizers and the ``cfg_phase`` register now stand at the
 west end of the band, at (4.5 to 5.1, 49.7 to 51.0) um, about 130 um from the
-last trunk tap, where 21a had them at x 138 um beside the old pins. The tree
+last trunk tap, where 24a had them at x 138 um beside the old pins. The tree
 reaches them at 289.6 to 289.8 ps against a mean ``core_clk`` register
 arrival of 287.3 ps (273.8 to 298.1 ps), estimated after the tree stage.
 
 Open items
 ----------
 
-- Neither floorplan was routed in detail, so the router's DRC count, the
-  routed timing and the clock report of 1.2 are not known.
-- The scan check of the floorplan check follows a chain at most six cells
-  past its last flop. Repair puts more there: it reported chain 2 of 21a at
-  placement and chain 5 of 21b after the tree as not reaching ``scan_out``,
-  while both chains reach it through buffers and inverters. The placed DEF
-  of 21b passes.
+- Neither floorplan was routed in detail here. The routed timing, the
+  router's DRC count and the clock report of the 1.2 floorplan are in the
+  run record "Release 1.2".
+- The scan check of the floorplan check followed a chain at most six cells
+  past its last flop, and repair puts more there: it reported chain 2 of 24a
+  at placement and chain 5 of 24b after the tree as not reaching
+  ``scan_out``, while both reach it through buffers and inverters. The check
+  now follows every buffer and inverter to the end.
 - The stream outputs, ``in_ready`` and the scan outputs keep the flow's port
   buffers, which the floorplan check reports without a target (a scan
   output's driver stands up to 195 um from its pin).
