@@ -99,6 +99,14 @@ command = "make check_floorplan NO_BUILD=1"
 says = "check_floorplan: FAIL AXI4-Lite group"
 needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/synth/ccf.v"]
 
+# Floorplan check: in_data[0] moved down the west edge beside IB4
+[[fault]]
+name = "side_pin_beside_macro"
+build = 'perl -0pi -e "s/(- in_data\[0\] [+] NET.*?[+] PLACED [(] \d+ )\d+/\${1}20000/s" build/flow/orfs/results/asap7/ccf/base/3_place.def'
+command = "make check_floorplan NO_BUILD=1"
+says = "check_floorplan: FAIL side pins clear of macros"
+needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/synth/ccf.v"]
+
 # Floorplan check: the buffer of s_axi_wvalid moved into the middle band
 [[fault]]
 name = "distant_port_cell"
