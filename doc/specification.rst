@@ -728,12 +728,14 @@ fails above 63%.
        | IB0  IB1  IB2  IB3   |   TB0   |             | OB0 OB1 |
        +----------------------+---------+-------------+---------+
      W | input, hold register,   lane 0, tap read,    | read-out| E
-     in| sequencer, window       next taps, lane 1,   | port    | out
-       |                         round                | regs    |
+     in| sequencer, window,      next taps, lane 1,   | port    | out
+       | reset synchronizers     round                | regs    |
        +----------------------+---------+-------------+---------+
        | IB4  IB5  IB6  IB7   |   TB1   | AXI, staging| OB2 OB3 |
+       +----------------------+         |             |         |
+       | strip: port cells    |         |             |         |
        +----------------------+---------+-------------+---------+
-     S   clock and resets at the SW corner, AXI east of the input buffers
+     S   clock, resets and cfg_phase at the SW corner, then AXI4-Lite
 
 Data flows west to east along the middle band. The north row holds the input
 buffer set of even rounds and the south row that of odd rounds. Within a row
@@ -743,24 +745,93 @@ in the east corners in the same way, with the read-out and the port registers
 between them. TB0 is placed in the north row and TB1 in the south row, each
 with its pin edge toward the middle band, so that the tap read select and the
 next-tap register lie between the two lanes at equal distance from both banks.
-Macros sit flush with the core edge.
+Every macro sits flush with the core edge except IB4 to IB7, which stand on
+the port cell strip.
 
 A row then holds about 147 µm of macros (four input buffers, one tap bank,
 two output buffers), which with the pin channels comes to about 185 µm. That is
 a floor on the core width. It binds only below about 1,700 µm² of cells, so it
 does not limit this block. The middle band is the core height less the two
-42 µm macro rows. The floorplan script places every macro by query from this
-plan.
+42 µm macro rows, and over the input buffers less the strip as well. The
+floorplan script places every macro by query from this plan.
+
+Port cell strip
+^^^^^^^^^^^^^^^
+
+IB4 to IB7 stand 3.216 µm above the south core edge, on a strip of four
+standard-cell rows (y 2.160 to 3.240 µm) that runs from the west core edge to
+TB1. The four rows and the macros' 2 µm row halo take 12 rows (3.24 µm), which
+the macro placement rounds down to the 0.048 µm M4 tracks. The strip is as
+tall as the port cells need and no taller, because the read-data pins of IB4
+to IB7 lie in the lower 18 µm of each macro. In a taller strip the placer
+would put read selects of the south set there, whose outputs would then climb
+45 to 50 µm of rowless channel to the window on the one-cycle buffer read.
+
+A hard placement blockage covers the strip and the halo above it, from the
+west core edge to TB1 (x 2.16 to 99.09 µm). The strip holds port cells only:
+the first cell of both resets and of each AXI4-Lite input that the register
+map reads, and the driver of each AXI4-Lite output and of ``cfg_phase``, 96
+buffers in all. Beside them stand the tie cells of the constant AXI4-Lite
+outputs and the rows' tap and end cap cells. Each port cell is sized from the
+pins it drives and the wire to them, and is placed and fixed on the row
+nearest its pin before global placement. The blockage is then cut around the
+fixed cells, so that neither the placer nor repair puts another cell there.
+
+The reset synchronizers, the ``cfg_phase`` register and every other flop stay
+with the core sinks, where the clock tree reaches them. The synchronizers and
+the ``cfg_phase`` register stand at the west end of the band, above IB4. A
+flop in the strip would be about 170 µm from the last trunk tap, across IB4
+or a channel in which no clock buffer can stand.
+
+Over the input buffers the band loses only the strip's 12 rows. From the west
+core edge to the east edge of IB3 and IB7 it holds 154 rows (3,614.1 µm²)
+against 166 rows (3,895.8 µm²) in release 1.1.
+
+.. FIGURE-1.2
+
+The placed cells fill 57.2% of that band in release 1.1 (run 21a of the run
+record "South strip and the AXI4-Lite pins beside the clock").
+
+Pins
+^^^^
+
+``core_clk`` is placed at the south-west corner, about 1 µm from the west
+core edge. The resets and ``cfg_phase`` follow it east on the south edge, and the
+106 AXI4-Lite pins follow them as one group in front of the strip, with no
+other port between. The nearest AXI4-Lite pin must be within 15 µm of
+``core_clk`` and the farthest within 70 µm, centre to centre along the edge.
+Every input that the block reads drives one cell, and every AXI4-Lite output
+and ``cfg_phase`` is driven by one cell. That cell stands at most 2 µm
+farther from its pin than the row nearest the pin, so that the hand-off
+models carry no long wire at a port. ``core_clk`` is the exception,
+since it drives the clock trunk.
+
+The AXI4-Lite nets run between the strip and the register side through the
+pin channels and over the macros on M5 to M7.
+
+.. FIGURE-1.2
+
+In release 1.1, with the pins beside the register side, the worst AXI4-Lite
+port had 246 ps of setup margin at SS against its 780 ps budget, counted from
+the mean ``cfg_clk`` arrival as the constraints count it, which leaves room
+for the longer nets (the run record "Clock gating throughout").
+
+The input and output stream pins stay in the middle band, about 2 µm clear of
+the tap banks, the tallest macros of either row, because M4 is blocked beside
+a macro. The strip lifts the top edge of IB4 to IB7 to y 47.376 µm, still
+below TB1's top edge at 48.96 µm, so the band's lower limit does not move. The
+test pins stay on the north edge between TB0 and the output buffers, where the
+rows reach the edge. The integration notes give every range.
 
 =========================  =======  =========================================
 Pins                       Edge     Count
 =========================  =======  =========================================
-input stream               west     73
-output stream              east     71
-AXI4-Lite                  south    106, east of the input buffers
-clock, resets,             south    4, at the south-west corner
+input stream               west     73, in the middle band
+output stream              east     71, in the middle band
+clock, resets,             south    4, from the south-west corner
 ``cfg_phase``
-test                       north    34
+AXI4-Lite                  south    106, east of ``cfg_phase``
+test                       north    34, between TB0 and the output buffers
 =========================  =======  =========================================
 
 Clock tree
