@@ -18,37 +18,50 @@ block's lower left corner.
 =================================  =====  ======  =====  ======================
 Interface                          Pins   Edge    Layer  Range (µm)
 =================================  =====  ======  =====  ======================
-``core_clk``, ``core_rst_n``,      4      south   M5     x 3.180 to 14.124,
+``core_clk``, ``core_rst_n``,      4      south   M5     x 3.180 to 5.052,
 ``cfg_rst_n``, ``cfg_phase``                             ``core_clk`` at 3.180
-input stream (``in_*``)            73     west    M4     y 64.140 to 79.500
-output stream (``out_*``)          71     east    M4     y 50.988 to 68.748
-AXI4-Lite (``s_axi_*``)            106    south   M5     x 137.676 to 167.916
+AXI4-Lite (``s_axi_*``)            106    south   M5     x 5.676 to 71.196
+input stream (``in_*``)            73     west    M4     y 64.716 to 84.396
+output stream (``out_*``)          71     east    M4     y 50.988 to 86.412
 ``test_mode``, ``scan_en``,        34     north   M5     x 138.012 to 168.108
 ``scan_in``, ``scan_out``
 =================================  =====  ======  =====  ======================
 
 The input stream edge faces the down-converter, which abuts the block, and
-the output stream edge faces the beamformer across a channel. The AXI4-Lite
-pins stand on the stretch of the south edge between TB1 and the output
-buffers, and the test pins on the same stretch of the north edge, between
-TB0 and the output buffers, because only there do standard-cell rows reach
-the edge. Every input that the block reads, ``core_clk`` aside, drives one
-buffer on the row nearest its pin, 2.3 to 3.0 µm away, and 46 µm for the two
-resets, whose corner faces IB4. The 13 AXI4-Lite inputs that the register map
-leaves unread drive nothing.
+the output stream edge faces the beamformer across a channel. On the south
+edge ``core_clk``, ``core_rst_n``, ``cfg_rst_n``, ``cfg_phase`` and the
+AXI4-Lite pins stand in one run from the south-west corner east, 0.624 µm
+apart, with no other port between. The nearest AXI4-Lite pin
+(``s_axi_awaddr[0]``) is 2.496 µm from ``core_clk`` and the farthest
+(``s_axi_rvalid``) 68.016 µm, centre to centre along the edge. The test pins
+stand on the north edge between TB0 and the output buffers, where the
+standard-cell rows reach the edge.
 
-Release 1.1 moved pins, so its abstract differs from 1.0's:
+Every input that the block reads, ``core_clk`` aside, drives one buffer, and
+every AXI4-Lite output and ``cfg_phase`` is driven by one buffer. Each of
+these cells stands on the row nearest its pin, 2.25 to 3.02 µm from it,
+centre to centre, except 17 buffers of the input stream, which stand on the
+next row, 0.27 µm farther in. The first cells of both resets, the AXI4-Lite
+ports' cells and the driver of ``cfg_phase`` stand on the lowest row of the
+strip of port cells under IB4 to IB7, 2.25 to 2.28 µm from their pins.
+``core_clk`` drives the clock trunk. The 13 AXI4-Lite inputs that the
+register map leaves unread drive nothing.
 
-=============================  ================================  ================================
-Interface                      1.0                               1.1
-=============================  ================================  ================================
-AXI4-Lite, south               x 89.100 to 173.868, in front of  x 137.676 to 167.916, in front
-                               TB1 and its pin channel           of the register side
-test pins, north               x 132.396 to 173.868, partly in   x 138.012 to 168.108
-                               front of TB0
-input stream, west             y 67.884 to 84.012                y 64.140 to 79.500
-output stream, east            y 50.988 to 68.364                y 50.988 to 68.748
-=============================  ================================  ================================
+Release 1.1 and release 1.2 moved pins, so the abstract of each release
+differs from the one before:
+
+=====================================  ==========================  ==========================  ==========================
+Interface                              1.0                         1.1                         1.2
+=====================================  ==========================  ==========================  ==========================
+clock, resets, ``cfg_phase``, south    x 3.180 to 14.124           x 3.180 to 14.124           x 3.180 to 5.052
+AXI4-Lite, south                       x 89.100 to 173.868, in     x 137.676 to 167.916, in    x 5.676 to 71.196, in
+                                       front of TB1 and its pin    front of the register side  front of the port cell
+                                       channel                                                 strip, beside the clock
+test pins, north                       x 132.396 to 173.868,       x 138.012 to 168.108        x 138.012 to 168.108
+                                       partly in front of TB0
+input stream, west                     y 67.884 to 84.012          y 64.140 to 79.500          y 64.716 to 84.396
+output stream, east                    y 50.988 to 68.364          y 50.988 to 68.748          y 50.988 to 86.412
+=====================================  ==========================  ==========================  ==========================
 
 The budgets that the block was closed to are these:
 
