@@ -83,6 +83,11 @@ export HOLD_SLACK_MARGIN = 15
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(CCF_ROOT)/flow/route.tcl
+
+# Filling
+# The strip's blockages come off before the filler cells, which must close
+# its rows.
+export PRE_FILLCELL_TCL = $(CCF_ROOT)/flow/strip_fill.tcl
 export OR_SEED = 1
 
 # Final report
