@@ -25,7 +25,7 @@ hold buffer, and of the 1,202 setup paths within 1.3 ns only those of 92 ps
 or more do. The worst setup paths are ``out_ready`` into the output pop
 pointer (+77.7 ps) and the output gate's enable (+80.6 ps), then the
 window-to-lane paths (+81.3 ps) and lane 1's carry-propagate sum (+87.2 ps).
-The 1.1 case of DR-28 does not recur.
+The 1.1 case of review finding R-28 does not recur.
 
 Gap per class
 -------------
