@@ -6,7 +6,9 @@ plan and reported each fault that it could show with a failing case. The plan
 was then fixed. A second review of the plan found four
 more faults in the sequencer, the swap, the resets and the order errors, and
 a review of the release 1.1 change found eight in the new clock structure,
-the gates and the floorplan. The
+the gates and the floorplan. A review of the release 1.2 change found eight
+in the south strip, the port cells, the timing models and the margins, and
+one miss of the plan since 1.0 in the place of the AXI4-Lite pins. The
 tables give the failing case, its severity, the fix and what covers it. The
 named runs are testbench runs, and every run compares every output beat with
 the reference model.
@@ -271,6 +273,130 @@ reviewed in the same way before the RTL was written.
        5, and keeps ``cfg_close``'s clock pin as a second source point for
        the model writer's launch clock.
      - the view check, the divided clock case of the views
+
+Review of the release 1.2 change
+--------------------------------
+
+Release 1.2 stands IB4 to IB7 on a strip of port cells, moves the AXI4-Lite
+pins beside the clock, bars the cell functions that synthesis mapped with
+two inputs on one net and changes no RTL. The change was reviewed before the
+layout was changed. The runs named below are those of the run records
+"South strip and the AXI4-Lite pins beside the clock" and "Release 1.2".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-25
+     - A strip of 6 to 8 um leaves 350 to 520 um2 of rows for about 10 um2
+       of port cells. The read data pins of IB4 to IB7 lie 2 to 20 um from a
+       strip row and 26 to 44 um from a band row, so the placer can put a
+       read select of the south set in the strip, whose output then climbs
+       45 to 50 um of rowless channel to the window on the one-cycle buffer
+       read.
+     - serious
+     - The strip is four rows, the fewest that row cutting keeps (IB4 to IB7
+       stand 3.216 um above the core edge). The port cells are fixed in it
+       before global placement, and a hard blockage keeps every other cell
+       out until filling. The band over the input buffers has 154 rows and
+       3,614.1 um2 at 58.0% placed density, against 166 rows, 3,895.8 um2
+       and 57.2% in 1.1.
+     - the floorplan check (strip contents and height, planted fault
+       ``flop_in_strip``), placed timing of the buffer read paths (+181.1
+       and +179.2 ps at SS against +183.1 and +183.6 ps)
+   * - R-26
+     - The reset synchronizers and ``cfg_phase``'s register at about (10, 4)
+       um would stand about 174 um from the last trunk tap, across IB4, and
+       either every sink would be delayed or these would run late.
+     - serious
+     - The strip holds port buffers, their tie cells and physical cells
+       only. The synchronizers and the ``cfg_phase`` register are placed with
+       the core sinks, at the band's west end.
+     - the floorplan check (strip contents), the clock report (every core
+       sink within the 34.6 ps skew of ``core_clk``)
+   * - R-27
+     - The model reads the hold of ``s_axi_awvalid`` 12.1 ps worse than flat
+       timing at SS through the tied AO32x1 and through the input buffer
+       behind an ideal pin edge. With AO32x1 barred a trial still read 5.9 ps
+       worse, and AO32x2 has AO22x1's area, so the mapper could move the tie
+       there.
+     - serious
+     - Synthesis bars eleven functions at every drive strength, and no cell
+       of the synthesized or final netlist has two inputs on one net (7,592
+       and 7,548 in 1.1). The cell behind the 5.9 ps was the AO32x1
+       ``_78408_``, whose inputs A1 and B2 the layout tool's timer took as
+       switching together. The model sessions time each input alone and
+       read the port drivers' transitions from flat timing.
+     - the tied-input check of both netlists (planted fault
+       ``tied_ao22``), the view check at 5 ps (every group within 2.9 ps)
+   * - R-28
+     - The worst carry-propagate path of lane 0 kept its clock difference
+       from 1.0 to 1.1 while its data path grew by 34 ps, 28 ps of it a hold
+       buffer, because the flow padded hold on every endpoint from a gap
+       measured on the register side alone.
+     - serious
+     - The gap between the layout tool and sign-off was measured per
+       endpoint class (``make hold_gap``). Margins per class were tried twice
+       and lost setup and hold, so the margins stay uniform, and the hold
+       repair behind the tree keeps 60 ps of setup slack in hand, which
+       keeps its buffers off setup-critical paths. The window-to-lane
+       branches were not rebalanced.
+     - the worst-path record against 1.0 and 1.1, sign-off's slack (setup at
+       SS +79.0 ps, hold at FF +14.7 ps)
+   * - R-29
+     - ``out_ready`` to ``pop_ptr[1]`` fell from +65.1 ps in 1.0 to +41.1 ps
+       in 1.1, 12 ps of it in the capture clock against the mean arrival,
+       and its first cell was a fixed BUFx2 that repair cannot size.
+     - serious
+     - The port buffer's strength is chosen per port from its load (BUFx2
+       for 1.0 fF). The tree stage's hold repair no longer pads the port
+       net, whose two hold buffers had cost about 48 ps. The clock report
+       states the mean ``core_clk`` arrival and each stream port register's
+       arrival against it. The pop pointer stays 9.3 ps before the mean: a
+       run with it clocked 10.0 ps after the mean gained no setup and lost
+       hold.
+     - the worst-path record (``out_ready`` to the output gate +79.0 ps, to
+       ``pop_ptr[1]`` +80.2 ps), the clock report
+   * - R-30
+     - With a tall strip the side pins' lower limit would lie beside IB4,
+       where M4 is blocked.
+     - minor
+     - The side pins stay in the band, clear of every macro.
+     - the floorplan check (side pins clear of macros, planted fault
+       ``side_pin_beside_macro``)
+   * - R-31
+     - The plan subtracted clock insertion from the AXI4-Lite budget, while
+       the port delays count from the mean clock arrival.
+     - minor
+     - The plan's text. The budget of 780 ps from the mean ``cfg_clk``
+       arrival stands in the constraints.
+     - flat timing of the view check on the AXI4-Lite ports (worst input
+       +262.6 ps, worst output +397.1 ps at SS)
+   * - R-32
+     - The congestion record left 4 overflowing global routing tracks
+       between the tap banks.
+     - minor
+     - Global routing overflow is reported for the 1.2 floorplan: 1 track,
+       over IB2, and none between the tap banks.
+     - the run record "South strip and the AXI4-Lite pins beside the clock"
+   * - R-33
+     - The requirements place AXI4-Lite on the south edge beside the clock,
+       and since 1.0 the plan put it east of the input buffers, 85 to 165 um
+       from ``core_clk``, because IB4 to IB7 left no row within 45 um of a
+       pin there. The resets' first cell stood 46.5 um from their pins.
+     - serious
+     - ``core_clk``, the resets and ``cfg_phase`` stand at the southwest
+       corner, and the 106 AXI4-Lite pins follow them east as one group,
+       2.50 to 68.02 um from ``core_clk``. Every input's first cell and
+       every AXI4-Lite output's and ``cfg_phase``'s driver stands within
+       3.02 um of its pin.
+     - the floorplan check (AXI4-Lite group, port cells, planted faults
+       ``far_axi_pin`` and ``distant_port_cell``), the view check
 
 Found by the testbench
 ----------------------
