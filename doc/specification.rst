@@ -776,6 +776,8 @@ outputs and the rows' tap and end cap cells. Each port cell is sized from the
 pins it drives and the wire to them, and is placed and fixed on the row
 nearest its pin before global placement. The blockage is then cut around the
 fixed cells, so that neither the placer nor repair puts another cell there.
+It is taken off once the block is routed, because the filler cells must close
+the strip's rows to join their n-wells to the tap cells.
 
 The reset synchronizers, the ``cfg_phase`` register and every other flop stay
 with the core sinks, where the clock tree reaches them. The synchronizers and
@@ -787,10 +789,9 @@ Over the input buffers the band loses only the strip's 12 rows. From the west
 core edge to the east edge of IB3 and IB7 it holds 154 rows (3,614.1 µm²)
 against 166 rows (3,895.8 µm²) in release 1.1.
 
-.. FIGURE-1.2
-
-The placed cells fill 57.2% of that band in release 1.1 (run 21a of the run
-record "South strip and the AXI4-Lite pins beside the clock").
+The placed cells fill 58.0% of that band, against 57.2% in release 1.1 (runs
+24b and 24a of the run record "South strip and the AXI4-Lite pins beside the
+clock").
 
 Pins
 ^^^^
@@ -809,12 +810,11 @@ since it drives the clock trunk.
 The AXI4-Lite nets run between the strip and the register side through the
 pin channels and over the macros on M5 to M7.
 
-.. FIGURE-1.2
-
-In release 1.1, with the pins beside the register side, the worst AXI4-Lite
-port had 246 ps of setup margin at SS against its 780 ps budget, counted from
-the mean ``cfg_clk`` arrival as the constraints count it, which leaves room
-for the longer nets (the run record "Clock gating throughout").
+The AXI4-Lite budget of 780 ps counts from the mean ``cfg_clk`` arrival, as
+the constraints count it. In release 1.1, with the pins beside the register
+side, the worst AXI4-Lite port had 246 ps of setup margin at SS. With the
+longer nets of release 1.2 the worst input has 262.6 ps and the worst output
+397.1 ps in the flat timing of the view check (run record "Release 1.2").
 
 The input and output stream pins stay in the middle band, about 2 µm clear of
 the tap banks, the tallest macros of either row, because M4 is blocked beside
