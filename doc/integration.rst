@@ -90,24 +90,23 @@ that opens in every second cycle, so there is no second clock pin. The gate
 and the divider flop that enables it are ``core_clk`` sinks of the block's
 tree, and ``test_mode`` holds the gate open in scan shift.
 
-The clock report of the release run gives, at SS with the routed parasitics
-and the macros counted as sinks:
+The clock report of the release 1.2 run gives, at SS with the routed
+parasitics and the macros counted as sinks:
 
 =========================  ==========  ==========  =========  ======  ======
 Clock                      Sinks       Earliest    Latest     Skew    Target
 =========================  ==========  ==========  =========  ======  ======
-``core_clk``               6,585       248.5 ps    289.0 ps   40.5    380 ps
-``cfg_clk``                284         265.2 ps    288.2 ps   23.0    380 ps
-both together              6,869       248.5 ps    289.0 ps   40.5
+``core_clk``               6,585       262.9 ps    297.4 ps   34.6    380 ps
+``cfg_clk``                284         279.2 ps    297.8 ps   18.6    380 ps
+both together              6,869       262.9 ps    297.8 ps   34.9
 =========================  ==========  ==========  =========  ======  ======
 
 The skew target is 60 ps in each clock and across both. The earliest sink is
-the clock pin of an input buffer SRAM (``u_input/u_ib3/u_macro``) and the
-latest an input hold register. Balance the chip's tree to the block's mean
-``core_clk`` insertion of 268.0 ps at SS, not to zero. The port budgets
-count from a register near that mean, whose clock arrives between 229.2 and
-269.5 ps at SS (147.6 and 172.0 ps at FF), so the timing models already hold
-the block's tree.
+the clock pin of a tap bank SRAM (``u_taps/u_tb0/u_macro``) and the latest a
+register side flop. Balance the chip's tree to the block's mean insertion of
+283.4 ps at SS, not to zero. The port budgets count from a register near
+that mean, so the timing models already hold the block's tree. Release 1.1
+had a mean of 268.0 ps, so a chip tree balanced to 1.1 must be retimed.
 
 AXI master on ``core_clk``
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -179,17 +178,19 @@ and M2 rails, and every SRAM has straps of its own. Connect the chip's grid to
 every M9 stripe along its whole length. M8 is blocked over the whole block,
 and signals inside it use M2 to M7.
 
-The block's own static drop is 1.43% on VDD and 1.57% on VSS at the
+The block's own static drop is 1.70% on VDD and 1.89% on VSS at the
 workload, taken from its M9 pins as ideal sources, with 3 mW added to each
 SRAM macro for the drop, the requirements' figure for a macro at full
-access. The limit is 3% per rail, so the drop of the chip's grid down to the
-pins must fit in what the chip's supply budget leaves after that.
+access. The worst drop lies at the east edge beside the output stream
+(216.9, 71.0 µm). The limit is 3% per rail, so the drop of the chip's grid
+down to the pins must fit in what the chip's supply budget leaves after
+that.
 
-Power at the workload is 28.6 mW at the typical corner, or 70.6 mW with the
+Power at the workload is 28.8 mW at the typical corner, or 70.8 mW with the
 3 mW added to each macro. Every SRAM clock is gated by the macro's own
-access, so the SRAMs take 8.3 mW: 0.54 to 0.59 mW for each input buffer, 0.82
+access, so the SRAMs take 8.3 mW: 0.54 to 0.58 mW for each input buffer, 0.81
 to 0.89 mW for each output buffer and 0.16 to 0.19 mW for each tap bank. The
-clock tree takes 3.7 mW and the flops 6.6 mW. The SRAM figures rest on the
+clock tree takes 4.1 mW and the flops 6.8 mW. The SRAM figures rest on the
 typical-only macro Liberty and are estimates.
 
 Scan
@@ -222,41 +223,39 @@ budgets above, and compares it with flat timing of the routed block at the
 same corner. An output is compared by its earliest and latest arrival, and
 an input by its worst slack. Worst slack in ps for each group, and the
 largest difference at one port (view minus flat, positive where the view
-reads better), from the check on the layout of release 1.1 (see the run
-record "Clock gating throughout"):
+reads better), from the check on the layout of release 1.2 (see the run
+record "Release 1.2"):
 
 ===========================  =====  =======  =======  ======  =======  =======  =====
 Group                        Check  SS flat  SS view  port    FF flat  FF view  port
 ===========================  =====  =======  =======  ======  =======  =======  =====
-input stream, inputs         setup  149.67   150.61   +1.0    254.69   255.39   +0.7
-input stream, inputs         hold   67.51    66.93    -0.6    22.33    21.73    -0.6
-``in_ready``                 setup  215.27   214.44   -0.8    291.67   290.96   -0.7
-``in_ready``                 hold   115.39   116.05   +0.7    58.42    58.99    +0.6
-``out_ready``                setup  41.13    43.89    +2.8    175.91   177.41   +1.5
-``out_ready``                hold   63.75    63.90    +0.2    23.31    23.30    -0.0
-output stream, outputs       setup  126.77   125.76   -1.1    231.79   231.05   -0.9
-output stream, outputs       hold   119.73   120.66   +1.0    60.16    60.85    +0.7
-AXI4-Lite, inputs            setup  245.96   246.98   -1.9    412.06   412.75   -1.6
-AXI4-Lite, inputs            hold   77.05    76.41    -12.1   34.53    34.00    -7.0
-AXI4-Lite, outputs           setup  378.42   384.06   -1.3    503.67   506.29   -0.9
-AXI4-Lite, outputs           hold   100.43   101.29   +1.0    48.39    48.96    +0.7
-``cfg_phase``                setup  196.06   195.51   -0.6    262.58   261.90   -0.7
-``cfg_phase``                hold   108.27   109.13   +0.9    55.16    55.79    +0.6
-test inputs, shift           setup  6727.00  6728.13  +1.1    6847.21  6847.91  +0.7
-test inputs, shift           hold   45.65    45.06    -0.7    18.08    17.48    -0.6
-test outputs, shift          setup  6602.29  6601.59  -1.2    6790.56  6789.53  -1.2
-test outputs, shift          hold   119.19   119.88   +1.3    59.72    60.25    +0.7
+input stream, inputs         setup  134.57   135.61   +1.1    245.00   245.77   +0.8
+input stream, inputs         hold   70.59    69.98    -0.6    27.46    26.83    -0.6
+``in_ready``                 setup  218.02   217.01   -1.0    295.97   295.06   -0.9
+``in_ready``                 hold   115.18   115.97   +0.8    55.10    55.72    +0.6
+``out_ready``                setup  79.04    81.86    +2.8    192.72   194.28   +1.6
+``out_ready``                hold   64.32    64.83    +0.5    24.45    24.41    -0.0
+output stream, outputs       setup  142.65   141.56   -1.2    238.70   237.75   -1.1
+output stream, outputs       hold   117.12   118.12   +1.1    58.26    58.99    +0.8
+AXI4-Lite, inputs            setup  262.56   263.63   +1.1    414.11   414.86   +0.8
+AXI4-Lite, inputs            hold   77.96    77.25    -0.7    32.76    32.10    -0.7
+AXI4-Lite, outputs           setup  397.10   406.10   -1.4    500.25   505.39   -1.2
+AXI4-Lite, outputs           hold   120.94   121.95   +1.1    61.84    62.63    +0.8
+``cfg_phase``                setup  197.18   196.27   -0.9    266.86   265.92   -0.9
+``cfg_phase``                hold   105.87   106.93   +1.1    49.39    50.14    +0.7
+test inputs, shift           setup  6772.41  6773.38  +1.1    6861.90  6862.54  +0.8
+test inputs, shift           hold   43.41    42.92    -0.7    19.87    19.36    -0.7
+test outputs, shift          setup  6670.51  6669.65  -1.1    6816.07  6815.16  -1.2
+test outputs, shift          hold   117.74   118.73   +1.5    55.62    56.36    +0.8
 ===========================  =====  =======  =======  ======  =======  =======  =====
 
-Every port agrees with flat timing within 3.1 ps but three AXI4-Lite inputs,
-whose hold the models read worse than flat timing: ``s_axi_awvalid`` and
-``s_axi_wvalid`` by 12.1 ps at SS and 7.0 ps at FF, and ``s_axi_bready`` by
-5.9 and 3.2 ps. The layout tool that writes the models times cells on their
-paths faster than the open timer does, among them an AO32x1 whose A2 and A3
-share a net, and the input buffer behind the model's ideal pin edge. The models are then the
-pessimistic side, so no margin is needed. In release 1.0 four inputs read
-hold up to 10.6 ps better, because their first cell lay 48 to 109 µm from the
-pin. Their pins now face rows and that difference is gone.
+Every port agrees with flat timing within 2.9 ps, ``out_ready`` setup at SS
+the largest. In release 1.1 the models read the hold of three AXI4-Lite
+inputs up to 12.1 ps worse than flat timing, through a cell with two inputs
+on one net and through the input buffer behind an ideal pin edge. Synthesis
+now maps no such cell, and the models are written with the port drivers'
+transitions of flat timing and each input of a gate timed alone, as flat
+timing does, so no margin is needed at any port.
 
 Hand-off views
 --------------
@@ -298,14 +297,5 @@ Known limits
 * The mutation run of release 1.0 left mutant 90 (the input hold register's
   index loaded in every cycle), which is proved equivalent, so no test can
   kill it. Release 1.1's mutation run left no survivor.
-* The models read the hold of three AXI4-Lite inputs up to 12.1 ps worse than
-  flat timing (see Port timing from the views).
 * The block keeps no hold margin of its own for the chip's flat timing. Its
-  worst hold slack is 12.8 ps at FF, in ``func`` and in scan shift alike.
-* Synthesis maps most 2-2 AND-OR functions to an AO32x1 with A2 and A3 on
-  one net (6,804 cells). The open timer of sign-off times such a cell from
-  one switching input, and the layout tool's timer faster, as if both
-  switched together (19.2 against 30.3 ps at SS on the one cell traced). The
-  faster figure is the safer one for hold, so sign-off's hold slack through
-  these cells may read too well by as much.
-  The timing models carry the layout tool's figures.
+  worst hold slack is 15.4 ps at FF in ``func`` and 14.7 ps in scan shift.
