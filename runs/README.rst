@@ -65,4 +65,20 @@ Run   Record                                               Made by
 22    Exceptions through the layout flow                   ``make final``, ``make check_exceptions``
 23    Margins of 1.2                                       ``make hold_gap``, ``signoff run --only
                                                            slack``
+24    South strip and the AXI4-Lite pins beside the clock  ``make place``, ``make timing``, ``make
+                                                           cts`` and the flow's global routing
+25    Release 1.2                                          ``make signoff`` from a clean checkout,
+                                                           ``signoff run signoff/ccf.toml --release``,
+                                                           ``make worst_paths``
 ====  ===================================================  ===========================================
+
+Release 1.2 moves the AXI4-Lite pins beside the clock on a strip of port
+cells under IB4 to IB7, and keeps hold repair off setup-critical paths.
+Slack is sign-off's here.
+
+====  ===================================================  =========  ========  ========  ========  =====  ======
+Run   Record                                               Stage      WNS (ps)  TNS (ps)  Hold      DRC    Area
+                                                                                          (ps)             (um2)
+====  ===================================================  =========  ========  ========  ========  =====  ======
+25    Release 1.2                                          sign-off   +79.0     0         +14.7     0      19,137
+====  ===================================================  =========  ========  ========  ========  =====  ======
