@@ -76,10 +76,10 @@ export POST_CTS_TCL = $(CCF_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Timing repair after global routing
-# The post-tree hook pads hold to 20 ps and this repair to 15 ps, because the
-# sign-off extraction read register side hold up to 10.5 ps worse at SS than
-# the flow, which repairs hold at FF.
-export HOLD_SLACK_MARGIN = 15
+# The global routing hook repairs setup and hold in two passes, so that the
+# hold pass keeps setup slack in hand, which the step's single pass cannot.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(CCF_ROOT)/flow/route_repair.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(CCF_ROOT)/flow/route.tcl
