@@ -219,6 +219,13 @@ hold_gap: $(ROUTED)
 	done
 	scripts/hold_gap --flow $(GAP_OUT) --signoff $(GAP_SIGNOFF) | tee $(GAP_OUT)/hold_gap.txt
 
+# Hold buffers of the final netlist by the endpoint kind that they feed
+.PHONY: hold_buffers
+hold_buffers: $(ROUTED)
+	@mkdir -p $(CHECK_OUT)
+	scripts/hold_buffers --platform $(PLATFORM_DIR) --expect-some --tsv $(CHECK_OUT)/hold_buffers.tsv \
+	    $(FINAL)/ccf.v | tee $(CHECK_OUT)/hold_buffers.txt
+
 # Hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC
 HANDOFF ?= $(BUILD)/handoff
 
