@@ -17,7 +17,7 @@ foreach cell [all_registers -clock cfg_clk -cells] {
 # Collect the scan flops with their placed centres
 set flops {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set box [$inst getBBox]
