@@ -23,9 +23,10 @@ all: place
 # Inputs of each stage, hashed by content
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(SDC_FUNC)
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/ccf.v flow/config.mk $(SDC_FUNC) flow/floorplan.tcl \
-    flow/scan_insert.tcl flow/pins.tcl flow/macros.tcl flow/port_strip.tcl flow/pdn.tcl
+    flow/scan_insert.tcl flow/spare_cells.tcl flow/spares.txt flow/pins.tcl flow/macros.tcl flow/port_strip.tcl \
+    flow/pdn.tcl
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl \
-    flow/port_cells.tcl flow/place_repair.tcl
+    flow/port_cells.tcl flow/spare_place.tcl flow/spares.txt flow/place_repair.tcl
 CTS_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/cts.tcl \
     flow/cts_repair.tcl tools/layout.mk
 ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/route.tcl flow/strip_fill.tcl

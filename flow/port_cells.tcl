@@ -365,3 +365,6 @@ if {$rows_top < $strip_top} {
     incr pieces
 }
 puts "port_cells: the strip blockage stands in $pieces pieces around the fixed cells"
+
+# Place the spare cell groups around the fixed port cells
+source [file join [file dirname [info script]] spare_place.tcl]

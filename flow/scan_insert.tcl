@@ -63,3 +63,6 @@ if {$plain > 0} {
 
 # Read the constraints again, to set the exceptions on the scan flops
 read_sdc $::env(CCF_SDC)
+
+# Add the spare cell groups, after the floorplan's tie repair
+source [file join [file dirname [info script]] spare_cells.tcl]
