@@ -141,6 +141,13 @@ project_checks:
 tied_inputs: $(ROUTED)
 	scripts/tied_inputs --platform $(PLATFORM_DIR) $(SYNTH_DIR)/ccf.v $(FINAL)/ccf.v
 
+# Spare cell groups in the placed and the final layout: cells, tie nets and
+# distances on the grid
+.PHONY: check_spares
+check_spares: $(PLACED) $(ROUTED)
+	scripts/check_spares --spares flow/spares.txt --platform $(PLATFORM_DIR) --netlist $(FINAL)/ccf.v \
+	    $(RESULTS)/3_place.def $(FINAL)/ccf.def
+
 # Every exception of the constraints in each stage's written constraints, and
 # no stage log with a warning on an exception
 STAGE_SDCS = $(foreach stage,2_floorplan 3_place 4_cts 5_route 6_final,$(RESULTS)/$(stage).sdc)
@@ -155,7 +162,7 @@ check_exceptions: $(ROUTED)
 
 # Continuous integration: the bench, the flow through routing, the hand-off
 # views and the checks
-PROJECT_CHECKS = vt_mix tied_inputs check_exceptions check_floorplan clock_report gating_report scan_check xcheck xstart hold_index_proof gate_equivalence \
+PROJECT_CHECKS = vt_mix tied_inputs check_exceptions check_floorplan check_spares clock_report gating_report scan_check xcheck xstart hold_index_proof gate_equivalence \
     latency axi_cycles check_views views_case
 
 ci:

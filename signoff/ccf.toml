@@ -197,6 +197,22 @@ command = "make tied_inputs NO_BUILD=1"
 says = "tied_inputs: FAIL cells with two inputs on one net"
 needs = ["build/flow/synth/ccf.v", "build/flow/final/ccf.v"]
 
+# Spare cells: one cell taken out of the final layout
+[[fault]]
+name = "missing_spare"
+build = "sed -i '/^ *- spare_07_xor /d' build/flow/final/ccf.def"
+command = "make check_spares NO_BUILD=1"
+says = "check_spares: FAIL ccf.def groups complete"
+needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/final/ccf.def", "build/flow/final/ccf.v"]
+
+# Spare cells: the group of the round stage's south cluster moved 27 um north
+[[fault]]
+name = "moved_spare_group"
+build = 'perl -pi -e "s/^(\s*- spare_01_\S+ \S+ [+] FIXED [(] \d+ )(\d+)/\$1.(\$2 + 27000)/e" build/flow/orfs/results/asap7/ccf/base/3_place.def'
+command = "make check_spares NO_BUILD=1"
+says = "check_spares: FAIL 3_place.def distance round"
+needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/final/ccf.def", "build/flow/final/ccf.v"]
+
 # Exceptions through the flow: the cfg_close setup multicycle cut from the tree stage's constraints
 [[fault]]
 name = "dropped_multicycle"
