@@ -38,9 +38,20 @@ esac
 grep -q '^module ccf\b' "$netlist" || fail "$netlist holds no module ccf"
 
 # Count the scan flops
-scan_flops=$(grep -cE '^\s*SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+\s' "$netlist")
+# Spare flops for changes in metal stand on no chain while their clock is
+# on their group's tie net, so they are counted apart.
+all_scan_flops=$(grep -cE '^\s*SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+\s' "$netlist")
+spare_flops=$(perl -0777 -ne '$count = 0;
+    while (/^\s*SDF[HL]x\d+_ASAP7_75t_[A-Z]+\s+spare_\d\d_\w+\s*\((.*?)\);/msg) {
+        $count++ if $1 =~ /\.CLK\(\s*spare_\d\d_low\s*\)/;
+    }
+    print "$count\n"' "$netlist") || fail "cannot count the spare flops"
+scan_flops=$((all_scan_flops - spare_flops))
 plain_flops=$(grep -cE '^\s*DFF[A-Z]*x[0-9]+_ASAP7_75t_[A-Z]+\s' "$netlist")
 echo "sim_scan: $netlist holds $scan_flops scan flops and $plain_flops plain flops"
+if [ "$spare_flops" -gt 0 ]; then
+    echo "sim_scan: and $spare_flops spare flops off the chains (spare cells for changes in metal, inputs tied low until used)"
+fi
 [ "$scan_flops" -gt 0 ] || fail "no scan flops, the netlist has not been through scan insertion"
 [ "$plain_flops" -eq 0 ] || fail "$plain_flops flops are not scan flops"
 
