@@ -139,12 +139,12 @@ timing: $(STAMPS)/place.done
 
 picture: $(STAMPS)/place.done
 	CCF_DEF=$(RESULTS)/3_place.def CCF_PNG=$(BUILD)/place.png FLOW_HOME=$(FLOW_HOME) \
-	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/picture.tcl
 
 # Routed picture of the documents, written from the final DEF
 layout_picture: $(STAMPS)/final.done
 	CCF_DEF=$(BUILD)/final/ccf.def CCF_PNG=doc/images/ccf_layout.png CCF_RESOLUTION=0.275 FLOW_HOME=$(FLOW_HOME) \
-	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/picture.tcl
 
 SLOW_LIBS = $(foreach vt,L SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*)) \
     $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
