@@ -81,12 +81,22 @@ if {$gate_clock_pin eq ""} {
 }
 
 # Sort the clock pins of registers and macros by clock
+# Spare flops for changes in metal keep their clock on their group's tie cell
+# until a change uses them, and are counted apart.
 set divider_pins {}
 set group(core_clk) {}
 set group(cfg_clk) {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 0 && [string match spare_* $name]} {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] == 1 && [string match TIE* [get_name [get_lib_cells -of_objects [get_cells -of_objects $drivers]]]]} {
+      incr spare_flops
+      continue
+    }
+  }
   if {[llength $clocks] == 0} {
     fail "$name has no clock"
   }
@@ -100,6 +110,9 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 set group(both) [concat $group(core_clk) $group(cfg_clk)]
+if {$spare_flops > 0} {
+  puts "clock_report: $spare_flops spare flops apart, their clocks tied low until a change in metal uses them"
+}
 
 # Check the divider, an ordinary core_clk sink
 if {[llength $divider_pins] != 1} {
