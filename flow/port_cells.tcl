@@ -90,8 +90,8 @@ proc is_buffer {inst} {
 
 # Insert or take over one cell per port
 # An input drives a buffer of its own, unless its only load is a buffer
-# already, and an AXI4-Lite output or cfg_phase is driven by one, unless its
-# driver is a buffer that drives the port alone. The clock's first cell is
+# already, and an output is driven by one, unless its driver is a buffer or
+# the scan_out gate that drives the port alone. The clock's first cell is
 # the trunk buffer of the tree, and unread inputs have no cell.
 set cells {}
 set unused {}
@@ -102,9 +102,6 @@ foreach port [lsort -dictionary -index 0 [lmap term [$block getBTerms] {list [$t
         continue
     }
     set direction [$term getIoType]
-    if {$direction eq "OUTPUT" && ![regexp {^(s_axi_|cfg_phase$)} $name]} {
-        continue
-    }
     set net [$term getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
         lappend unused $name
@@ -132,7 +129,8 @@ foreach port [lsort -dictionary -index 0 [lmap term [$block getBTerms] {list [$t
         set terms [$net getITerms]
         set drivers [lmap iterm $terms {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
         set driver [lindex $drivers 0]
-        if {[llength $terms] == 1 && [llength $drivers] == 1 && [is_buffer $driver] && ![$driver isFixed]} {
+        set gate [expr {$driver ne "" && [string match scan_out_gate_* [$driver getName]]}]
+        if {[llength $terms] == 1 && [llength $drivers] == 1 && ([is_buffer $driver] || $gate) && ![$driver isFixed]} {
             set cell $driver
         } else {
             set cell [odb::dbInst_create $block $buffer_master "output_buffer_$safe_name"]
@@ -185,12 +183,17 @@ foreach port [lsort -dictionary -index 0 [lmap term [$block getBTerms] {list [$t
         }
     }
     set load [expr {$load + $wire_cap * min($distance, $reach)}]
-    set strength [choose_strength $ladder $load $load_per_drive]
-    set master [$db findMaster "${strength}_ASAP7_75t_L"]
-    if {[[$cell getMaster] getName] ne [$master getName]} {
-        $cell swapMaster $master
+
+    # Keep the size of a scan_out gate, whose path is timed in the shift
+    # mode alone, at 10 ns
+    if {[is_buffer $cell]} {
+        set strength [choose_strength $ladder $load $load_per_drive]
+        set master [$db findMaster "${strength}_ASAP7_75t_L"]
+        if {[[$cell getMaster] getName] ne [$master getName]} {
+            $cell swapMaster $master
+        }
     }
-    lappend cells [list $name $term $cell $tie [$master getWidth] $load $distance]
+    lappend cells [list $name $term $cell $tie [[$cell getMaster] getWidth] $load $distance]
 }
 puts "port_cells: [llength $cells] port cells, unused inputs: [join $unused { }]"
 
