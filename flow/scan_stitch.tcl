@@ -7,9 +7,8 @@ set dbu [$block getDbUnitsPerMicron]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Note the register side, whose flops go last in their chain
-# In shift mode cfg_clk comes through the test clock mux later than core_clk,
-# so one crossing per chain, from core_clk flops into cfg_clk flops, keeps
-# the hold repair small.
+# They hang on the cfg_clk branch of the tree, so each chain then has one
+# shift path from a core_clk flop into that branch.
 foreach cell [all_registers -clock cfg_clk -cells] {
     set register_side([string map {\\ {}} [get_full_name $cell]]) 1
 }
