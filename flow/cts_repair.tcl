@@ -3,6 +3,11 @@
 # Read the constraints again, so that port budgets count from the built tree
 set ::clock_tree_built 1
 source $::env(CCF_SDC)
+
+# Reorder the scan chains by clock leaf
+# This comes ahead of the setup repair, so that the repair sees the scan
+# loads where they now stand on the flops' QN nets.
+source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement
 
 # Report the tree before the repair
