@@ -19,6 +19,29 @@ report_tns
 # Repair setup at both corners
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 
+# Count the endpoints below each hold margin at the fast corner
+set margins {0 5 10 15 20}
+set paths [find_timing_paths -path_delay min -corner fast -slack_max [lindex $margins end] \
+    -group_path_count 10000000 -endpoint_path_count 1]
+foreach kind {scan other} {
+    foreach margin $margins {
+        set below($kind,$margin) 0
+    }
+}
+foreach path $paths {
+    set slack [get_property $path slack]
+    set kind [expr {[string match */SI [get_full_name [get_property $path endpoint]]] ? "scan" : "other"}]
+    foreach margin $margins {
+        if {$slack < $margin} {
+            incr below($kind,$margin)
+        }
+    }
+}
+foreach kind {scan other} {
+    puts "cts_repair: $kind endpoints below [join $margins {, }] ps of hold slack at the fast corner:\
+        [join [lmap margin $margins {set below($kind,$margin)}] {, }]"
+}
+
 # Repair hold at both corners
 # Hold is padded to 20 ps here, above the 15 ps of the repair after global
 # routing, because placement estimates miss the routed clock by more. The
