@@ -118,16 +118,19 @@ final: $(STAMPS)/final.done
 # planted fault in a copied build needs
 ifdef NO_BUILD
 PLACED :=
+CLOCKED :=
 ROUTED :=
 else
 PLACED = $(STAMPS)/place.done
+CLOCKED = $(STAMPS)/cts.done
 ROUTED = $(STAMPS)/final.done
 endif
 
 # Checks and reports on the placed design
-check_floorplan: $(PLACED)
-	scripts/check_floorplan --def $(RESULTS)/3_place.def --netlist $(SYNTH_DIR)/ccf.v \
-	    --config flow/config.mk --platform $(PLATFORM_DIR)
+# The chains are read after the tree stage, which reorders them.
+check_floorplan: $(PLACED) $(CLOCKED)
+	scripts/check_floorplan --def $(RESULTS)/3_place.def --scan-def $(RESULTS)/4_cts.def \
+	    --netlist $(SYNTH_DIR)/ccf.v --config flow/config.mk --platform $(PLATFORM_DIR)
 
 vt_mix: $(ROUTED)
 	scripts/vt_mix $(BUILD)/final/ccf.v
