@@ -28,7 +28,7 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/ccf.v flow/config.mk $(SDC_FUNC) flow/floorplan.
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl \
     flow/port_cells.tcl flow/spare_place.tcl flow/spares.txt flow/place_repair.tcl
 CTS_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/cts.tcl \
-    flow/cts_repair.tcl tools/layout.mk
+    flow/cts_repair.tcl flow/scan_reorder.tcl tools/layout.mk
 ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/route.tcl flow/strip_fill.tcl flow/route_repair.tcl
 FINAL_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk flow/final_rc.tcl
 
@@ -119,16 +119,19 @@ final: $(STAMPS)/final.done
 # planted fault in a copied build needs
 ifdef NO_BUILD
 PLACED :=
+CLOCKED :=
 ROUTED :=
 else
 PLACED = $(STAMPS)/place.done
+CLOCKED = $(STAMPS)/cts.done
 ROUTED = $(STAMPS)/final.done
 endif
 
 # Checks and reports on the placed design
-check_floorplan: $(PLACED)
-	scripts/check_floorplan --def $(RESULTS)/3_place.def --netlist $(SYNTH_DIR)/ccf.v \
-	    --config flow/config.mk --platform $(PLATFORM_DIR)
+# The chains are read after the tree stage, which reorders them.
+check_floorplan: $(PLACED) $(CLOCKED)
+	scripts/check_floorplan --def $(RESULTS)/3_place.def --scan-def $(RESULTS)/4_cts.def \
+	    --netlist $(SYNTH_DIR)/ccf.v --config flow/config.mk --platform $(PLATFORM_DIR)
 
 vt_mix: $(ROUTED)
 	scripts/vt_mix $(BUILD)/final/ccf.v
