@@ -49,7 +49,14 @@ foreach kind {scan other} {
 # branches that have it: in one call with setup at 0 ps it put two hold
 # buffers on out_ready's port net, ahead of the output gate and the pop
 # pointer, and cost their setup about 45 ps.
+# Scan inputs are padded to 15 ps only, as after global routing. With the
+# chains in clock-leaf order their gap to sign-off is 5.1 ps at the 99th
+# percentile, and 15 ps kept sign-off hold at 13.6 ps where 12 ps let it
+# fall to 10.9 ps.
+source [file join [file dirname [info script]] hold_margins.tcl]
+set_scan_hold_margin 20 15
 repair_timing -hold -setup_margin 60 -hold_margin 20 -verbose
+unset_scan_hold_margin
 
 # Legalize what the repair added or moved
 detailed_placement
