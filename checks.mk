@@ -162,7 +162,7 @@ check_exceptions: $(ROUTED)
 
 # Continuous integration: the bench, the flow through routing, the hand-off
 # views and the checks
-PROJECT_CHECKS = vt_mix tied_inputs check_exceptions check_floorplan check_spares clock_report gating_report scan_check xcheck xstart hold_index_proof gate_equivalence \
+PROJECT_CHECKS = vt_mix tied_inputs hold_buffers check_exceptions check_floorplan check_spares clock_report gating_report scan_check xcheck xstart hold_index_proof gate_equivalence \
     latency axi_cycles check_views views_case
 
 ci:
