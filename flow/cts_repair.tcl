@@ -54,9 +54,9 @@ foreach kind {scan other} {
 # percentile, and 15 ps kept sign-off hold at 13.6 ps where 12 ps let it
 # fall to 10.9 ps.
 source [file join [file dirname [info script]] hold_margins.tcl]
-set_scan_hold_margin 20 15
+set_hold_margins 20 {scan 15}
 repair_timing -hold -setup_margin 60 -hold_margin 20 -verbose
-unset_scan_hold_margin
+unset_hold_margins
 
 # Legalize what the repair added or moved
 detailed_placement

@@ -1,26 +1,51 @@
 # Hold margins of the repair sessions
 
-# Give the scan inputs a hold margin of their own
-# A flop's data and scan inputs share one clock pin, so a margin set as
-# uncertainty on clock pins would move both. A minimum delay on the scan
-# input pins moves their hold requirement alone, by the difference between
-# their margin and the repair's. It stands for the repair only and must be
-# taken off before the stage writes its constraints.
-proc set_scan_hold_margin {repair_margin scan_margin} {
-    set ::scan_hold_pins {}
-    foreach pin [get_pins -hierarchical */SI] {
-        if {![string match spare_* [get_full_name $pin]]} {
-            lappend ::scan_hold_pins $pin
+# Pins of the endpoint kinds that take a hold margin of their own
+proc hold_margin_pins {kind} {
+    set pins {}
+    switch $kind {
+        scan {
+            foreach pin [get_pins -hierarchical */SI] {
+                if {![string match spare_* [get_full_name $pin]]} {
+                    lappend pins $pin
+                }
+            }
+        }
+        sram {
+            set macros [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+            foreach pin [get_pins -of_objects $macros -filter "direction == input"] {
+                if {![get_property $pin is_clock]} {
+                    lappend pins $pin
+                }
+            }
+        }
+        default {
+            utl::error FLW 931 "no endpoint kind $kind"
         }
     }
-    if {[llength $::scan_hold_pins] == 0} {
-        utl::error FLW 931 "no scan inputs for their hold margin"
+    if {[llength $pins] == 0} {
+        utl::error FLW 932 "no pins of endpoint kind $kind"
     }
-    set_min_delay -to $::scan_hold_pins [expr {$scan_margin - $repair_margin}]
-    puts "hold_margins: [llength $::scan_hold_pins] scan inputs at $scan_margin ps, other endpoints at $repair_margin ps"
+    return $pins
 }
 
-proc unset_scan_hold_margin {} {
-    unset_path_exceptions -to $::scan_hold_pins
-    set ::scan_hold_pins {}
+# Set each kind's margin against the repair's own
+# A flop's data and scan inputs share one clock pin, so a margin set as
+# uncertainty on clock pins would move both. A minimum delay on the kind's
+# own pins moves its hold requirement alone, by the difference between its
+# margin and the repair's. It stands for the repair only and must be taken
+# off before the stage writes its constraints.
+proc set_hold_margins {repair_margin margins} {
+    set ::hold_margin_pins {}
+    foreach {kind margin} $margins {
+        set pins [hold_margin_pins $kind]
+        set_min_delay -to $pins [expr {$margin - $repair_margin}]
+        lappend ::hold_margin_pins {*}$pins
+        puts "hold_margins: $kind, [llength $pins] pins at $margin ps, other endpoints at $repair_margin ps"
+    }
+}
+
+proc unset_hold_margins {} {
+    unset_path_exceptions -to $::hold_margin_pins
+    set ::hold_margin_pins {}
 }

@@ -307,6 +307,20 @@ foreach entry [lsort -integer -decreasing -index 4 $cells] {
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     set best [nearest_sites taken $rows $row_height $pin_x $pin_y $width]
+
+    # Step a buffer down the ladder where wider cells have taken the sites
+    # at its pin, so that it stands within 2 um of the nearest row
+    set allowed [expr {([nearest_open_row $open_rows [expr {double($pin_x) / $dbu}] \
+        [expr {double($pin_y) / $dbu}]] + 1.95) * $dbu}]
+    while {$best ne "" && [lindex $best 0] > $allowed && [is_buffer $cell]} {
+        set index [lsearch -exact $ladder [string map {_ASAP7_75t_L {}} [[$cell getMaster] getName]]]
+        if {$index < 3} {
+            break
+        }
+        $cell swapMaster [$db findMaster "[lindex $ladder [expr {$index - 2}]]_ASAP7_75t_L"]
+        set width [[$cell getMaster] getWidth]
+        set best [nearest_sites taken $rows $row_height $pin_x $pin_y $width]
+    }
     if {$best eq ""} {
         utl::error FLW 941 "no free site for the cell of $name"
     }

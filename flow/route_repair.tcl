@@ -18,7 +18,14 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 # to 10.5 ps worse at SS than this estimate. The repair keeps 60 ps of setup
 # slack in hand, as the one behind the tree does, so that no padding lands on
 # a setup-critical net.
+# SRAM inputs are padded to 25 ps. The estimate here reads their hold up to
+# 13.4 ps better than sign-off at the 99th percentile, on the long write
+# data nets from the round stage to both output buffers of a pair, and at
+# 15 ps sign-off read 9.0 ps on one of them.
+source [file join [file dirname [info script]] hold_margins.tcl]
+set_hold_margins 15 {sram 25}
 repair_timing -hold -setup_margin 60 -hold_margin 15 -verbose
+unset_hold_margins
 
 # Legalize and route what the repairs added or moved
 global_route -start_incremental
