@@ -23,7 +23,7 @@ all: place
 # Inputs of each stage, hashed by content
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(SDC_FUNC)
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/ccf.v flow/config.mk $(SDC_FUNC) flow/floorplan.tcl \
-    flow/scan_insert.tcl flow/spare_cells.tcl flow/spares.txt flow/pins.tcl flow/macros.tcl flow/port_strip.tcl \
+    flow/scan_insert.tcl flow/spare_cells.tcl flow/spares.txt flow/pins.tcl flow/stream_pins.txt flow/macros.tcl flow/port_strip.tcl \
     flow/pdn.tcl
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl \
     flow/port_cells.tcl flow/spare_place.tcl flow/spares.txt flow/place_repair.tcl
@@ -153,6 +153,14 @@ SLOW_LIBS = $(foreach vt,L SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_
     $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 include checks.mk
+
+# Stream pin table from the release 1.2 abstract
+.PHONY: stream_pins
+stream_pins:
+	@mkdir -p $(BUILD)
+	git show c1d353e:views/ccf.lef > $(BUILD)/ccf_1_2.lef
+	scripts/pin_table $(BUILD)/ccf_1_2.lef --pins 'in_*' 'out_*' \
+	    --source "the release 1.2 abstract (views/ccf.lef at commit c1d353e)" > flow/stream_pins.txt
 
 # Run a script of the layout tool from the project's root, as a planted fault's build step does
 layout_script:

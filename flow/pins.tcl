@@ -84,13 +84,29 @@ foreach name $south {
 puts [format "pins: %d pins at %.3f um pitch east of core_clk, the last %.2f um from it" \
     [llength $south] $pitch [expr {$x - $clock_x}]]
 
-# Input stream west
-set_io_pin_constraint -pin_names [ports_like {in_*}] \
-    -region [format "left:%.2f-%.2f" $band_bottom $band_top]
-
-# Output stream east
-set_io_pin_constraint -pin_names [ports_like {out_*}] \
-    -region [format "right:%.2f-%.2f" $band_bottom $band_top]
+# Stream pins where release 1.2 placed them
+# The input stream is on the west edge and the output stream on the east,
+# in the middle band. Left to the pin placer they would follow each new
+# global placement, and the chip's abstract would change with the layout.
+set die_right [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set table [open [file join [file dirname [info script]] stream_pins.txt]]
+set stream 0
+while {[gets $table line] >= 0} {
+    if {[string match "#*" $line]} {
+        continue
+    }
+    lassign $line name layer edge y
+    if {$y < $band_bottom || $y > $band_top} {
+        utl::error FLW 933 "stream pin $name at $y um lies outside the middle band"
+    }
+    set x [expr {$edge eq "west" ? 0 : $die_right}]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    incr stream
+}
+close $table
+if {$stream != [llength [get_ports {in_* out_*}]]} {
+    utl::error FLW 934 "$stream stream pins in the table for [llength [get_ports {in_* out_*}]] ports"
+}
 
 # Test and scan north, between the tap bank and the outputs
 # Chains are numbered from west to east, so each chain's pins sit together
