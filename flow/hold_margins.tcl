@@ -19,6 +19,9 @@ proc hold_margin_pins {kind} {
                 }
             }
         }
+        inputs {
+            set pins [all_inputs -no_clocks]
+        }
         default {
             utl::error FLW 931 "no endpoint kind $kind"
         }
@@ -35,17 +38,21 @@ proc hold_margin_pins {kind} {
 # own pins moves its hold requirement alone, by the difference between its
 # margin and the repair's. It stands for the repair only and must be taken
 # off before the stage writes its constraints.
+# Paths from the input ports take theirs from the ports.
 proc set_hold_margins {repair_margin margins} {
-    set ::hold_margin_pins {}
+    set ::hold_margin_exceptions {}
     foreach {kind margin} $margins {
         set pins [hold_margin_pins $kind]
-        set_min_delay -to $pins [expr {$margin - $repair_margin}]
-        lappend ::hold_margin_pins {*}$pins
+        set side [expr {$kind eq "inputs" ? "-from" : "-to"}]
+        set_min_delay $side $pins [expr {$margin - $repair_margin}]
+        lappend ::hold_margin_exceptions [list $side $pins]
         puts "hold_margins: $kind, [llength $pins] pins at $margin ps, other endpoints at $repair_margin ps"
     }
 }
 
 proc unset_hold_margins {} {
-    unset_path_exceptions -to $::hold_margin_pins
-    set ::hold_margin_pins {}
+    foreach exception $::hold_margin_exceptions {
+        unset_path_exceptions {*}$exception
+    }
+    set ::hold_margin_exceptions {}
 }

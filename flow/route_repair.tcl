@@ -21,9 +21,11 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 # SRAM inputs are padded to 25 ps. The estimate here reads their hold up to
 # 13.4 ps better than sign-off at the 99th percentile, on the long write
 # data nets from the round stage to both output buffers of a pair, and at
-# 15 ps sign-off read 9.0 ps on one of them.
+# 15 ps sign-off read 9.0 ps on one of them. Paths from the input ports
+# take 20 ps, because the shift mode's AXI4-Lite paths read 12.4 ps at
+# sign-off where the flow held 15 ps.
 source [file join [file dirname [info script]] hold_margins.tcl]
-set_hold_margins 15 {sram 25}
+set_hold_margins 15 {sram 25 inputs 20}
 repair_timing -hold -setup_margin 60 -hold_margin 15 -verbose
 unset_hold_margins
 
