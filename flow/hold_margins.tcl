@@ -20,7 +20,13 @@ proc hold_margin_pins {kind} {
             }
         }
         inputs {
-            set pins [all_inputs -no_clocks]
+            # Leave out the ports whose paths the constraints except, since
+            # taking the margin off again takes their exceptions with it
+            foreach port [all_inputs -no_clocks] {
+                if {[lsearch -exact {test_mode scan_en core_rst_n cfg_rst_n} [get_name $port]] < 0} {
+                    lappend pins $port
+                }
+            }
         }
         default {
             utl::error FLW 931 "no endpoint kind $kind"
