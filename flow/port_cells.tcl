@@ -90,8 +90,9 @@ proc is_buffer {inst} {
 
 # Insert or take over one cell per port
 # An input drives a buffer of its own, unless its only load is a buffer
-# already, and an output is driven by one, unless its driver is a buffer or
-# the scan_out gate that drives the port alone. The clock's first cell is
+# already, and an output is driven by one, unless its driver is a buffer
+# that drives the port alone. A scan_out gate gets a buffer too, since
+# sign-off wants a buffer between logic and every port. The clock's first cell is
 # the trunk buffer of the tree, and unread inputs have no cell.
 set cells {}
 set unused {}
@@ -129,8 +130,7 @@ foreach port [lsort -dictionary -index 0 [lmap term [$block getBTerms] {list [$t
         set terms [$net getITerms]
         set drivers [lmap iterm $terms {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
         set driver [lindex $drivers 0]
-        set gate [expr {$driver ne "" && [string match scan_out_gate_* [$driver getName]]}]
-        if {[llength $terms] == 1 && [llength $drivers] == 1 && ([is_buffer $driver] || $gate) && ![$driver isFixed]} {
+        if {[llength $terms] == 1 && [llength $drivers] == 1 && [is_buffer $driver] && ![$driver isFixed]} {
             set cell $driver
         } else {
             set cell [odb::dbInst_create $block $buffer_master "output_buffer_$safe_name"]
@@ -152,6 +152,13 @@ foreach port [lsort -dictionary -index 0 [lmap term [$block getBTerms] {list [$t
                 if {[regexp {^TIE} [[[$iterm getInst] getMaster] getName]]} {
                     set tie [$iterm getInst]
                 }
+            }
+        }
+
+        # A scan_out gate stands beside its buffer in the same way
+        foreach iterm $source_terms {
+            if {[$iterm isOutputSignal] && [string match scan_out_gate_* [[$iterm getInst] getName]]} {
+                set tie [$iterm getInst]
             }
         }
     }
@@ -184,8 +191,6 @@ foreach port [lsort -dictionary -index 0 [lmap term [$block getBTerms] {list [$t
     }
     set load [expr {$load + $wire_cap * min($distance, $reach)}]
 
-    # Keep the size of a scan_out gate, whose path is timed in the shift
-    # mode alone, at 10 ns
     if {[is_buffer $cell]} {
         set strength [choose_strength $ladder $load $load_per_drive]
         set master [$db findMaster "${strength}_ASAP7_75t_L"]
@@ -330,13 +335,13 @@ foreach entry [lsort -integer -decreasing -index 4 $cells] {
         [expr {[$term getIoType] eq "INPUT" ? "drives" : "is driven by"}] [$cell getName] \
         [[$cell getMaster] getName] [expr {double([lindex $best 0]) / $dbu}] $load $distance]
 
-    # Put the tie cell of a constant output next to its buffer
+    # Put the tie cell of a constant output, or the scan_out gate, next to its buffer
     if {$tie ne ""} {
         set box [$cell getBBox]
         set best [nearest_sites taken $rows $row_height [expr {([$box xMin] + [$box xMax]) / 2}] \
             [expr {([$box yMin] + [$box yMax]) / 2}] [[$tie getMaster] getWidth]]
         if {$best eq ""} {
-            utl::error FLW 942 "no free site for the tie cell of $name"
+            utl::error FLW 942 "no free site for the cell behind the buffer of $name"
         }
         fix_cell taken $tie $best
     }
