@@ -102,7 +102,7 @@ needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/orfs/
 # Floorplan check: in_data[0] moved down the west edge beside IB4
 [[fault]]
 name = "side_pin_beside_macro"
-build = 'perl -0pi -e "s/(- in_data\[0\] [+] NET.*?[+] PLACED [(] \d+ )\d+/\${1}20000/s" build/flow/orfs/results/asap7/ccf/base/3_place.def'
+build = 'perl -0pi -e "s/(- in_data\[0\] [+] NET.*?[+] FIXED [(] \d+ )\d+/\${1}20000/s" build/flow/orfs/results/asap7/ccf/base/3_place.def'
 command = "make check_floorplan NO_BUILD=1"
 says = "check_floorplan: FAIL side pins clear of macros"
 needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/orfs/results/asap7/ccf/base/4_cts.def", "build/flow/synth/ccf.v"]
