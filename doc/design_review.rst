@@ -398,6 +398,116 @@ layout was changed. The runs named below are those of the run records
      - the floorplan check (AXI4-Lite group, port cells, planted faults
        ``far_axi_pin`` and ``distant_port_cell``), the view check
 
+Review of the release 1.3 change
+--------------------------------
+
+Release 1.3 lays the frozen RTL out again as a base for changes in metal.
+It reorders the scan chains by clock leaf behind the tree, sets the hold
+margins per endpoint kind from a measured gap, adds 42 groups of spare cells
+and keeps every pin of 1.2. The findings R-34 to R-41 are the plan review's
+DR-33 to DR-40 in that order, and R-42 was found while the layout was run.
+The runs named below are those of the run record "Release 1.3".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-34
+     - After global routing the gap between the layout tool's hold and
+       sign-off's reached 14.1 ps on scan inputs and 15.5 ps in the lanes
+       (1.1 floorplan, old chains), so an endpoint repaired to the gap alone
+       reads about -8 ps at sign-off.
+     - serious
+     - The gap was measured again on the reordered chains (run 26d, and on
+       the release layout). Each kind's margin covers its gap and keeps
+       +12.8 ps: after the tree 20 ps, scan inputs 15 ps; after global
+       routing 15 ps, SRAM inputs 25 ps and paths from the input ports
+       20 ps. The endpoints beyond the 99th percentile were read: long
+       scan hops between leaves and the write data nets from the round
+       stage to both output buffers of a pair. A scan margin of 12 ps fell
+       to +10.9 ps (run 26f) and was not taken.
+     - the hold gap record (``make hold_gap``), sign-off's slack check
+       (+13.5 ps at FF in both modes)
+   * - R-35
+     - The repair after global routing kept no setup in hand, and in the
+       1.2 trials a lower tree margin moved hold buffers to that repair,
+       one of them onto ``out_ready``'s net.
+     - serious
+     - The routing stage's hook repairs setup first and then hold with
+       60 ps of setup in hand, as the repair behind the tree does.
+     - the worst-path record against 1.2 (setup at SS +69.4 ps; of the ten
+       worst setup paths only one, at +90.4 ps, carries a hold buffer)
+   * - R-36
+     - A +6 ps hold target leaves endpoints between +6 and +12.8 ps that
+       the spares of a change in metal cannot mend.
+     - serious
+     - Hold at FF stays at least +12.8 ps in both modes, and 6 ps of it is
+       stated as the block's reserve for the chip's flat timing.
+     - sign-off's slack check, the README's margins, the integration
+       notes
+   * - R-37
+     - A fresh stitch behind the tree would lose the scan port cells and
+       the placed ``scan_out`` gates, and the chain check read the placed
+       DEF.
+     - serious
+     - The stitch after global placement stays. The reorder behind the
+       tree keeps each chain's first and last flop and its port cells and
+       changes only the order between them. The ``scan_out`` gates are
+       port cells on the row nearest their pins (2.28 to 2.48 um). The
+       chain check reads the tree stage's DEF.
+     - the floorplan check (chains, port cells, planted fault
+       ``distant_scan_out_gate``), scan shift on the routed netlist
+   * - R-38
+     - The first count of hold buffers by kind covered about 5,740 of
+       6,382.
+     - minor
+     - ``scripts/hold_buffers`` follows each hold buffer through further
+       hold buffers to the pins it feeds and counts every buffer in exactly
+       one kind. It gives 6,382 for 1.2 and 3,014 for 1.3.
+     - the hold buffer count (a project check)
+   * - R-39
+     - A margin set as uncertainty on clock pins moves a flop's data and
+       scan inputs together.
+     - minor
+     - Each kind's margin is a minimum delay on its own pins (from the
+       ports for input paths), set for the repair session only and taken
+       off before the stage writes its constraints. The reason stands in
+       ``flow/hold_margins.tcl``.
+     - the exceptions check of every stage's constraints, sign-off's slack
+       check
+   * - R-40
+     - The stitch took every scan flop, spare flops included.
+     - minor
+     - The stitch skips ``spare_*``, and the reorder stops the flow if a
+       spare flop is on a chain. The 16 chains hold 428 or 429 flops.
+     - the floorplan check (planted fault ``spare_flop_on_chain``), scan
+       shift on the routed netlist
+   * - R-41
+     - Timing-driven placement removes buffers, a do-not-touch flop stops
+       the tree builder, and groups made before the tie repair get a tie
+       cell for every input.
+     - minor
+     - The groups are made after the floorplan stage's tie repair, with one
+       tie cell each. Every spare but the flops and every tie net is
+       do-not-touch, and the groups are fixed on their grid before global
+       placement. All 588 spare cells are in the final netlist.
+     - the spare cell check of the placed and the final layout (planted
+       faults ``missing_spare`` and ``moved_spare_group``)
+   * - R-42
+     - The stream pins were left to the pin placer, which follows each
+       global placement, so the first 1.3 layouts moved 142 of the 290
+       pins of the abstract, where the plan keeps the pins.
+     - serious
+     - The stream pins are placed from a table that ``scripts/pin_table``
+       writes from the 1.2 abstract (``make stream_pins``). The 1.3
+       abstract equals 1.2's.
+     - the hand-off views (the LEF is unchanged), the floorplan check
+
 Found by the testbench
 ----------------------
 

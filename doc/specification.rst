@@ -7,7 +7,10 @@ filters every chain with a complex FIR whose taps are chosen by chain and
 receiver gain state, and passes the corrected beats to the beamformer in the
 order in which they arrived. It is built in ASAP7 for 1.41 GHz (``core_clk``,
 709 ps) and placed and routed flat as one level, ``ccf``, whose top module has
-the same name. It holds about 80,000 cells and 14 SRAM macros.
+the same name. It was planned at about 80,000 cells with 14 SRAM macros.
+Release 1.3 measures 39,530 cells after synthesis and 47,536 placed cells in its
+final layout, hold buffers and spare cells included (run record
+"Release 1.3").
 
 What you see at the ports and in the registers is given in the Thirlmere-CCF
 interface. This page gives the structure behind it, the floorplan and the
@@ -547,9 +550,18 @@ The modes are ``func`` and ``shift``. In ``shift``, ``core_clk`` runs at
 100 MHz, ``test_mode`` opens the ``cfg_clk`` gate in every cycle, and
 ``scan_en`` is high. There are 16 scan chains (``scan_in[15:0]``
 to ``scan_out[15:0]``). Flops are swapped for scan flops after the floorplan and
-stitched by location after global placement. No chain ends on the first stage
-of a synchronizer, so that ``scan_out`` never shows a flop that samples an
-asynchronous input directly. Every clock gate but the ``cfg_clk`` gate takes
+stitched by location after global placement, in 16 strips that run south
+and back north, with the register side last in each chain. Behind the clock
+tree, before hold repair, each chain is reordered between its first and last
+flop so that consecutive flops hang on the same clock leaf, the leaves
+following the strip's route. 6,262 of the 6,839 links between flops then
+join flops of one leaf, against 3,927 in the stitch order, so the shift paths
+carry almost no clock difference and need few hold buffers. No flop follows
+the flop that drives its D, and the chains hold 428 or 429 flops. No chain
+ends on the first stage of a synchronizer, so that ``scan_out`` never shows
+a flop that samples an asynchronous input directly. Each ``scan_out`` is
+driven by a port buffer on the row nearest its pin, behind an AND gate with
+``scan_en`` fixed beside it. The spare flops are on no chain. Every clock gate but the ``cfg_clk`` gate takes
 ``scan_en`` on its test enable, so every flop and macro is clocked in the
 shift.
 
@@ -755,6 +767,30 @@ does not limit this block. The middle band is the core height less the two
 42 µm macro rows, and over the input buffers less the strip as well. The
 floorplan script places every macro by query from this plan.
 
+Spare cells
+^^^^^^^^^^^
+
+The block holds 42 groups of spare cells for changes in metal. A group is 14
+cells in one row (2.06 µm², 7.6 µm): two SDFHx1, one ICGx1, two NAND2x1,
+two NOR2x1, one AO22x1, one OAI22x1, one XOR2x1, two INVx2, one BUFx4 and a
+TIELO that holds every input of the group low, clock pins included. The
+outputs are open. The flops and the gate carry new state, the gates build a
+small function in two levels, and the inverters and the buffer set polarity,
+drive long nets and pad hold.
+
+The groups stand on a designed grid of rows of groups about 25 µm apart,
+every other row shifted by half a pitch, with extra groups over the round
+stage, the output stage and the register side, where changes are most
+likely. Every row position lies within 25 µm of a group centre and within
+15 µm over those three regions, counted along the axes. ``flow/spares.txt``
+holds the group count, the mix and the region outlines, and both the flow
+and the spare cell check read it. The groups are created after the
+floorplan stage's tie repair, so each keeps its one tie cell, and fixed on
+their sites before global placement. Every spare but the flops, and every
+tie net, is do-not-touch, so no repair or buffer removal takes them. The
+spares take 86.3 µm² (1.1% of the standard-cell area) and leak 0.80 µW at
+TT. The checks of tied inputs, scan and clock gating list them apart.
+
 Port cell strip
 ^^^^^^^^^^^^^^^
 
@@ -801,8 +837,8 @@ core edge. The resets and ``cfg_phase`` follow it east on the south edge, and th
 106 AXI4-Lite pins follow them as one group in front of the strip, with no
 other port between. The nearest AXI4-Lite pin must be within 15 µm of
 ``core_clk`` and the farthest within 70 µm, centre to centre along the edge.
-Every input that the block reads drives one cell, and every AXI4-Lite output
-and ``cfg_phase`` is driven by one cell. That cell stands at most 2 µm
+Every input that the block reads drives one cell, and every output is driven
+by one cell, the 16 ``scan_out`` gates included. That cell stands at most 2 µm
 farther from its pin than the row nearest the pin, so that the hand-off
 models carry no long wire at a port. ``core_clk`` is the exception,
 since it drives the clock trunk.
@@ -816,7 +852,9 @@ side, the worst AXI4-Lite port had 246 ps of setup margin at SS. With the
 longer nets of release 1.2 the worst input has 262.6 ps and the worst output
 397.1 ps in the flat timing of the view check (run record "Release 1.2").
 
-The input and output stream pins stay in the middle band, about 2 µm clear of
+The input and output stream pins stand where release 1.2 placed them, from
+a pin table that ``make stream_pins`` writes from the 1.2 abstract, so that
+a new layout does not move them. They stay in the middle band, about 2 µm clear of
 the tap banks, the tallest macros of either row, because M4 is blocked beside
 a macro. The strip lifts the top edge of IB4 to IB7 to y 47.376 µm, still
 below TB1's top edge at 48.96 µm, so the band's lower limit does not move. The
