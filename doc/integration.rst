@@ -63,6 +63,11 @@ input stream, west                     y 67.884 to 84.012          y 64.140 to 7
 output stream, east                    y 50.988 to 68.364          y 50.988 to 68.748          y 50.988 to 86.412
 =====================================  ==========================  ==========================  ==========================
 
+Release 1.3 keeps every pin of 1.2, and its abstract equals 1.2's. The
+stream pins, which the pin placer had chosen with each layout, are now placed
+from a table written from the 1.2 abstract (``make stream_pins``), so later
+layouts keep them too.
+
 The budgets that the block was closed to are these:
 
 =============================  ==============================================
@@ -90,23 +95,25 @@ that opens in every second cycle, so there is no second clock pin. The gate
 and the divider flop that enables it are ``core_clk`` sinks of the block's
 tree, and ``test_mode`` holds the gate open in scan shift.
 
-The clock report of the release 1.2 run gives, at SS with the routed
+The clock report of the release 1.3 run gives, at SS with the routed
 parasitics and the macros counted as sinks:
 
 =========================  ==========  ==========  =========  ======  ======
 Clock                      Sinks       Earliest    Latest     Skew    Target
 =========================  ==========  ==========  =========  ======  ======
-``core_clk``               6,585       262.9 ps    297.4 ps   34.6    380 ps
-``cfg_clk``                284         279.2 ps    297.8 ps   18.6    380 ps
-both together              6,869       262.9 ps    297.8 ps   34.9
+``core_clk``               6,585       251.9 ps    285.0 ps   33.2    380 ps
+``cfg_clk``                284         273.3 ps    287.2 ps   13.9    380 ps
+both together              6,869       251.9 ps    287.2 ps   35.3
 =========================  ==========  ==========  =========  ======  ======
 
 The skew target is 60 ps in each clock and across both. The earliest sink is
-the clock pin of a tap bank SRAM (``u_taps/u_tb0/u_macro``) and the latest a
-register side flop. Balance the chip's tree to the block's mean insertion of
-283.4 ps at SS, not to zero. The port budgets count from a register near
-that mean, so the timing models already hold the block's tree. Release 1.1
-had a mean of 268.0 ps, so a chip tree balanced to 1.1 must be retimed.
+the clock pin of an input buffer SRAM (``u_input/u_ib0/u_macro``) and the
+latest a round stage flop. The 84 spare flops have no clock until a change
+in metal connects one, and are not counted. Balance the chip's tree to the
+block's mean insertion of 268.5 ps at SS, not to zero. The port budgets
+count from a register near that mean, so the timing models already hold the
+block's tree. Release 1.2 had a mean of 283.4 ps, so a chip tree balanced to
+1.2 must be retimed.
 
 AXI master on ``core_clk``
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -178,26 +185,27 @@ and M2 rails, and every SRAM has straps of its own. Connect the chip's grid to
 every M9 stripe along its whole length. M8 is blocked over the whole block,
 and signals inside it use M2 to M7.
 
-The block's own static drop is 1.70% on VDD and 1.89% on VSS at the
+The block's own static drop is 1.40% on VDD and 1.58% on VSS at the
 workload, taken from its M9 pins as ideal sources, with 3 mW added to each
 SRAM macro for the drop, the requirements' figure for a macro at full
 access. The worst drop lies at the east edge beside the output stream
-(216.9, 71.0 µm). The limit is 3% per rail, so the drop of the chip's grid
+(216.8, 51.3 µm). The limit is 3% per rail, so the drop of the chip's grid
 down to the pins must fit in what the chip's supply budget leaves after
 that.
 
-Power at the workload is 28.8 mW at the typical corner, or 70.8 mW with the
-3 mW added to each macro. Every SRAM clock is gated by the macro's own
-access, so the SRAMs take 8.3 mW: 0.54 to 0.58 mW for each input buffer, 0.81
-to 0.89 mW for each output buffer and 0.16 to 0.19 mW for each tap bank. The
-clock tree takes 4.1 mW and the flops 6.8 mW. The SRAM figures rest on the
-typical-only macro Liberty and are estimates.
+Power at the workload is 28.0 mW at the typical corner, or 70.0 mW with the
+3 mW added to each macro (1.2: 28.8 and 70.8 mW). Every SRAM clock is gated
+by the macro's own access, so the SRAMs take 8.3 mW. The clock tree takes
+3.5 mW and the flops 6.9 mW. The SRAM figures rest on the typical-only
+macro Liberty and are estimates.
 
 Scan
 ----
 
 The block has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]`` on
-the north edge, with 428 or 429 flops each (6,855 in all). In shift you hold
+the north edge, with 428 or 429 flops each (6,855 in all). Within each chain
+the flops follow their clock leaves, so the order is that of the routed
+netlist, not of the RTL. The spare flops are on no chain. In shift you hold
 ``test_mode`` and ``scan_en`` high and run ``core_clk`` at 100 MHz.
 ``test_mode`` then holds the ``cfg_clk`` gate open, so one clock shifts
 every chain. The scan ports are timed with 3.0 ns of input and output delay
@@ -206,6 +214,38 @@ the SRAM clocks run in the shift too. Outside scan shift ``scan_out`` is 0. In f
 ``test_mode`` and ``scan_en`` low. Note that the chains invert at each flop,
 because the scan flop has only an inverted output, so a pattern generator
 must read the netlist rather than assume a plain shift register.
+
+Spare cells
+-----------
+
+The block holds 42 groups of spare cells for changes in metal, named
+``spare_NN_ROLE`` with NN from 00 to 41. Each group is one row of 14 cells
+with every input on the group's own TIELO (``spare_NN_tie``) and every
+output open:
+
+=================  =========  ============================================
+Cell               Per group  Roles
+=================  =========  ============================================
+SDFHx1             2          ``flop0``, ``flop1`` (on no scan chain)
+ICGx1              1          ``clock_gate``
+NAND2x1            2          ``nand0``, ``nand1``
+NOR2x1             2          ``nor0``, ``nor1``
+AO22x1             1          ``ao22``
+OAI22x1            1          ``oai22``
+XOR2x1             1          ``xor``
+INVx2              2          ``inverter0``, ``inverter1``
+BUFx4              1          ``buffer``
+TIELOx1            1          ``tie``
+=================  =========  ============================================
+
+The groups stand on a grid about 25 um apart over the core, closer over the
+round stage, the output stage and the register side, so that every row
+position lies within 25 um of a group centre, and within 15 um in those
+regions. ``flow/spares.txt`` gives the mix and the regions, and ``make
+check_spares`` lists each group's place. A change in metal reconnects the
+pins of these cells and leaves their places. The spare flops and gates have
+no clock until one is connected, and the clock gating report lists them
+apart. Together they take 86.3 um2 and leak 0.80 uW at TT.
 
 Port timing from the views
 --------------------------
@@ -223,30 +263,30 @@ budgets above, and compares it with flat timing of the routed block at the
 same corner. An output is compared by its earliest and latest arrival, and
 an input by its worst slack. Worst slack in ps for each group, and the
 largest difference at one port (view minus flat, positive where the view
-reads better), from the check on the layout of release 1.2 (see the run
-record "Release 1.2"):
+reads better), from the check on the layout of release 1.3 (see the run
+record "Release 1.3"):
 
 ===========================  =====  =======  =======  ======  =======  =======  =====
 Group                        Check  SS flat  SS view  port    FF flat  FF view  port
 ===========================  =====  =======  =======  ======  =======  =======  =====
-input stream, inputs         setup  134.57   135.61   +1.1    245.00   245.77   +0.8
-input stream, inputs         hold   70.59    69.98    -0.6    27.46    26.83    -0.6
-``in_ready``                 setup  218.02   217.01   -1.0    295.97   295.06   -0.9
-``in_ready``                 hold   115.18   115.97   +0.8    55.10    55.72    +0.6
-``out_ready``                setup  79.04    81.86    +2.8    192.72   194.28   +1.6
-``out_ready``                hold   64.32    64.83    +0.5    24.45    24.41    -0.0
-output stream, outputs       setup  142.65   141.56   -1.2    238.70   237.75   -1.1
-output stream, outputs       hold   117.12   118.12   +1.1    58.26    58.99    +0.8
-AXI4-Lite, inputs            setup  262.56   263.63   +1.1    414.11   414.86   +0.8
-AXI4-Lite, inputs            hold   77.96    77.25    -0.7    32.76    32.10    -0.7
-AXI4-Lite, outputs           setup  397.10   406.10   -1.4    500.25   505.39   -1.2
-AXI4-Lite, outputs           hold   120.94   121.95   +1.1    61.84    62.63    +0.8
-``cfg_phase``                setup  197.18   196.27   -0.9    266.86   265.92   -0.9
-``cfg_phase``                hold   105.87   106.93   +1.1    49.39    50.14    +0.7
-test inputs, shift           setup  6772.41  6773.38  +1.1    6861.90  6862.54  +0.8
-test inputs, shift           hold   43.41    42.92    -0.7    19.87    19.36    -0.7
-test outputs, shift          setup  6670.51  6669.65  -1.1    6816.07  6815.16  -1.2
-test outputs, shift          hold   117.74   118.73   +1.5    55.62    56.36    +0.8
+input stream, inputs         setup  136.41   137.40   +1.0    246.72   247.43   +0.7
+input stream, inputs         hold   76.47    75.87    -0.6    29.68    29.17    -0.5
+``in_ready``                 setup  226.98   225.90   -1.1    297.78   296.81   -1.0
+``in_ready``                 hold   112.12   113.11   +1.0    53.96    54.63    +0.7
+``out_ready``                setup  69.37    72.23    +2.9    190.14   191.72   +1.6
+``out_ready``                hold   58.46    58.61    +0.1    24.67    24.54    -0.1
+output stream, outputs       setup  157.74   156.74   -1.1    243.44   242.49   -1.1
+output stream, outputs       hold   95.46    96.49    +1.1    49.05    49.67    +0.8
+AXI4-Lite, inputs            setup  264.52   265.62   +1.1    417.66   418.37   +0.8
+AXI4-Lite, inputs            hold   96.44    95.71    -0.8    47.59    46.97    -0.7
+AXI4-Lite, outputs           setup  371.52   379.93   -1.4    488.67   493.33   -1.1
+AXI4-Lite, outputs           hold   129.93   130.93   +1.1    65.31    66.06    +0.8
+``cfg_phase``                setup  153.14   151.93   -1.2    240.62   239.64   -1.0
+``cfg_phase``                hold   155.06   156.03   +1.0    75.83    76.39    +0.6
+test inputs, shift           setup  6749.94  6751.04  +1.1    6846.41  6847.02  +0.8
+test inputs, shift           hold   46.85    46.25    -0.7    20.25    19.76    -0.6
+test outputs, shift          setup  6596.91  6595.90  -1.4    6784.37  6783.58  -1.2
+test outputs, shift          hold   137.76   139.25   +1.5    69.46    70.34    +1.0
 ===========================  =====  =======  =======  ======  =======  =======  =====
 
 Every port agrees with flat timing within 2.9 ps, ``out_ready`` setup at SS
@@ -293,9 +333,13 @@ Known limits
   with a 10% derate and are estimates, in the models too, and so are the
   SRAM power and its share of the IR drop.
 * The DRC deck runs on windows that sign-off draws, 62 of the die's 308 in
-  each run.
+  each run. For release 1.3 it ran on 180 windows over 9 draws with no
+  marker; 128 windows, 67 of them over the macro rows that the draw never
+  reached, have no DRC from sign-off.
 * The mutation run of release 1.0 left mutant 90 (the input hold register's
   index loaded in every cycle), which is proved equivalent, so no test can
   kill it. Release 1.1's mutation run left no survivor.
-* The block keeps no hold margin of its own for the chip's flat timing. Its
-  worst hold slack is 15.4 ps at FF in ``func`` and 14.7 ps in scan shift.
+* Of the block's worst hold slack, +13.5 ps at FF in both modes, 6 ps is
+  its reserve for the chip's flat timing, since hold inside a block has read
+  4 to 6 ps worse in flat timing than alone. The rest, 7.5 ps, is what a
+  change in metal may spend before it needs spare buffers.

@@ -70,6 +70,11 @@ Run   Record                                               Made by
 25    Release 1.2                                          ``make signoff`` from a clean checkout,
                                                            ``signoff run signoff/ccf.toml --release``,
                                                            ``make worst_paths``
+26    Release 1.3                                          ``make final``, ``signoff run --only
+                                                           slack``, ``make hold_buffers``, ``make
+                                                           hold_gap``, the release runs from a clean
+                                                           checkout, ``signoff run --only drc
+                                                           --seed``, ``make worst_paths``
 ====  ===================================================  ===========================================
 
 Release 1.2 moves the AXI4-Lite pins beside the clock on a strip of port
@@ -81,4 +86,14 @@ Run   Record                                               Stage      WNS (ps)  
                                                                                           (ps)             (um2)
 ====  ===================================================  =========  ========  ========  ========  =====  ======
 25    Release 1.2                                          sign-off   +79.0     0         +14.7     0      19,137
+====  ===================================================  =========  ========  ========  ========  =====  ======
+
+Release 1.3 reorders the scan chains by clock leaf, pads hold by endpoint
+kind, adds spare cells and keeps the pins of 1.2. Slack is sign-off's here.
+
+====  ===================================================  =========  ========  ========  ========  =====  ======
+Run   Record                                               Stage      WNS (ps)  TNS (ps)  Hold      DRC    Area
+                                                                                          (ps)             (um2)
+====  ===================================================  =========  ========  ========  ========  =====  ======
+26    Release 1.3                                          sign-off   +69.4     0         +13.5     0      18,924
 ====  ===================================================  =========  ========  ========  ========  =====  ======
