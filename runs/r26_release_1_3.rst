@@ -37,7 +37,7 @@ unchanged, and the equivalence proof of the final netlist passed in 9 s.
     SIGNOFF PASS ccf: 31 passed; not applicable: frozen, antenna, levels   (--release, clean clone)
     PASS  faults       22 of 22 items passed, 264 s
     PASS  record       20 of 20 items passed, 0 s
-    eqcheck: PASS, build/flow/final/ccf.v is equivalent to the RTL (9 s)
+    make equivalence: the final netlist is equivalent to the RTL (9 s)
     project_checks: 0 open items listed in signoff/pending
     17 passed, 0 failed
 
@@ -162,12 +162,12 @@ the same hold buffers, and its routing differs a little.
 Run 26n failed sign-off's electrical check, since the 16 ``scan_out`` gates
 drove their pins with no buffer between. Run 26o puts a port buffer there
 with the gate fixed beside it, and its new placement led the tree builder
-to build skew on purpose (CTS-0920, up to 14 ps). The routing stage's setup
+to build skew on purpose (up to 14 ps). The routing stage's setup
 repair then took back moves that cost hold and repaired hold again against
 that tree, 1,865 buffers in one pass, 2,084 of the layout's buffers ahead
 of scan inputs. Holding the kind margins through that repair (run 26p) did
-not stop it. Run 26q builds the tree with no skew on purpose
-(``-max_skew 0``, whose bound of 40 ps let the builder choose): the routing
+not stop it. Run 26q builds the tree with no skew on purpose (the builder's option is
+set in the tool include, whose earlier bound of 40 ps let it choose): the routing
 stage then added 602 hold buffers, and the tree's skew is 33.2 ps in
 ``core_clk`` and 35.3 ps across both clocks. Run 26q is the release.
 
