@@ -153,6 +153,7 @@ SLOW_LIBS = $(foreach vt,L SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_
     $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 include checks.mk
+include eco/eco.mk
 
 # Stream pin table from the release 1.2 abstract
 .PHONY: stream_pins
