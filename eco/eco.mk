@@ -105,7 +105,7 @@ ECO_GATING_POWER ?= $(wildcard $(ECO_SIGNOFF_RUN)/power/instances.tsv)
 
 eco_gating_report: $(ECO_ROUTED)
 	@mkdir -p $(ECO_CHECKS)
-	scripts/gating_report $(ECO_FINAL)/ccf.v $(if $(ECO_GATING_POWER),--power $(ECO_GATING_POWER)) \
+	scripts/gating_report $(ECO_FINAL)/ccf.v --change $(ECO_CHANGE) $(if $(ECO_GATING_POWER),--power $(ECO_GATING_POWER)) \
 	    | tee $(ECO_CHECKS)/gating_report.txt
 
 eco_scan_check: $(ECO_ROUTED)

@@ -1,6 +1,6 @@
 diff -ru a/rtl/ccf.sv b/rtl/ccf.sv
 --- a/rtl/ccf.sv	2026-12-25 03:14:19.160672752 +0000
-+++ b/rtl/ccf.sv	2026-12-25 03:14:19.322965752 +0000
++++ b/rtl/ccf.sv	2026-12-25 03:55:38.501408466 +0000
 @@ -97,6 +97,7 @@
    logic [1:0]             write_round;
    logic                   synced;
@@ -37,7 +37,7 @@ diff -ru a/rtl/ccf.sv b/rtl/ccf.sv
      .input_hold    (input_hold)
    );
  
-@@ -372,15 +378,21 @@
+@@ -372,15 +378,22 @@
      .sum_q      (lane1_q)
    );
  
@@ -60,6 +60,7 @@ diff -ru a/rtl/ccf.sv b/rtl/ccf.sv
 +    .lane1_i    (lane1_i),
 +    .lane1_q    (lane1_q),
 +    .ob_wdata   (ob_wdata),
++    .written    (ob_wr_en),
 +    .clear      (clear_first),
 +    .word_chain ({ob_wr_macro[0], ob_wr_addr[7:5]}),
 +    .saturated  (saturated),
@@ -120,8 +121,8 @@ diff -ru a/rtl/ccf_regs.sv b/rtl/ccf_regs.sv
          ADDR_TAP_COMMAND:
 diff -ru a/rtl/ccf_round.sv b/rtl/ccf_round.sv
 --- a/rtl/ccf_round.sv	2026-12-25 03:14:19.161303073 +0000
-+++ b/rtl/ccf_round.sv	2026-12-25 03:14:30.335411968 +0000
-@@ -2,13 +2,19 @@
++++ b/rtl/ccf_round.sv	2026-12-25 03:55:38.500925461 +0000
+@@ -2,13 +2,20 @@
  
  module ccf_round (
    input  logic        clk,
@@ -135,6 +136,7 @@ diff -ru a/rtl/ccf_round.sv b/rtl/ccf_round.sv
 -  output logic [63:0] ob_wdata
 +  output logic [63:0] ob_wdata,
 +
++  input  logic        written,
 +  input  logic        clear,
 +  input  logic [3:0]  word_chain,
 +  output logic        saturated,
@@ -142,32 +144,42 @@ diff -ru a/rtl/ccf_round.sv b/rtl/ccf_round.sv
  );
  
    // Round at bit 10 to nearest, ties to even, then saturate to 16 bits
-@@ -29,7 +35,17 @@
+@@ -29,7 +36,20 @@
        return truncated + {15'd0, round_up};
    endfunction
  
+-  logic write_clk;
 +  // Tell whether the rounded value lies outside the 16-bit range
++  // Rounding takes 32767.5 and above out of range and brings -32768.5 up to -32768, so the two rows
++  // of value[31:9] at those edges decide beside the range check.
 +  function automatic logic out_of_range(logic [31:0] value);
 +    logic in_range;
 +    in_range = value[31:25] == {7{value[25]}};
-+    return !in_range | (value[31:9] == 23'h00ffff);
++    return (!in_range & (value[31:9] != 23'h7effff)) | (value[31:9] == 23'h00ffff);
 +  endfunction
 +
-   logic write_clk;
-+  logic word_saturated;
-+  logic flag_load;
-+  logic flag_clk;
++  logic       write_clk;
++  logic [3:0] lane_saturated;
++  logic       word_saturated;
++  logic       flag_load;
++  logic       flag_clk;
  
    ccf_clock_gate u_gate (
      .clk(clk),
-@@ -46,4 +62,33 @@
+@@ -46,4 +66,39 @@
      ob_wdata[63:48] <= round_saturate(lane1_q);
    end
  
-+  // Mark a word with a saturated sample, in step with the output buffer write
-+  always_ff @(posedge clk) begin
-+    word_saturated <= enable & (out_of_range(lane0_i) | out_of_range(lane0_q) | out_of_range(lane1_i) | out_of_range(lane1_q));
++  // Mark the samples that lie out of range, beside their rounding registers
++  always_ff @(posedge write_clk) begin
++    lane_saturated[0] <= out_of_range(lane0_i);
++    lane_saturated[1] <= out_of_range(lane0_q);
++    lane_saturated[2] <= out_of_range(lane1_i);
++    lane_saturated[3] <= out_of_range(lane1_q);
 +  end
++
++  // Flag the word in the cycle of its output buffer write
++  assign word_saturated = written & (|lane_saturated);
 +
 +  // Keep the saturation flags
 +  // The gate passes the edges that change them. The chain is that of the word being written, so the
