@@ -35,7 +35,7 @@ for number, line in enumerate(lines, 1):
     if not line or line.startswith("#"):
         continue
     fields = line.split()
-    if fields[0] == "register":
+    if fields[0] in ("register", "gate"):
         if len(fields) != 3:
             fail(f"{args.change}:{number}: cannot read '{line}'")
         continue

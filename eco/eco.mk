@@ -160,3 +160,12 @@ eco_signoff: eco
 	$(MAKE) --no-print-directory eco_handoff
 	$(SIGNOFF) run signoff/ccf_eco.toml -j $(SIGNOFF_JOBS)
 	scripts/project_checks $(ECO_PROJECT_CHECKS)
+
+# Equivalence of the change's netlist with its RTL
+# The proof pairs registers by name, so the spare flops take their
+# registers' names in a copy of the netlist first.
+eco_equivalence: $(ECO_ROUTED)
+	@mkdir -p $(ECO_CHECKS)
+	eco/register_names $(ECO_FINAL)/ccf.v --change $(ECO_CHANGE) --output $(ECO_CHECKS)/ccf_registers.v
+	RTL_FILES='$(ECO_RTL_FILES)' SYNTH_DIR=$(ECO_DIR)/synth FLOW_HOME=$(FLOW_HOME) tools/eqcheck.sh \
+	    $(ECO_CHECKS)/ccf_registers.v $(ECO_CHECKS)/equivalence

@@ -11,7 +11,7 @@ set connections {}
 set table [open $::env(CCF_CHANGE)]
 foreach line [split [read $table] "\n"] {
     set line [string trim $line]
-    if {$line eq "" || [string index $line 0] eq "#" || [lindex $line 0] eq "register"} {
+    if {$line eq "" || [string index $line 0] eq "#" || [lindex $line 0] in {register gate}} {
         continue
     }
     if {[llength $line] != 2} {

@@ -327,7 +327,8 @@ spare_08_ao22/B2             net277
 spare_08_ao22/Y              eco_read_next11
 u_regs/read_word[11]$_DFF_P_/D  eco_read_next11
 
-# Registers of the patched RTL that the spare flops hold
+# Registers and the clock gate of the patched RTL that the spares stand for
+gate     spare_15_clock_gate u_round/u_flag_gate/u_cell
 register spare_01_flop1      u_round/lane_saturated[0]
 register spare_04_flop0      u_round/lane_saturated[1]
 register spare_32_flop1      u_round/lane_saturated[2]
