@@ -6,7 +6,7 @@
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_RESULTS = $(ORFS_WORK)/results/asap7/ccf/eco
-ECO_PATCHES = eco/rtl.patch
+ECO_PATCHES = eco/rtl.patch eco/model.patch eco/bench.patch
 ECO_CHANGE = eco/saturation.txt
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_FINAL = $(ECO_DIR)/final
@@ -114,9 +114,14 @@ eco_scan_check: $(ECO_ROUTED)
 eco_xcheck: $(ECO_ROUTED)
 	$(ECO_SRC)/tools/sim_xcheck.sh rtl $(ECO_CHECKS)/xcheck
 
+# Every run of the change's bench from an all-unknown start, its six added
+# tests each on its own
+ECO_XSTART_TESTS = workload saturation cadence stalls errors gains axi core_reset cfg_reset both_reset reset_axi \
+    swap_reset sat_chains sat_first sat_clear sat_clear_race sat_order_error sat_reset
+
 eco_xstart: $(ECO_ROUTED)
-	$(ECO_SRC)/tools/sim_xstart.sh rtl $(ECO_CHECKS)/xstart/rtl
-	$(ECO_SRC)/tools/sim_xstart.sh $(ECO_NETLIST) $(ECO_CHECKS)/xstart/final
+	XSTART_TESTS='$(ECO_XSTART_TESTS)' $(ECO_SRC)/tools/sim_xstart.sh rtl $(ECO_CHECKS)/xstart/rtl
+	XSTART_TESTS='$(ECO_XSTART_TESTS)' $(ECO_SRC)/tools/sim_xstart.sh $(ECO_NETLIST) $(ECO_CHECKS)/xstart/final
 
 eco_latency: $(ECO_ROUTED)
 	@mkdir -p $(ECO_CHECKS)/latency
@@ -150,7 +155,8 @@ eco_change_paths:
 	eco/change_paths --paths $(ECO_CHECKS)/paths --change $(ECO_CHANGE) | tee $(ECO_CHECKS)/change_paths.txt
 
 ECO_PROJECT_CHECKS = eco_vt_mix eco_tied_inputs eco_hold_buffers eco_check_spares eco_clock_report eco_gating_report \
-    eco_scan_check eco_xcheck eco_xstart eco_latency eco_axi_cycles eco_check_views eco_paths eco_change_paths
+    eco_scan_check eco_xcheck eco_xstart eco_latency eco_axi_cycles eco_check_views eco_equivalence eco_paths \
+    eco_change_paths
 
 eco_project_checks:
 	scripts/project_checks $(ECO_PROJECT_CHECKS)
@@ -169,3 +175,35 @@ eco_equivalence: $(ECO_ROUTED)
 	eco/register_names $(ECO_FINAL)/ccf.v --change $(ECO_CHANGE) --output $(ECO_CHECKS)/ccf_registers.v
 	RTL_FILES='$(ECO_RTL_FILES)' SYNTH_DIR=$(ECO_DIR)/synth FLOW_HOME=$(FLOW_HOME) tools/eqcheck.sh \
 	    $(ECO_CHECKS)/ccf_registers.v $(ECO_CHECKS)/equivalence
+
+# Routed picture of the change, with the spares that it uses and its new nets
+eco_picture: $(ECO_ROUTED)
+	CCF_DEF=$(ECO_FINAL)/ccf.def CCF_CHANGE=$(ECO_CHANGE) CCF_PNG=doc/images/ccf_eco_layout.png CCF_RESOLUTION=0.275 \
+	    FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init eco/picture.tcl
+
+# The change's bench on its RTL, and its layout's constraints, routing,
+# slack and frozen base, as CI runs them
+ECO_SIGNOFF_OUT = build/signoff
+
+.PHONY: eco_bench eco_flow_checks eco_picture eco_equivalence
+
+eco_bench: $(STAMPS)/eco_src.done
+	$(SIGNOFF) run signoff/ccf_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(ECO_SIGNOFF_OUT)/eco_bench
+
+eco_flow_checks: $(ECO_ROUTED)
+	$(SIGNOFF) run signoff/ccf_eco.toml -j $(SIGNOFF_JOBS) \
+	    --only lock,constrained,sdc,exceptions,macros,grid,routing,slack,frozen --out $(ECO_SIGNOFF_OUT)/eco_flow
+
+# Windows of 10 um that the change's wiring touches, for the DRC draws
+eco_touched_windows: $(ECO_ROUTED)
+	@mkdir -p $(ECO_CHECKS)
+	eco/touched_windows $(FINAL)/ccf.def $(ECO_FINAL)/ccf.def --touched $(ECO_DIR)/touched_nets.txt \
+	    --output $(ECO_CHECKS)/touched_windows.txt
+
+# DRC of the change, one draw of windows for each seed, each with its own
+# folder, and the touched windows that the draws reach
+ECO_DRC_SEEDS ?= 19 117 88 41 15 96 90 79 97 80 16
+
+eco_drc_draws: eco_touched_windows
+	eco/drc_draws --config signoff/ccf_eco.toml --jobs $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)/eco_drc \
+	    --touched $(ECO_CHECKS)/touched_windows.txt $(ECO_DRC_SEEDS) | tee $(ECO_CHECKS)/drc_draws.txt

@@ -176,8 +176,12 @@ spare_40_inverter0/A         eco_word_saturated
 spare_40_inverter0/Y         eco_word_saturated_n
 
 # Flag gate: core reset, the clear (clear_error and not clear_seen), or a
-# first saturation, with core_rst from its buffer net311. Its clock is the net
-# one level above leaf buffer 52.
+# first saturation, with core_rst from its buffer net311. Its clock is the
+# net above the buffer pair that feeds leaf 52 (clkbuf_4_15__f drives only
+# clkbuf_leaf_52), where the base's own gates hang, so that the gate's delay
+# replaces the pair. On the net between the two, the flags came 32 ps after
+# the mean at SS and the skew reached 64.8 ps. The gate drives the five flags
+# through the group's BUFx4, since alone it gave them a 70 ps edge at TT.
 spare_15_ao22/A1             _13965_
 spare_15_ao22/A2             _03569_
 spare_15_ao22/B1             eco_word_saturated
@@ -188,10 +192,12 @@ spare_15_nor0/B              net311
 spare_15_nor0/Y              eco_flag_hold
 spare_15_inverter0/A         eco_flag_hold
 spare_15_inverter0/Y         eco_flag_load
-spare_15_clock_gate/CLK      clknet_4_15__f_clock_trunk_2
+spare_15_clock_gate/CLK      clknet_3_5_0_clock_trunk_2
 spare_15_clock_gate/ENA      eco_flag_load
 spare_15_clock_gate/SE       net6268
-spare_15_clock_gate/GCLK     eco_flag_clock
+spare_15_clock_gate/GCLK     eco_flag_clock_gated
+spare_15_buffer/A            eco_flag_clock_gated
+spare_15_buffer/Y            eco_flag_clock
 
 # Flag data: the word flag out of reset, and the chain of the written word
 # (ob_wr_addr[7:5] and ob_wr_macro[0], on their flops' inverted outputs).

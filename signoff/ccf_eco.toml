@@ -92,3 +92,43 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Hand-off views of the change: the abstract is the base's, the timing
+# models are written again
+[[rebuilt]]
+committed = "views/ccf.lef"
+built = "build/eco/handoff/ccf.lef"
+
+[[rebuilt]]
+committed = "views/eco/ccf_ss.lib"
+built = "build/eco/handoff/ccf_ss.lib"
+
+[[rebuilt]]
+committed = "views/eco/ccf_ff.lib"
+built = "build/eco/handoff/ccf_ff.lib"
+
+# Planted faults, one for each project script of the change
+
+# Spare check: one input of a used spare on another net than the table's
+[[fault]]
+name = "misconnected_spare"
+build = "sed -i 's/[.]B(eco_lane1_i_flag_n_far)/.B(eco_lane1_i_flag_n)/' build/eco/final/ccf.v"
+command = "make eco_check_spares NO_BUILD=1"
+says = "FAIL ccf.def used spares"
+needs = ["build/eco/final/ccf.v", "build/eco/final/ccf.def", "build/flow/orfs/results/asap7/ccf/base/3_place.def"]
+
+# Hold of the change's paths: a change endpoint read at +3 ps at FF
+[[fault]]
+name = "short_change_hold"
+build = "perl -pi -e 's/^hold\\t[-0-9.]+\\t(spare_14_flop1\\/D)\\t/hold\\t3.000\\t$1\\t/' build/eco/checks/paths/func_FF/endpoints.tsv"
+command = "make eco_change_paths"
+says = "func hold at FF of the change's paths is under 6.0 ps"
+needs = ["build/eco/checks/paths/func_FF/endpoints.tsv", "build/eco/checks/paths/func_SS/endpoints.tsv", "build/eco/checks/paths/func_TT/endpoints.tsv", "build/eco/checks/paths/shift_FF/endpoints.tsv", "build/eco/checks/paths/shift_SS/endpoints.tsv", "build/eco/checks/paths/shift_TT/endpoints.tsv"]
+
+# Touched windows: the change's DEF with a wider die than the base's
+[[fault]]
+name = "wider_change_die"
+build = "sed -i 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 240000 137430 ) ;/' build/eco/final/ccf.def"
+command = "make eco_touched_windows NO_BUILD=1"
+says = "the two layouts have other units or die areas"
+needs = ["build/flow/final/ccf.def", "build/eco/final/ccf.def", "build/eco/touched_nets.txt"]
