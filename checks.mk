@@ -176,6 +176,10 @@ ci:
 	$(MAKE) flow_checks
 	$(MAKE) equivalence
 	scripts/project_checks $(PROJECT_CHECKS)
+	$(MAKE) eco_bench
+	$(MAKE) eco
+	$(MAKE) eco_flow_checks
+	$(MAKE) eco_equivalence
 
 # Full sign-off from a clean build
 # The hand-off views are built first, since sign-off compares the committed
@@ -185,6 +189,7 @@ signoff: final
 	$(SIGNOFF) run signoff/ccf.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) equivalence
 	scripts/project_checks $(PROJECT_CHECKS)
+	$(MAKE) eco_signoff
 
 # Worst paths and endpoint margins of a sign-off run, one mode and corner in
 # each timer session
