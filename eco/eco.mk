@@ -16,7 +16,7 @@ ECO_THREADS ?= $(FLOW_THREADS)
 
 # Patched copy of the sources, bench and model
 ECO_SRC_INPUTS = $(ECO_PATCHES) eco/design_paths.py design.json \
-    $(sort $(shell find rtl tb model tests constraints tools -type f -not -name '*.pyc'))
+    $(sort $(shell find rtl tb model tests constraints tools scripts -type f -not -name '*.pyc'))
 
 $(STAMPS)/eco_src.hash: FORCE
 	$(call hash_inputs,$(ECO_SRC_INPUTS),)
@@ -24,7 +24,7 @@ $(STAMPS)/eco_src.hash: FORCE
 $(STAMPS)/eco_src.done: $(STAMPS)/eco_src.hash
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model tests constraints tools design.json $(ECO_SRC)/
+	cp -r rtl tb model tests constraints tools scripts design.json $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \
 	    echo "eco_src: applying $$patch"; \
 	    patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; \
