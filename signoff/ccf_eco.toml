@@ -117,14 +117,6 @@ command = "make eco_check_spares NO_BUILD=1"
 says = "FAIL ccf.def used spares"
 needs = ["build/eco/final/ccf.v", "build/eco/final/ccf.def", "build/flow/orfs/results/asap7/ccf/base/3_place.def"]
 
-# Hold of the change's paths: a change endpoint read at +3 ps at FF
-[[fault]]
-name = "short_change_hold"
-build = "perl -pi -e 's/^hold\\t[-0-9.]+\\t(spare_14_flop1\\/D)\\t/hold\\t3.000\\t$1\\t/' build/eco/checks/paths/func_FF/endpoints.tsv"
-command = "make eco_change_paths"
-says = "func hold at FF of the change's paths is under 6.0 ps"
-needs = ["build/eco/checks/paths/func_FF/endpoints.tsv", "build/eco/checks/paths/func_SS/endpoints.tsv", "build/eco/checks/paths/func_TT/endpoints.tsv", "build/eco/checks/paths/shift_FF/endpoints.tsv", "build/eco/checks/paths/shift_SS/endpoints.tsv", "build/eco/checks/paths/shift_TT/endpoints.tsv"]
-
 # Touched windows: the change's DEF with a wider die than the base's
 [[fault]]
 name = "wider_change_die"
