@@ -508,6 +508,133 @@ The runs named below are those of the run record "Release 1.3".
        abstract equals 1.2's.
      - the hand-off views (the LEF is unchanged), the floorplan check
 
+Review of the release 1.4 change
+--------------------------------
+
+Release 1.4 adds the saturation status (STATUS[5] SATURATED, STATUS[11:8]
+SAT_CHAIN and ID version 2) as a change in metal on the routed 1.3 base. The
+findings R-43 to R-49 are the plan review's DR-41 to DR-47 in that order.
+R-50 to R-53 were found while the change was laid out, and T-2 in the table
+of testbench findings was found by the change's bench. The runs named below
+are those of the run record "Release 1.4".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-43
+     - A plan that moves ``rtl/`` on makes the base's equivalence compare a
+       netlist without the new flops against the new RTL, and the locked
+       bench fails on version 2.
+     - serious
+     - ``rtl/``, ``tb/``, ``model/``, ``tests/``, ``constraints/``,
+       ``flow/`` and ``signoff/ccf.toml`` stay at 1.3. The change is
+       ``eco/``: patches that ``make eco_src`` applies to a copy under
+       ``build/eco/src``, the connection table ``eco/saturation.txt``, the
+       stage script ``eco/eco.tcl`` and the configuration
+       ``signoff/ccf_eco.toml`` with the same limits, a ``[frozen]`` table
+       and its own goals.
+     - sign-off of both configurations in the release build
+   * - R-44
+     - Every bench run reads ID and fails unless the version is 1, and the
+       register mirror expects STATUS[31:5] to read 0.
+     - serious
+     - The bench patch expects version 2 and mirrors SATURATED and SAT_CHAIN
+       from the bench's reference. Every other check is kept, and the run
+       record gives the reading of the patch line by line.
+     - the patched bench on the patched RTL and on the change's netlist
+       (gatesim)
+   * - R-45
+     - Blocks are computed chain by chain and the stream is interleaved row
+       by row, so a flag that follows the stream names the wrong chain, and
+       up to 1,008 beats computed after an order error never leave the
+       block.
+     - serious
+     - Both fields are defined over the computed blocks in computing order,
+       blocks after an order error included. The model predicts them from
+       the block schedule.
+     - the bench's saturation tests (``sat_first``, ``sat_order_error``)
+   * - R-46
+     - A spare clock gate hung on a leaf adds 15 to 22 ps at FF and 29 to
+       44 ps at SS to its flops' clock, so their hold comes out near -5 to
+       +2 ps.
+     - serious
+     - Here a leaf is fed by a pair of buffers (``clkbuf_4_N__f`` drives
+       only ``clkbuf_leaf_N``), and the base's own gates hang on the net
+       above the pair. The flag gate hangs there too, above the pair that
+       feeds leaf 52, and drives the five flags through a spare BUFx4, so
+       that the gate and the buffer replace the pair. On the net between
+       the two buffers the flags came 32 ps after the mean and the skew
+       read 64.8 ps at SS (run 27f), and without the buffer their clock
+       edge read 69.6 ps at TT (run 27g). The five flags form one run of
+       chain 12, so only its first hop crosses from another clock, through
+       a spare XOR with its other input low, and the nearby chain bit
+       ``macro_pipe[7][0]`` passes another. The first layout hung the flags
+       on chains of three clocks and read -38.7 ps at SS on a scan hop.
+     - sign-off's slack and clocks checks (skew 49.1 ps, edge 28.2 ps),
+       ``make eco_change_paths`` (+6 ps at FF on the change's paths)
+   * - R-47
+     - No port sequence holds a round's last beat in the write hold
+       register.
+     - serious
+     - The case is not tested, and stays with the proof of release 1.0.
+     - the 1.0 proof (``make hold_index_proof``, on the base)
+   * - R-48
+     - Reconnecting spares and ties alone cannot move the read data bits or
+       the scan input after a new flop.
+     - minor
+     - The table reconnects pins of any existing cell. The stage refuses a
+       table that names a spare pin already in use or a net that the base
+       lacks, and no cell is added, moved, resized or removed.
+     - sign-off's frozen check and goals (``cells_added`` to
+       ``cells_resized`` at 0)
+   * - R-49
+     - The change's synthesis and route lengthen CI.
+     - minor
+     - CI runs the patched bench on the patched RTL and the change through
+       its route, and the README gives the time that they add.
+     - CI
+   * - R-50
+     - The change first drew every touched net again whole. A clock leaf
+       drawn again moved its other flops' arrivals, and a base path into
+       ``u_sequencer/win_shift`` fell to +12.7 ps of hold at FF.
+     - serious
+     - A net that only gains pins keeps its wires, and the router adds the
+       branches. Only nets that lose a pin are drawn again whole.
+     - sign-off's slack check (+13.5 ps at FF on the base's paths, as in
+       1.3)
+   * - R-51
+     - Two loads on ``core_rst``'s first buffer (``net316``, INVx1) took
+       the path to ``u_taps/command_bank`` from +69 to +56.6 ps at SS.
+     - minor
+     - The flag logic takes ``core_rst`` from the second buffer
+       ``net311``.
+     - sign-off's slack check
+   * - R-52
+     - The lane 0 Q edge net ``_09600_`` ends the rounding logic's longest
+       chain (0.69 ns at SS). Carried with five gates and two long wires to
+       one word flag in the west, the path read -122.7 ps at SS.
+     - serious
+     - Each lane's result is taken in a spare flop beside its rounding
+       register, on that register's gated clock leaf (the RTL registers
+       ``lane_saturated[3:0]`` with the output word), and the word flag is
+       ``ob_wr_en`` and any lane flag, in the cycle of the buffer write.
+     - sign-off's slack check (+68.9 ps at SS in run 27f, +66.5 ps in the release)
+   * - R-53
+     - The equivalence proof pairs registers and clock gates by name, so
+       with the spare names it found no relation and ran out of time.
+     - minor
+     - The table names the register or gate that each spare flop and the
+       flag gate stand for, and ``make eco_equivalence`` proves a renamed
+       copy of the netlist. Sign-off's own equiv and rtl checks pair them
+       by behaviour and prove the netlist as it is.
+     - ``make eco_equivalence``, sign-off's equiv and rtl checks
+
 Found by the testbench
 ----------------------
 
@@ -531,6 +658,15 @@ Found by the testbench
      - The new write takes the place of the waiting one. The hold register
        assertion allows this only in a new stream's first round.
      - ``errors``
+   * - T-2
+     - The first RTL of the change flagged every sum below -2^25, but a sum
+       from -32768.5 to just below -32768 rounds up to -32768, which lies
+       in range (cycle 28066, -33554944 on chain 2).
+     - serious
+     - ``out_of_range`` decides the two edge rows of ``value[31:9]`` beside
+       the range check, and the netlist patch adds the test of
+       ``value[31:26]`` all ones from the base's nets.
+     - ``sat_chains``
 
 Wording of the plan
 -------------------

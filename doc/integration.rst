@@ -7,6 +7,49 @@ grid and scan chains. This page gives what you need to place one, connect it
 and bring it up. The behaviour at the ports is specified in the Thirlmere-CCF
 interface, and the structure behind it in the Thirlmere-CCF specification.
 
+Release 1.4
+-----------
+
+Release 1.4 is a change in metal on the routed release 1.3. It adds the
+saturation status (STATUS[5] SATURATED and STATUS[11:8] SAT_CHAIN) and gives
+version 2 in ID[15:8], as the Thirlmere-CCF interface describes (section
+Saturation status). Software that reads version 2 can rely on the two
+fields, and software written for version 1 sees bits that read 0 there
+before.
+
+The cells, their places and the filler are those of 1.3, and so are the
+pins, the outline and the supply layers. The change reconnects pins of
+spare and existing cells and routes the touched nets again on M1 to M7, so
+these masks change and the others stay:
+
+================================  ==================================================
+Layers                            In 1.4
+================================  ==================================================
+wells, diffusion, poly, contacts  as in 1.3 (no cell added, moved, resized or removed)
+M1 to M7, V1 to V6                changed, 471 nets routed again
+M8, M9, V7, V8                    as in 1.3
+================================  ==================================================
+
+The abstract ``views/ccf.lef`` is unchanged. The timing models are written
+again from the change's layout and committed in ``views/eco/``, and the
+change's sign-off checks both against the views that it builds. The clock
+report of the change, at SS, counts the nine new flops:
+
+=========================  ==========  ==========  =========  ======  ======
+Clock                      Sinks       Earliest    Latest     Skew    Target
+=========================  ==========  ==========  =========  ======  ======
+``core_clk``               6,594       252.0 ps    301.1 ps   49.1    380 ps
+``cfg_clk``                284         273.9 ps    287.1 ps   13.3    380 ps
+both together              6,878       252.0 ps    301.1 ps   49.1
+=========================  ==========  ==========  =========  ======  ======
+
+The latest sink is a saturation flag behind its spare clock gate. The mean
+``core_clk`` arrival is 268.7 ps, as in 1.3 within 0.2 ps, so a chip tree
+balanced to 1.3 needs no change. Chains 12 and 13 hold 433 flops each, and
+the other 14 chains 428 or 429 as before. Power at the workload is 70.0 mW
+with 3 mW added to each macro, and the static drop 1.40% on VDD and 1.58%
+on VSS, as in 1.3.
+
 Outline and pins
 ----------------
 
@@ -203,7 +246,9 @@ Scan
 ----
 
 The block has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]`` on
-the north edge, with 428 or 429 flops each (6,855 in all). Within each chain
+the north edge, with 428 or 429 flops each (6,855 in all) in release 1.3. In
+1.4 the nine new flops of the change in metal are on chains 12 and 13, which
+hold 433 flops each (6,864 in all). Within each chain
 the flops follow their clock leaves, so the order is that of the routed
 netlist, not of the RTL. The spare flops are on no chain. In shift you hold
 ``test_mode`` and ``scan_en`` high and run ``core_clk`` at 100 MHz.
@@ -246,6 +291,11 @@ check_spares`` lists each group's place. A change in metal reconnects the
 pins of these cells and leaves their places. The spare flops and gates have
 no clock until one is connected, and the clock gating report lists them
 apart. Together they take 86.3 um2 and leak 0.80 uW at TT.
+
+Release 1.4 uses 78 of the 588 cells in 20 groups: 9 SDFHx1, 1 ICGx1, 10
+NAND2x1, 24 NOR2x1, 9 AO22x1, 6 OAI22x1, 2 XOR2x1, 11 INVx2 and 6 BUFx4
+(``make eco_check_spares`` lists them). Every group keeps free cells, so
+every row position still lies within the grid distances of a group.
 
 Port timing from the views
 --------------------------
@@ -303,7 +353,10 @@ Hand-off views
 ``make handoff`` builds the views from the final layout and writes them to
 ``build/flow/handoff/``. The abstract and the SS and FF models of ``func``
 are also committed in ``views/``, and every sign-off run checks that they
-equal the ones just built.
+equal the ones just built. For release 1.4, ``make eco_handoff`` builds the
+same views of the change into ``build/eco/handoff/``, its abstract equals
+``views/ccf.lef``, and its SS and FF models of ``func`` are committed in
+``views/eco/``.
 
 =========================  ====================================================
 File                       View
@@ -335,7 +388,8 @@ Known limits
 * The DRC deck runs on windows that sign-off draws, 62 of the die's 308 in
   each run. For release 1.3 it ran on 180 windows over 9 draws with no
   marker; 128 windows, 67 of them over the macro rows that the draw never
-  reached, have no DRC from sign-off.
+  reached, have no DRC from sign-off. For release 1.4 see the run record
+  "Release 1.4" for the draws of the windows that the change touches.
 * The mutation run of release 1.0 left mutant 90 (the input hold register's
   index loaded in every cycle), which is proved equivalent, so no test can
   kill it. Release 1.1's mutation run left no survivor.

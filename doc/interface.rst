@@ -180,11 +180,12 @@ Registers
 ===========  ==============  ======  =======  ==========================================
 Offset       Name            Access  Reset    Fields
 ===========  ==============  ======  =======  ==========================================
-``0x000``    ID              RO      see      [31:16] ``0x0CCF``, [15:8] version 1,
+``0x000``    ID              RO      see      [31:16] ``0x0CCF``, [15:8] version 2,
                                      fields   [7:0] TAPS
 ``0x004``    CONTROL         WO      0        [0] SWAP, [1] CLEAR_ERROR
 ``0x008``    STATUS          RO      0        [0] SWAP_PENDING, [1] ACTIVE_BANK,
-                                              [2] ORDER_ERROR, [3] SYNCED, [4] PRIMED
+                                              [2] ORDER_ERROR, [3] SYNCED, [4] PRIMED,
+                                              [5] SATURATED, [11:8] SAT_CHAIN
 ``0x00C``    TAP_ADDR        RW      0        [5:2] chain, [1:0] gain
 ``0x010``    TAP_COMMAND     WO      0        [0] WRITE, [1] READ
 ``0x020``    TAP_STAGE0      RW      0        [11:0] tap I, [23:12] tap Q
@@ -200,10 +201,14 @@ a command bit acts only if the strobe of byte 0 is high.
 Field              Meaning
 =================  ==========================================================
 SWAP               1 requests a swap of the tap banks at the next slot start
-CLEAR_ERROR        1 clears ORDER_ERROR
+CLEAR_ERROR        1 clears ORDER_ERROR, SATURATED and SAT_CHAIN
 SWAP_PENDING       a swap has been requested and the old bank is still in use
 ACTIVE_BANK        the bank that blocks starting now use (0: TB0, 1: TB1)
 ORDER_ERROR        an order error has been seen since it was last cleared
+SATURATED          a computed sample has rounded to a value outside -32768 to
+                   32767 since the field was last cleared
+SAT_CHAIN          the chain of the first block, in computing order, with such
+                   a sample since SATURATED was last clear (0 while it is clear)
 SYNCED             the input is in step with the stream
 PRIMED             the output has been primed since the last resynchronization
 WRITE              writes TAP_STAGE0 to TAP_STAGE7 into the shadow bank word
@@ -211,6 +216,31 @@ WRITE              writes TAP_STAGE0 to TAP_STAGE7 into the shadow bank word
 READ               copies the shadow bank word at TAP_ADDR into TAP_STAGE0
                    to TAP_STAGE7
 =================  ==========================================================
+
+Saturation status
+-----------------
+
+A sample saturates when its sum, rounded once at bit 10, lies outside -32768
+to 32767 (see Filter above). A sum from 32767.5 up therefore saturates, and
+one from -32768.5 to just below -32768 does not, since it rounds to -32768.
+SATURATED is set at the first such sample and stays set until you write
+CLEAR_ERROR or the core domain is reset. SAT_CHAIN gives the chain of the
+first block with a saturated sample since SATURATED was last clear.
+
+The flags follow the blocks as they are computed, and not the output stream.
+Blocks are computed chain by chain, chain 0 to chain 15 of each round, while
+the stream interleaves the chains row by row, so with chain 7 saturating at
+row 2 and chain 3 at row 20 of one round, SAT_CHAIN reads 3. A block is
+computed about 1,440 cycles before its beats leave the block, so the flags can
+be set before the beats that saturated are seen at the output. The blocks that
+the sequencer still computes after an order error count too, although their
+beats never leave the block.
+
+The flags are kept in the ``core_clk`` domain and read through the same path
+as ORDER_ERROR, so STATUS shows them within the same few cycles.
+
+Releases 1.0 to 1.3 give version 1 in ID. Version 1 has neither field, and
+STATUS[31:5] read 0 there.
 
 Tap banks and swap
 ------------------
@@ -281,6 +311,16 @@ SWAP in the cycle of a slot start beat          taken at that beat only if the
                                                 rule of the swap above allows
 CLEAR_ERROR in the cycle of an order error      the error wins and ORDER_ERROR
                                                 stays set
+CLEAR_ERROR in the cycle in which a computed    the saturation wins: SATURATED
+block saturates                                 stays set and SAT_CHAIN gives
+                                                that block's chain
+CLEAR_ERROR while SATURATED is clear            nothing changes but ORDER_ERROR
+a saturated block computed after an order       counts as any other block
+error
+a core reset with blocks still to compute       SATURATED and SAT_CHAIN clear, and
+                                                the discarded blocks are never
+                                                computed
+a cfg reset alone                               SATURATED and SAT_CHAIN are kept
 a write to ID or STATUS                         SLVERR, nothing is done
 an address outside the map                      SLVERR, reads return 0
 ``in_valid`` during a core reset                ``in_ready`` is low and no beat
@@ -356,9 +396,10 @@ Reset                     Effect
 core alone                ``in_ready`` falls at least one cycle before the
                           core logic takes reset. The input resynchronizes, the
                           output falls silent, and due output beats are lost.
-                          ORDER_ERROR clears. ACTIVE_BANK and a requested swap
-                          are kept, and a taken swap completes. The registers
-                          keep their values, and ``cfg_clk`` keeps running.
+                          ORDER_ERROR, SATURATED and SAT_CHAIN clear.
+                          ACTIVE_BANK and a requested swap are kept, and a
+                          taken swap completes. The registers keep their
+                          values, and ``cfg_clk`` keeps running.
 cfg alone                 The AXI ready outputs fall at least one ``cfg_clk``
                           cycle before the register logic takes reset, and rise
                           only after it has left reset. TAP_ADDR and the

@@ -10,7 +10,8 @@ order in which they arrived. It is built in ASAP7 for 1.41 GHz (``core_clk``,
 the same name. It was planned at about 80,000 cells with 14 SRAM macros.
 Release 1.3 measures 39,530 cells after synthesis and 47,536 placed cells in its
 final layout, hold buffers and spare cells included (run record
-"Release 1.3").
+"Release 1.3"). Release 1.4 adds the saturation status to that layout as a
+change in metal, with the same cells (section Saturation status in metal).
 
 What you see at the ports and in the registers is given in the Thirlmere-CCF
 interface. This page gives the structure behind it, the floorplan and the
@@ -561,9 +562,76 @@ the flop that drives its D, and the chains hold 428 or 429 flops. No chain
 ends on the first stage of a synchronizer, so that ``scan_out`` never shows
 a flop that samples an asynchronous input directly. Each ``scan_out`` is
 driven by a port buffer on the row nearest its pin, behind an AND gate with
-``scan_en`` fixed beside it. The spare flops are on no chain. Every clock gate but the ``cfg_clk`` gate takes
+``scan_en`` fixed beside it. The spare flops are on no chain until a change in metal uses them. Every clock gate but the ``cfg_clk`` gate takes
 ``scan_en`` on its test enable, so every flop and macro is clocked in the
 shift.
+
+Saturation status in metal
+--------------------------
+
+Release 1.4 adds the saturation status of the Thirlmere-CCF interface
+(section Saturation status) as a change in metal on the routed database of
+release 1.3. The frozen RTL, the bench and the layout scripts build 1.3 as
+they are, and the change is kept in ``eco/``: patches of the RTL, the model
+and the bench, which ``make eco_src`` applies to a copy under
+``build/eco/src``, the connection table ``eco/saturation.txt``, the stage
+script ``eco/eco.tcl`` and the sign-off configuration
+``signoff/ccf_eco.toml``.
+
+In the patched RTL the flags stand in ``ccf_round`` beside the rounding
+registers. Each of the four sample lanes (lane 0 I and Q, lane 1 I and Q)
+has a flop ``lane_saturated`` on the rounding register's gated clock, which
+takes whether the lane's rounded value lies outside the 16-bit range with
+the output word. A sum lies outside when its bits 31 to 25 differ, unless
+bits 31 to 9 are ``0x7EFFFF`` (-32768.5 to just below -32768, which rounds
+up to -32768), or when bits 31 to 9 are ``0x00FFFF`` (32767.5 and above).
+In the cycle of the output buffer write, ``ob_wr_en`` and any lane flag make
+the word flag, and ``{ob_wr_macro[0], ob_wr_addr[7:5]}`` give its block's
+chain. ``saturated`` and ``sat_chain`` stand behind a clock gate of their
+own, enabled by ``core_rst``, the clear or a word flag while ``saturated``
+is clear. On each edge that it passes they take the word flag and its chain,
+or 0 in reset. The clear is ``clear_first`` of ``ccf_input``, the one
+``core_clk`` cycle of CLEAR_ERROR that ORDER_ERROR takes too. The register
+side reads the five flops through the read mux and ``read_word``, as it
+reads ORDER_ERROR, and ID gives version 2.
+
+The change reconnects 266 pins of existing cells, 78 spare cells among them,
+to 78 new nets and to nets of the base. No cell is added, moved, resized or
+removed. Each lane's test is built next to its rounding logic from the
+base's nets: the range check, the test of bits 25 to 9 for the rounding
+edge, and ``OR(~t29, ~t30, ~t31)`` with the inverted outputs of bits 26 to
+28 for bits 31 to 26 all ones. The lane flag sits on the clock leaf of the
+lane's rounding register (leaves 0, 5, 6 and 11 of the rounding gate), and
+its output is buffered to the west end of the band, where the word flag,
+the flag gate and the five flags stand beside ``out_pipe[7]``, the clear and
+``core_rst``. The register side's new terms go into ``read_word[5]`` and
+``read_word[11:8]``, each through an AO22 that keeps the bit's old value.
+
+===========  ============  ====
+Spare        Used          Left
+===========  ============  ====
+SDFHx1       9             75
+ICGx1        1             41
+NAND2x1      10            74
+NOR2x1       24            60
+AO22x1       9             33
+OAI22x1      6             36
+XOR2x1       2             40
+INVx2        11            73
+BUFx4        6             36
+===========  ============  ====
+
+The used spares lie in 20 of the 42 groups, and every group keeps free
+cells. The flag gate takes its clock from the net above the buffer pair that
+feeds leaf 52, where the base's own gates hang, so that its delay and the
+spare buffer behind it replace the pair. The five flags form one run in
+chain 12, between ``round_complete[0]`` and ``round_complete[1]``, so that
+only its first hop crosses from another clock, through a spare XOR with its
+other input low for hold. Each lane flag lies in chain 13 between two
+output word flops of its own leaf. Chain 12 goes from 428 to 433 flops and
+chain 13 from 429 to 433. The touched nets are routed again on M1 to M7, so
+the metal and via masks up to V6 change, and the cells, the filler, M8, M9,
+V7 and V8 stay as the base has them.
 
 Units
 -----
