@@ -46,7 +46,8 @@ import klayout.db as db
 out, touched_path, seeds = sys.argv[1], sys.argv[2], sys.argv[3:]
 touched = {tuple(map(int, line.split())) for line in open(touched_path) if line.strip()}
 drawn = {}
-markers = 0
+violations = 0
+stock = 0
 failed = []
 for seed in seeds:
     folder = os.path.join(out, f"seed_{seed}")
@@ -54,7 +55,12 @@ for seed in seeds:
     check = report["checks"]["drc"]
     if check["status"] != "pass":
         failed.append(seed)
-    markers += sum(int(value.get("value", 0)) for name, value in check.get("figures", {}).items() if "markers" in name)
+    figures = check.get("figures", {})
+    if "drc_violations" not in figures:
+        print(f"drc_draws: FAIL: seed {seed} gave no drc_violations figure")
+        sys.exit(1)
+    violations += int(figures["drc_violations"]["value"])
+    stock += int(figures.get("drc_stock_markers", {}).get("value", 0))
     windows = set()
     for path in glob.glob(os.path.join(folder, "drc", "window*.gds")):
         layout = db.Layout()
@@ -75,7 +81,8 @@ for seed in seeds:
     print(f"drc_draws: seed {seed}: {check['status']}, {len(windows)} windows, {len(windows & touched)} of them touched")
 reached = set().union(*drawn.values()) & touched
 missed = sorted(touched - reached)
-print(f"drc_draws: {len(reached)} of {len(touched)} touched windows drawn by {len(seeds)} seeds, {markers} markers")
+print(f"drc_draws: {len(reached)} of {len(touched)} touched windows drawn by {len(seeds)} seeds, "
+      f"{violations} violations ({stock} markers in rules that stock blocks break too, not judged)")
 if missed:
     print("drc_draws: touched windows that no draw reached: " + " ".join(f"({column},{row})" for column, row in missed))
 with open(os.path.join(out, "draws.json"), "w") as handle:
