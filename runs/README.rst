@@ -75,6 +75,10 @@ Run   Record                                               Made by
                                                            hold_gap``, the release runs from a clean
                                                            checkout, ``signoff run --only drc
                                                            --seed``, ``make worst_paths``
+27    Release 1.4                                          ``make eco``, ``signoff run
+                                                           signoff/ccf_eco.toml --only``, ``make
+                                                           eco_change_paths``, ``make eco_drc_draws``,
+                                                           the release runs from a clean checkout
 ====  ===================================================  ===========================================
 
 Release 1.2 moves the AXI4-Lite pins beside the clock on a strip of port
@@ -96,4 +100,23 @@ Run   Record                                               Stage      WNS (ps)  
                                                                                           (ps)             (um2)
 ====  ===================================================  =========  ========  ========  ========  =====  ======
 26    Release 1.3                                          sign-off   +69.4     0         +13.5     0      18,924
+====  ===================================================  =========  ========  ========  ========  =====  ======
+
+Release 1.4 adds the saturation status as a change in metal on the routed
+1.3 base. Its runs reconnect pins of the base's database and route the
+touched nets again, and run 27h is the release's. Slack is sign-off's here,
+and the area is the base's, since no cell is added.
+
+====  ===================================================  =========  ========  ========  ========  =====  ======
+Run   Record                                               Stage      WNS (ps)  TNS (ps)  Hold      DRC    Area
+                                                                                          (ps)             (um2)
+====  ===================================================  =========  ========  ========  ========  =====  ======
+27a   Release 1.4                                          sign-off   +56.9     0         -20.2     \-     18,924
+27b   Release 1.4                                          sign-off   +62.4     0         +12.7     \-     18,924
+27c   Release 1.4                                          sign-off   +56.6     0         +9.8      \-     18,924
+27d   Release 1.4                                          sign-off   +70.1     0         +13.5     \-     18,924
+27e   Release 1.4                                          sign-off   -122.7    -122.7    +13.4     \-     18,924
+27f   Release 1.4                                          sign-off   +68.9     0         +13.5     \-     18,924
+27g   Release 1.4                                          sign-off   +66.8     0         +13.5     \-     18,924
+27h   Release 1.4                                          sign-off   +66.5     0         +13.5     0      18,924
 ====  ===================================================  =========  ========  ========  ========  =====  ======
