@@ -173,8 +173,13 @@ eco_signoff: eco
 eco_equivalence: $(ECO_ROUTED)
 	@mkdir -p $(ECO_CHECKS)
 	eco/register_names $(ECO_FINAL)/ccf.v --change $(ECO_CHANGE) --output $(ECO_CHECKS)/ccf_registers.v
-	RTL_FILES='$(ECO_RTL_FILES)' SYNTH_DIR=$(ECO_DIR)/synth FLOW_HOME=$(FLOW_HOME) tools/eqcheck.sh \
-	    $(ECO_CHECKS)/ccf_registers.v $(ECO_CHECKS)/equivalence
+	$(MAKE) --no-print-directory eco_equivalence_proof RTL_FILES='$(ECO_RTL_FILES)' SYNTH_DIR=$(ECO_DIR)/synth
+
+# The proof of the renamed copy, with the change's RTL and synthesis
+# A make of its own takes them on its command line, so that no stage of
+# the base or the change reads them.
+eco_equivalence_proof:
+	$(EQUIV_CMD) $(ECO_CHECKS)/ccf_registers.v $(ECO_CHECKS)/equivalence
 
 # Routed picture of the change, with the spares that it uses and its new nets
 eco_picture: $(ECO_ROUTED)
@@ -185,7 +190,7 @@ eco_picture: $(ECO_ROUTED)
 # slack and frozen base, as CI runs them
 ECO_SIGNOFF_OUT = build/signoff
 
-.PHONY: eco_bench eco_flow_checks eco_picture eco_equivalence
+.PHONY: eco_bench eco_flow_checks eco_picture eco_equivalence eco_equivalence_proof
 
 eco_bench: $(STAMPS)/eco_src.done
 	$(SIGNOFF) run signoff/ccf_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(ECO_SIGNOFF_OUT)/eco_bench

@@ -34,7 +34,7 @@ the change's netlist, are byte for byte those of the working build on which
 ::
 
     SIGNOFF PASS ccf: 31 passed; not applicable: frozen, antenna, levels       (make signoff)
-    eqcheck: PASS, build/flow/final/ccf.v is equivalent to the RTL (10 s)
+    make equivalence: the final netlist is equivalent to the RTL (10 s)
     project_checks: 0 open items listed in signoff/pending
     17 passed, 0 failed
     SIGNOFF PASS ccf_eco: 32 passed; not applicable: antenna, levels           (make signoff)
