@@ -52,13 +52,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=saturation",
+      "+test=saturation +also=sat_chains,sat_first",
       "+test=cadence",
       "+test=stalls",
-      "+test=errors",
+      "+test=errors +also=sat_order_error",
       "+test=gains",
-      "+test=axi",
-      "+test=core_reset",
+      "+test=axi +also=sat_clear,sat_clear_race",
+      "+test=core_reset +also=sat_reset",
       "+test=cfg_reset",
       "+test=both_reset",
       "+test=reset_axi",

@@ -67,6 +67,21 @@ def unpack_word(word):
             for t in range(BANK_TAPS)]
 
 
+def round_nearest(value):
+    """Round an exact Q.25 sum at bit 10, to nearest with ties to even, without saturation."""
+    value = np.asarray(value, dtype=np.int64)
+    floor = value >> 10
+    rest = value & 0x3FF
+    up = (rest > 512) | ((rest == 512) & ((floor & 1) == 1))
+    return floor + up
+
+
+def out_of_range(value):
+    """Tell whether the rounded sum lies outside the 16-bit range, as SATURATED counts it."""
+    rounded = round_nearest(value)
+    return (rounded < SAMPLE_MIN) | (rounded > SAMPLE_MAX)
+
+
 def round_saturate(value):
     """Round an exact Q.25 sum at bit 10, to nearest with ties to even, and saturate."""
     value = np.asarray(value, dtype=np.int64)
@@ -86,6 +101,9 @@ class CcfModel:
         self.active = 0
         self.swap_requested = False
         self.order_error = False
+        self.saturated = False
+        self.sat_chain = 0
+        self.blocks = []
         self.outputs = []
         self._lose_sync()
 
@@ -115,12 +133,21 @@ class CcfModel:
         self.swap_requested = True
 
     def clear_error(self):
+        """CLEAR_ERROR clears ORDER_ERROR, SATURATED and SAT_CHAIN."""
         self.order_error = False
+        self.saturated = False
+        self.sat_chain = 0
 
     def core_reset(self):
         """Reset the core domain alone: owed outputs are lost, the banks stay."""
         self.order_error = False
+        self.saturated = False
+        self.sat_chain = 0
         self._lose_sync()
+
+    def status_saturation(self):
+        """Return STATUS bits 11..5, SAT_CHAIN and SATURATED in place."""
+        return (self.sat_chain << 8 | 1 << 5) if self.saturated else 0
 
     # Stream side
 
@@ -129,12 +156,14 @@ class CcfModel:
         self.primed = False
         self.index = 0
         self.owed = deque()
+        self.round_saturated = [False] * CHAINS
 
     def _start_stream(self):
         self.synced = True
         self.primed = False
         self.index = 0
         self.owed = deque()
+        self.round_saturated = [False] * CHAINS
         self.history_real = np.zeros((CHAINS, BANK_TAPS - 1), dtype=np.int64)
         self.history_imag = np.zeros((CHAINS, BANK_TAPS - 1), dtype=np.int64)
         self.block_real = np.zeros((CHAINS, BANK_TAPS), dtype=np.int64)
@@ -161,7 +190,23 @@ class CcfModel:
             x_imag = line_imag[1 - k:1 - k + self.taps]
             out_real[k] = np.sum(tap_real * x_real - tap_imag * x_imag)
             out_imag[k] = np.sum(tap_real * x_imag + tap_imag * x_real)
+        if np.any(out_of_range(out_real)) or np.any(out_of_range(out_imag)):
+            self.round_saturated[chain] = True
         return pack_samples(round_saturate(out_real), round_saturate(out_imag))
+
+    def _compute_round(self):
+        """Take the blocks of a written round in the sequencer's order, chain 0 first.
+
+        The round counts as computed at its last beat. The block computes it in
+        the 585 cycles after that beat, even after an order error, so a clear
+        in that time may fall on either side of its blocks.
+        """
+        for chain in range(CHAINS):
+            self.blocks.append((chain, self.round_saturated[chain]))
+            if self.round_saturated[chain] and not self.saturated:
+                self.saturated = True
+                self.sat_chain = chain
+        self.round_saturated = [False] * CHAINS
 
     def _order_error(self):
         """Discard the beat and resynchronize.
@@ -203,6 +248,8 @@ class CcfModel:
 
         self.owed.append(OutputBeat(self._filter(chain, data), chain, slot_start))
         self.index += 1
+        if self.index % ROUND_BEATS == 0:
+            self._compute_round()
 
         released = []
         if len(self.owed) > LAG_BEATS:

@@ -97,6 +97,7 @@ module ccf #(
   logic [1:0]             write_round;
   logic                   synced;
   logic                   order_error;
+  logic                   clear_first;
   logic                   input_hold;
 
   // Taps and datapath
@@ -120,6 +121,8 @@ module ccf #(
   logic [31:0]            lane1_q;
   logic                   round_enable;
   logic [63:0]            ob_wdata;
+  logic                   saturated;
+  logic [3:0]             sat_chain;
 
   // Output side
   logic                   ob_wr_en;
@@ -223,7 +226,9 @@ module ccf #(
     .active_bank   (bank_select),
     .order_error   (order_error),
     .synced        (synced),
-    .primed        (primed)
+    .primed        (primed),
+    .saturated     (saturated),
+    .sat_chain     (sat_chain)
   );
 
   ccf_input u_input (
@@ -257,6 +262,7 @@ module ccf #(
     .write_round   (write_round),
     .synced        (synced),
     .order_error   (order_error),
+    .clear_first   (clear_first),
     .input_hold    (input_hold)
   );
 
@@ -372,15 +378,22 @@ module ccf #(
     .sum_q      (lane1_q)
   );
 
+  // The chain of the word written at edge 7 is held in its buffer address
   ccf_round u_round (
-    .clk      (core_clk),
-    .scan_en  (scan_en),
-    .enable   (round_enable),
-    .lane0_i  (lane0_i),
-    .lane0_q  (lane0_q),
-    .lane1_i  (lane1_i),
-    .lane1_q  (lane1_q),
-    .ob_wdata (ob_wdata)
+    .clk        (core_clk),
+    .rst        (core_rst),
+    .scan_en    (scan_en),
+    .enable     (round_enable),
+    .lane0_i    (lane0_i),
+    .lane0_q    (lane0_q),
+    .lane1_i    (lane1_i),
+    .lane1_q    (lane1_q),
+    .ob_wdata   (ob_wdata),
+    .written    (ob_wr_en),
+    .clear      (clear_first),
+    .word_chain ({ob_wr_macro[0], ob_wr_addr[7:5]}),
+    .saturated  (saturated),
+    .sat_chain  (sat_chain)
   );
 
   ccf_output u_output (

@@ -35,6 +35,7 @@ module ccf_input (
   output logic [1:0]   write_round,
   output logic         synced,
   output logic         order_error,
+  output logic         clear_first,
   output logic         input_hold
 );
 
@@ -42,7 +43,6 @@ module ccf_input (
 
   // Error clear
   logic        clear_seen;
-  logic        clear_first;
 
   // Stream position
   logic [3:0]  expect_chain;

@@ -42,7 +42,9 @@ module ccf_regs #(
   input  logic         active_bank,
   input  logic         order_error,
   input  logic         synced,
-  input  logic         primed
+  input  logic         primed,
+  input  logic         saturated,
+  input  logic [3:0]   sat_chain
 );
 
   localparam logic [9:0] ADDR_ID = 10'h000;
@@ -52,7 +54,7 @@ module ccf_regs #(
   localparam logic [9:0] ADDR_TAP_COMMAND = 10'h004;
   localparam logic [6:0] ADDR_STAGE = 7'h01;
 
-  localparam logic [31:0] ID_VALUE = {16'h0CCF, 8'd1, 8'(TAPS)};
+  localparam logic [31:0] ID_VALUE = {16'h0CCF, 8'd2, 8'(TAPS)};
 
   typedef enum logic [2:0] {
     IDLE,
@@ -154,7 +156,7 @@ module ccf_regs #(
         ADDR_CONTROL:
           read_value = '0;
         ADDR_STATUS:
-          read_value = {27'd0, primed, synced, order_error, active_bank, swap_pending};
+          read_value = {20'd0, sat_chain, 2'd0, saturated, primed, synced, order_error, active_bank, swap_pending};
         ADDR_TAP_ADDR:
           read_value = {26'd0, tap_addr};
         ADDR_TAP_COMMAND:

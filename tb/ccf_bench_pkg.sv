@@ -10,6 +10,12 @@ package ccf_bench_pkg;
   localparam int LAG_BEATS = 1008;
   localparam int BANK_TAPS = 8;
 
+  // A round is computed in 576 cycles once its last beat is written, after the round before it. The
+  // flags are taken as settled 640 cycles after the start, which leaves room for the pipeline and the
+  // write hold register.
+  localparam int ROUND_CYCLES = 576;
+  localparam int COMPUTE_CYCLES = 640;
+
   typedef struct {
     logic [63:0] data;
     int          chain;
@@ -26,6 +32,12 @@ package ccf_bench_pkg;
     longint      accept_cycle;
     longint      release_cycle;
   } output_beat_t;
+
+  typedef struct {
+    bit [CHAINS-1:0] saturated;
+    longint          complete_cycle;
+    longint          done_cycle;
+  } round_record_t;
 
   // beat result codes
   localparam int TAKEN = 0;
@@ -46,6 +58,22 @@ package ccf_bench_pkg;
     return whole[15:0];
   endfunction
 
+  function automatic longint round_nearest(longint value);
+    longint whole;
+    longint rest;
+    whole = value >>> 10;
+    rest = value & 64'sd1023;
+    if (rest > 512 || (rest == 512 && whole[0]))
+      whole = whole + 1;
+    return whole;
+  endfunction
+
+  function automatic bit out_of_range(longint value);
+    longint whole;
+    whole = round_nearest(value);
+    return whole > 32767 || whole < -32768;
+  endfunction
+
   function automatic int tap_field(logic [191:0] word, int index);
     logic [11:0] field;
     field = word[12*index +: 12];
@@ -63,6 +91,16 @@ package ccf_bench_pkg;
     int stream;
     int swaps_taken;
 
+    // saturation flags, from the rounds in the order that the sequencer computes their blocks
+    bit saturated;
+    int sat_chain;
+    bit [CHAINS-1:0] round_saturated;
+    bit beat_saturated;
+    round_record_t computing[$];
+    int rounds_complete;
+    longint round_cycle;
+    longint sequencer_start;
+
     longint history_real[CHAINS][BANK_TAPS-1];
     longint history_imag[CHAINS][BANK_TAPS-1];
     int block_real[CHAINS][BANK_TAPS];
@@ -77,6 +115,11 @@ package ccf_bench_pkg;
       swap_requested = 0;
       stream = 0;
       swaps_taken = 0;
+      saturated = 0;
+      sat_chain = 0;
+      rounds_complete = 0;
+      round_cycle = 0;
+      sequencer_start = -ROUND_CYCLES;
       lose_sync();
     endfunction
 
@@ -105,7 +148,35 @@ package ccf_bench_pkg;
     function void core_reset();
       owed.delete();
       released.delete();
+      computing.delete();
+      sequencer_start = -ROUND_CYCLES;
+      clear_saturation();
       lose_sync();
+    endfunction
+
+    function void clear_saturation();
+      saturated = 0;
+      sat_chain = 0;
+    endfunction
+
+    // set the flags from the blocks of the oldest written round, chain 0 first
+    function void compute_round();
+      round_record_t record;
+      if (computing.size() == 0)
+        return;
+      record = computing.pop_front();
+      for (int c = 0; c < CHAINS; c++)
+        if (record.saturated[c] && !saturated) begin
+          saturated = 1;
+          sat_chain = c;
+        end
+    endfunction
+
+    function bit computing_saturates();
+      foreach (computing[i])
+        if (computing[i].saturated != 0)
+          return 1;
+      return 0;
     endfunction
 
     function void both_reset();
@@ -116,9 +187,11 @@ package ccf_bench_pkg;
 
     // Stream side
 
+    // a round that is not complete is never computed
     function void lose_sync();
       synced = 0;
       index = 0;
+      round_saturated = 0;
     endfunction
 
     function void start_stream();
@@ -177,6 +250,8 @@ package ccf_bench_pkg;
         end
         result[32*k +: 16] = round_saturate(sum_real);
         result[32*k+16 +: 16] = round_saturate(sum_imag);
+        if (out_of_range(sum_real) || out_of_range(sum_imag))
+          beat_saturated = 1;
       end
       return result;
     endfunction
@@ -212,7 +287,10 @@ package ccf_bench_pkg;
         end
       end
 
+      beat_saturated = 0;
       item.data = filter(chain, data);
+      if (beat_saturated)
+        round_saturated[chain] = 1;
       item.chain = chain[3:0];
       item.slot_start = slot_start;
       item.stream = stream;
@@ -221,6 +299,19 @@ package ccf_bench_pkg;
       item.release_cycle = 0;
       owed.push_back(item);
       index++;
+
+      // the sequencer computes a round once its last beat is written
+      if (index % ROUND_BEATS == 0) begin
+        if (sequencer_start + ROUND_CYCLES > cycle)
+          sequencer_start += ROUND_CYCLES;
+        else
+          sequencer_start = cycle;
+        computing.push_back('{saturated: round_saturated, complete_cycle: cycle,
+                              done_cycle: sequencer_start + COMPUTE_CYCLES});
+        round_saturated = 0;
+        rounds_complete++;
+        round_cycle = cycle;
+      end
 
       if (owed.size() > LAG_BEATS) begin
         item = owed.pop_front();

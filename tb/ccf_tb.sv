@@ -20,6 +20,12 @@ module ccf_tb;
   localparam logic [31:0] ORDER_ERROR_BIT = 32'h4;
   localparam logic [31:0] SYNCED = 32'h8;
   localparam logic [31:0] PRIMED = 32'h10;
+  localparam logic [31:0] SATURATED = 32'h20;
+  localparam logic [31:0] SAT_CHAIN = 32'hf00;
+  localparam logic [31:0] SAT_FIELDS = SATURATED | SAT_CHAIN;
+
+  // STATUS mirror entries: the five fields of bits 4..0, SATURATED, and the four bits of SAT_CHAIN
+  localparam int STATUS_ENTRIES = 10;
 
   // Source modes
   localparam int SOURCE_OFF = 0;
@@ -159,7 +165,14 @@ module ccf_tb;
   // Reporting
 
   int error_kinds[string];
+  int part_kinds[string];
   int errors_printed = 0;
+
+  // A run is one part for +test and one more for each test of +also.
+  string also_names[$];
+  string part_names[$];
+  int part_errors[$];
+  int part_first_error = 0;
 
   // print the first few errors of each kind
   function automatic void fail(string message);
@@ -172,7 +185,10 @@ module ccf_tb;
     if (!error_kinds.exists(kind))
       error_kinds[kind] = 0;
     error_kinds[kind]++;
-    if (error_kinds[kind] <= 3 && errors_printed < 60) begin
+    if (!part_kinds.exists(kind))
+      part_kinds[kind] = 0;
+    part_kinds[kind]++;
+    if (part_kinds[kind] <= 3 && errors_printed < 60) begin
       errors_printed++;
       $display("ERROR cycle %0d: %s", cycle, message);
     end
@@ -182,10 +198,19 @@ module ccf_tb;
     $display("[%0d] %s: %s", cycle, test_name, message);
   endfunction
 
-  task automatic finish_run();
+  task automatic end_part();
     repeat (4) @(posedge core_clk);
     note($sformatf("%0d output beats checked, %0d of them at the exact delay, %0d register reads checked",
                    outputs_seen, exact_checked, reads_checked));
+    part_names.push_back(test_name);
+    part_errors.push_back(errors - part_first_error);
+  endtask
+
+  task automatic finish_run();
+    end_part();
+    if (part_names.size() > 1)
+      foreach (part_names[p])
+        $display("PART %s %s", part_names[p], part_errors[p] == 0 ? "PASS" : $sformatf("FAIL (%0d errors)", part_errors[p]));
     if (errors == 0)
       $display("BENCH PASS");
     else begin
@@ -198,7 +223,9 @@ module ccf_tb;
   endtask
 
   // Random numbers from one xorshift state, so that every simulator draws the same sequence
-  longint unsigned random_state = 64'h9e3779b97f4a7c15;
+  localparam longint unsigned RANDOM_START = 64'h9e3779b97f4a7c15;
+  localparam longint unsigned SEED_SCALE = 64'h2545f4914f6cdd1d;
+  longint unsigned random_state = RANDOM_START;
 
   function automatic int unsigned random_range(int unsigned high, int unsigned low);
     random_state ^= random_state << 13;
@@ -211,9 +238,12 @@ module ccf_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
-    random_state ^= 64'(seed) * 64'h2545f4914f6cdd1d;
+    random_state ^= 64'(seed) * SEED_SCALE;
     #1;
-    repeat (watchdog_cycles) @(posedge core_clk);
+
+    // Each part of a run counts its cycles from 0, so every part gets the whole limit.
+    while (cycle <= watchdog_cycles)
+      @(posedge core_clk);
     fail("watchdog expired");
     $display("BENCH FAIL");
     $finish;
@@ -249,10 +279,16 @@ module ccf_tb;
   bit bank_known[2][CHAINS][4];
 
   // STATUS fields as the block must show them, unknown where the specification leaves them open
-  bit [4:0] status_expect = '0;
-  bit [4:0] status_known = '1;
-  longint status_changed[5];
+  bit [STATUS_ENTRIES-1:0] status_expect = '0;
+  bit [STATUS_ENTRIES-1:0] status_known = '1;
+  longint status_changed[STATUS_ENTRIES];
   longint drain_end_cycle = 0;
+
+  // A clear while a written round with a saturated block waits for the sequencer leaves the flags
+  // open, since its blocks may be computed on either side of it.
+  bit sat_uncertain = 0;
+  bit chain_uncertain = 0;
+  longint uncertain_cycle = 0;
 
   // AXI transactions
   logic [11:0] accepted_addr = '0;
@@ -351,6 +387,10 @@ module ccf_tb;
     return model.active ? ACTIVE_BANK : 0;
   endfunction
 
+  function automatic int status_bit(int field);
+    return field < 6 ? field : field + 2;
+  endfunction
+
   function automatic void status_set(int field, bit value, bit known = 1);
     if (status_expect[field] != value || status_known[field] != known) begin
       status_expect[field] = value;
@@ -371,8 +411,10 @@ module ccf_tb;
     logic [191:0] word;
     if (addr[11:2] == REG_TAP_ADDR[11:2] && strb[0])
       mirror_tap_addr = data[5:0];
-    if (addr[11:2] == REG_CONTROL[11:2] && strb[0] && data[1])
+    if (addr[11:2] == REG_CONTROL[11:2] && strb[0] && data[1]) begin
       status_set(2, 0);
+      clear_saturation();
+    end
     if (addr[11:2] == REG_CONTROL[11:2] && strb[0] && data[0]) begin
       model.request_swap();
       status_set(0, 1);
@@ -407,6 +449,32 @@ module ccf_tb;
     end
   endfunction
 
+  function automatic void clear_saturation();
+    if (model.computing_saturates()) begin
+      sat_uncertain = 1;
+      chain_uncertain = 1;
+      uncertain_cycle = cycle;
+    end else begin
+      sat_uncertain = 0;
+      chain_uncertain = 0;
+    end
+    model.clear_saturation();
+  endfunction
+
+  // follow SATURATED and SAT_CHAIN as the sequencer computes the written rounds
+  function automatic void follow_saturation();
+    bit open;
+    while (model.computing.size() > 0 && cycle >= model.computing[0].done_cycle) begin
+      if (sat_uncertain && model.computing[0].saturated != 0 && model.computing[0].complete_cycle > uncertain_cycle)
+        sat_uncertain = 0;
+      model.compute_round();
+    end
+    open = model.computing_saturates() && (!model.saturated || sat_uncertain);
+    status_set(5, model.saturated, !open && !sat_uncertain);
+    for (int b = 0; b < 4; b++)
+      status_set(6 + b, model.sat_chain[b], !open && !chain_uncertain);
+  endfunction
+
   function automatic void clear_mirror();
     mirror_tap_addr = '0;
     for (int t = 0; t < 8; t++) begin
@@ -417,7 +485,7 @@ module ccf_tb;
 
   initial begin
     clear_mirror();
-    for (int f = 0; f < 5; f++)
+    for (int f = 0; f < STATUS_ENTRIES; f++)
       status_changed[f] = 0;
     for (int b = 0; b < 2; b++)
       for (int c = 0; c < CHAINS; c++)
@@ -465,13 +533,13 @@ module ccf_tb;
     expect_data = 0;
     mask = 32'hffffffff;
     case (read_addr[11:2])
-      REG_ID[11:2]: expect_data = {16'h0ccf, 8'd1, 8'(model.taps)};
+      REG_ID[11:2]: expect_data = {16'h0ccf, 8'd2, 8'(model.taps)};
       REG_STATUS[11:2]: begin
-        for (int f = 0; f < 5; f++)
+        for (int f = 0; f < STATUS_ENTRIES; f++)
           if (!status_known[f] || status_changed[f] >= read_cycle - STATUS_WINDOW)
-            mask[f] = 0;
+            mask[status_bit(f)] = 0;
           else
-            expect_data[f] = status_expect[f];
+            expect_data[status_bit(f)] = status_expect[f];
       end
       REG_TAP_ADDR[11:2]: expect_data = {26'd0, mirror_tap_addr};
       default:
@@ -857,6 +925,11 @@ module ccf_tb;
     end
     if (core_rst_n || cfg_rst_n)
       both_applied = 0;
+    if (core_low_edges == CORE_LOGIC_EDGE) begin
+      sat_uncertain = 0;
+      chain_uncertain = 0;
+    end
+    follow_saturation();
   end
 
   // -------------------------------------------------------------------------
@@ -941,6 +1014,7 @@ module ccf_tb;
   int slot_rounds = 2;
   int gain_mode = 0;
   int gen_gain[16];
+  bit quiet_data = 0;
 
   localparam int GAIN_ZERO = 0;
   localparam int GAIN_ALTERNATE = 1;
@@ -961,6 +1035,8 @@ module ccf_tb;
       endcase
     end
     item.data = {half_scale(), half_scale(), half_scale(), half_scale()};
+    if (quiet_data)
+      item.data = '0;
     item.chain = gen_chain;
     item.gain = gen_row == 0 ? gen_gain[gen_chain] : random_range(3, 0);
     item.slot_start = gen_row == 0 && gen_chain == 0 && gen_round % slot_rounds == 0;
@@ -1352,7 +1428,7 @@ module ccf_tb;
       note("write offered in the first cfg_clk cycle after power-on reset taken and answered");
     end
     read_reg(REG_ID, data);
-    if (data[31:16] !== 16'h0ccf || data[15:8] !== 8'd1 || data[7:0] < 3 || data[7:0] > 8)
+    if (data[31:16] !== 16'h0ccf || data[15:8] !== 8'd2 || data[7:0] < 3 || data[7:0] > 8)
       fail($sformatf("ID reads %08h", data));
     model.taps = data[7:0];
     note($sformatf("ID %08h, TAPS %0d", data, model.taps));
@@ -2578,6 +2654,581 @@ module ccf_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Saturation status
+
+  // Tap 0 at -2.0 and tap 1 at 1/1024 on every chain, so a sample filters to -2048 x[n] + x[n-1]
+  localparam logic [191:0] SAT_TAPS = 192'h1000800;
+
+  typedef struct {
+    int          round;
+    int          row;
+    int          chain;
+    logic [63:0] data;
+  } sat_mark_t;
+
+  sat_mark_t sat_marks[$];
+  logic [31:0] sat_expect[$];
+  bit sat_clear_after[$];
+  string sat_what[$];
+  int sat_checked = 0;
+
+  function automatic logic [31:0] sat_bits(int chain);
+    return SATURATED | {20'd0, 4'(chain), 8'd0};
+  endfunction
+
+  function automatic logic [31:0] model_sat_bits();
+    return model.saturated ? sat_bits(model.sat_chain) : 0;
+  endfunction
+
+  // data whose later sample (lane 1) filters to -2048 a + b in I or Q, the earlier one to -2048 b
+  function automatic logic [63:0] lane1_data(bit imag, int a, int b);
+    logic [63:0] data;
+    data = '0;
+    data[(imag ? 16 : 0) +: 16] = 16'(b);
+    data[(imag ? 48 : 32) +: 16] = 16'(a);
+    return data;
+  endfunction
+
+  // data whose earlier sample (lane 0) filters to -2048 a, the chain's previous sample being 0
+  function automatic logic [63:0] lane0_data(bit imag, int a);
+    logic [63:0] data;
+    data = '0;
+    data[(imag ? 16 : 0) +: 16] = 16'(a);
+    return data;
+  endfunction
+
+  // declare the next round of a sequence, then mark its beats
+  function automatic void sat_round(string what, logic [31:0] expect_bits, bit clear_after);
+    sat_what.push_back(what);
+    sat_expect.push_back(expect_bits);
+    sat_clear_after.push_back(clear_after);
+  endfunction
+
+  function automatic void sat_mark(int row, int chain, logic [63:0] data);
+    sat_mark_t mark;
+    mark.round = sat_expect.size() - 1;
+    mark.row = row;
+    mark.chain = chain;
+    mark.data = data;
+    sat_marks.push_back(mark);
+  endfunction
+
+  // push one whole round of quiet beats with the marks of round index, or hold back its last beat
+  function automatic input_beat_t push_marked_round(int index, bit hold_last = 0);
+    input_beat_t item;
+    if (gen_row != 0 || gen_chain != 0)
+      fail("marked round not at a round boundary");
+    for (int i = 0; i < ROUND_BEATS; i++) begin
+      item = next_beat();
+      foreach (sat_marks[m])
+        if (sat_marks[m].round == index && sat_marks[m].row == i / CHAINS && sat_marks[m].chain == i % CHAINS)
+          item.data = sat_marks[m].data;
+      if (i < ROUND_BEATS - 1 || !hold_last)
+        push_beat(item);
+    end
+    return item;
+  endfunction
+
+  task automatic wait_rounds(int count);
+    longint start = cycle;
+    while (model.rounds_complete < count && cycle - start < WAIT_LIMIT)
+      @(posedge core_clk);
+    #(drive_delay);
+    if (model.rounds_complete < count)
+      fail($sformatf("round %0d not written", count));
+  endtask
+
+  // wait until the sequencer must have computed every written round and STATUS has followed
+  task automatic wait_computed();
+    longint start = cycle;
+    while (model.computing.size() > 0 && cycle - start < WAIT_LIMIT)
+      @(posedge core_clk);
+    wait_cycles(STATUS_WINDOW + 2);
+  endtask
+
+  task automatic expect_saturation(logic [31:0] value, string what, logic [31:0] more = 0,
+                                   logic [31:0] more_mask = 0);
+    logic [31:0] data;
+    read_reg(REG_STATUS, data);
+    sat_checked++;
+    if ((data & (SAT_FIELDS | more_mask)) !== (value | (more & more_mask)))
+      fail($sformatf("%s: STATUS reads %08h, expected SATURATED and SAT_CHAIN %03h", what, data, value));
+    else
+      note($sformatf("%s: STATUS %08h", what, data));
+  endtask
+
+  task automatic clear_flags();
+    write_reg(REG_CONTROL, 32'h2);
+  endtask
+
+  // load the saturation taps for gain 0 of every chain, swap them in and start a quiet stream
+  task automatic sat_setup();
+    quiet_data = 1;
+    gain_mode = GAIN_ZERO;
+    for (int c = 0; c < CHAINS; c++)
+      load_word(c, 0, SAT_TAPS);
+    request_swap();
+    rate_num = 7;
+    rate_den = 10;
+    source_mode = SOURCE_RATE;
+    note("saturation taps on every chain, quiet stream at 7 beats in 10 cycles");
+  endtask
+
+  // Stream the declared rounds back to back and check STATUS once each has been computed
+  // The next round is written about 730 cycles after the previous one, and its check and clear
+  // must come before that.
+  task automatic run_sat_rounds();
+    int base;
+    base = model.rounds_complete;
+    for (int k = 0; k < sat_expect.size(); k++)
+      void'(push_marked_round(k));
+    for (int k = 0; k < sat_expect.size(); k++) begin
+      wait_rounds(base + k + 1);
+      wait_computed();
+      if (model_sat_bits() !== sat_expect[k])
+        fail($sformatf("%s: reference predicts %03h, the test expects %03h", sat_what[k], model_sat_bits(),
+                       sat_expect[k]));
+      expect_saturation(sat_expect[k], sat_what[k]);
+      if (sat_clear_after[k]) begin
+        clear_flags();
+        if (model.rounds_complete != base + k + 1)
+          fail($sformatf("%s: clear came after the next round was written", sat_what[k]));
+      end
+    end
+    wait_source_empty();
+    wait_computed();
+    sat_marks.delete();
+    sat_expect.delete();
+    sat_clear_after.delete();
+    sat_what.delete();
+  endtask
+
+  // every chain in both signs, both lanes, I and Q, and the limits of the rounded range
+  task automatic run_sat_chains();
+    int chain;
+    int row;
+    bit positive;
+    int a;
+    sat_setup();
+    sat_round("quiet round", 0, 0);
+    for (int k = 0; k < 2 * CHAINS; k++) begin
+      chain = k % CHAINS;
+      positive = k < CHAINS;
+      row = (5 * k + 3) % ROWS;
+      a = positive ? -16384 - 997 * chain : 16385 + 997 * chain;
+      sat_round($sformatf("chain %0d %s, lane %0d %s, row %0d", chain, positive ? "above 32767" : "below -32768",
+                          k % 2, (k / 2) % 2 ? "Q" : "I", row), sat_bits(chain), 1);
+      if (k % 2)
+        sat_mark(row, chain, lane1_data((k / 2) % 2, a, 0));
+      else
+        sat_mark(row, chain, lane0_data((k / 2) % 2, a));
+    end
+
+    // the limits, each in a round of its own
+    sat_round("-32768 exactly and 32767.499 are in range", 0, 1);
+    sat_mark(4, 3, lane0_data(0, 16384));
+    sat_mark(9, 5, lane1_data(0, -16384, -513));
+    sat_round("32767.5 rounds to 32768", sat_bits(8), 1);
+    sat_mark(17, 8, lane1_data(0, -16384, -512));
+    sat_round("32768 exactly in Q", sat_bits(13), 1);
+    sat_mark(30, 13, lane1_data(1, -16384, 0));
+    sat_round("-32768.5 rounds to -32768", 0, 1);
+    sat_mark(11, 2, lane1_data(0, 16384, -512));
+    sat_round("-32768.25 in Q rounds to -32768", 0, 1);
+    sat_mark(20, 6, lane1_data(1, 16384, -256));
+    sat_round("-32768.501 rounds to -32769", sat_bits(10), 1);
+    sat_mark(25, 10, lane1_data(0, 16384, -513));
+    run_sat_rounds();
+    note($sformatf("%0d saturation checks on every chain and at the limits", sat_checked));
+  endtask
+
+  // the first block in computing order is kept, not the first in stream order
+  task automatic run_sat_first();
+    sat_setup();
+    sat_round("quiet round", 0, 0);
+    sat_round("chain 7 at row 2 and chain 3 at row 20", sat_bits(3), 0);
+    sat_mark(2, 7, lane1_data(0, -20000, 0));
+    sat_mark(20, 3, lane1_data(1, 20000, 0));
+    sat_round("chains 0 and 1 in the next round", sat_bits(3), 0);
+    sat_mark(0, 0, lane0_data(0, -30000));
+    sat_mark(5, 1, lane0_data(1, 30000));
+    sat_round("chain 2 in a third round", sat_bits(3), 1);
+    sat_mark(31, 2, lane1_data(0, 17000, 0));
+    sat_round("chains 15 at row 0 and 14 at row 31", sat_bits(14), 0);
+    sat_mark(0, 15, lane0_data(0, -17000));
+    sat_mark(31, 14, lane0_data(1, 17000));
+    sat_round("every chain in the next round", sat_bits(14), 1);
+    for (int c = 0; c < CHAINS; c++)
+      sat_mark(31 - c, c, lane1_data(c % 2, c % 3 ? 18000 : -18000, 0));
+    sat_round("chain 12 at row 31", sat_bits(12), 0);
+    sat_mark(31, 12, lane1_data(0, -25000, 0));
+    sat_round("chain 0 at row 0 of the next round", sat_bits(12), 1);
+    sat_mark(0, 0, lane1_data(0, 25000, 0));
+    sat_round("every chain at row 0", sat_bits(0), 1);
+    for (int c = 0; c < CHAINS; c++)
+      sat_mark(0, 15 - c, lane0_data(0, 20000));
+    run_sat_rounds();
+    note($sformatf("%0d checks of the first chain", sat_checked));
+  endtask
+
+  // push one marked round and wait until it has been computed
+  task automatic push_checked_round(int index);
+    void'(push_marked_round(index));
+    wait_source_empty();
+    wait_computed();
+  endtask
+
+  // CLEAR_ERROR clears both fields with ORDER_ERROR, and a later block sets them again
+  task automatic run_sat_clear();
+    input_beat_t item;
+    sat_setup();
+    sat_round("chain 5", sat_bits(5), 0);
+    sat_mark(7, 5, lane1_data(0, -20000, 0));
+    sat_round("chain 11 after the clear", sat_bits(11), 0);
+    sat_mark(3, 11, lane0_data(1, 21000));
+    sat_round("chain 0 after the clear", sat_bits(0), 0);
+    sat_mark(31, 0, lane1_data(1, 22000, 0));
+    sat_round("chain 9, then an order error", sat_bits(9), 0);
+    sat_mark(12, 9, lane0_data(0, -23000));
+    sat_round("chain 2 after the clear of both", sat_bits(2), 0);
+    sat_mark(1, 2, lane1_data(0, 24000, 0));
+
+    push_checked_round(0);
+    expect_saturation(sat_bits(5), "chain 5");
+    clear_flags();
+    wait_cycles(STATUS_WINDOW);
+    expect_saturation(0, "CLEAR_ERROR");
+    push_checked_round(1);
+    expect_saturation(sat_bits(11), "chain 11");
+    write_reg(REG_CONTROL, 32'h2, OKAY, 4'b1110);
+    wait_cycles(STATUS_WINDOW);
+    expect_saturation(sat_bits(11), "CLEAR_ERROR with the strobe of byte 0 low");
+    write_reg(REG_CONTROL, 32'h0);
+    write_reg(REG_CONTROL, 32'hfffffffc);
+    wait_cycles(STATUS_WINDOW);
+    expect_saturation(sat_bits(11), "CONTROL written without CLEAR_ERROR");
+    clear_flags();
+    wait_cycles(STATUS_WINDOW);
+    expect_saturation(0, "CLEAR_ERROR");
+
+    push_checked_round(2);
+    expect_saturation(sat_bits(0), "chain 0 after the clear, SATURATED set with SAT_CHAIN 0");
+    clear_flags();
+    wait_cycles(STATUS_WINDOW);
+    expect_saturation(0, "CLEAR_ERROR again");
+
+    // one clear for both flags
+    push_checked_round(3);
+    item = next_beat();
+    item.chain = (item.chain + 4) % CHAINS;
+    push_beat(item);
+    wait_order_errors(1);
+    wait_source_empty();
+    wait_drained();
+    wait_cycles(STATUS_WINDOW);
+    expect_saturation(sat_bits(9), "chain 9 and an order error", ORDER_ERROR_BIT, ORDER_ERROR_BIT);
+    clear_flags();
+    wait_cycles(STATUS_WINDOW);
+    expect_saturation(0, "one CLEAR_ERROR for both", 0, ORDER_ERROR_BIT);
+
+    // resynchronize and set them again
+    gen_next_slot();
+    push_checked_round(4);
+    expect_saturation(sat_bits(2), "chain 2 in the new stream", 0, ORDER_ERROR_BIT);
+    sat_marks.delete();
+    sat_expect.delete();
+    sat_clear_after.delete();
+    sat_what.delete();
+  endtask
+
+  // Each sample races one access against one event. The access is a STATUS read or a CLEAR_ERROR
+  // write started at a cfg_clk edge, and the event is either the last beat of a round whose chain 0
+  // block saturates at row 0, or a beat of the wrong chain. The offset is the access's first cycle
+  // less the cycle that takes the beat. The result is the flag in the read, or the flag left by the
+  // clear once the block has been computed.
+  task automatic race_sample(bit saturation, bit clear, int offset, output bit result);
+    input_beat_t item;
+    logic [31:0] data;
+    longint issue;
+    longint taken;
+    int lead;
+    int edges;
+    logic [31:0] flag;
+
+    flag = saturation ? SATURATED : ORDER_ERROR_BIT;
+
+    // bring the stream to the beat, with both flags clear and the sequencer idle
+    if (saturation) begin
+      sat_round("race", 0, 0);
+      sat_mark(0, 0, lane1_data(0, -20000, 0));
+      item = push_marked_round(sat_expect.size() - 1, 1);
+    end else begin
+      gen_next_slot();
+      push_beats(2 * CHAINS);
+      item = next_beat();
+      item.chain = (item.chain + 7) % CHAINS;
+    end
+    wait_computed();
+    clear_flags();
+    wait_source_empty();
+    wait_drained();
+    wait_cycles(STATUS_WINDOW);
+    if (model.released.size() != 0 || model.computing.size() != 0 || model.saturated || status_expect[2])
+      fail("race sample not started from a quiet stream");
+
+    // offer the beat and start the access at the chosen distance
+    cfg_edge();
+    if (offset < 0) begin
+      fork
+        begin
+          if (clear)
+            clear_flags();
+          else
+            read_reg(REG_STATUS, data);
+        end
+        begin
+          #(drive_delay);
+          issue = cycle;
+          lead = -offset - 1;
+          if (lead > 0)
+            wait_cycles(lead);
+          present_now(item);
+        end
+      join
+    end else begin
+      lead = offset % 2 == 0 ? 1 : 0;
+      edges = (offset + 1 + lead) / 2;
+      if (lead > 0)
+        wait_cycles(lead);
+      else
+        #(drive_delay);
+      present_now(item);
+      repeat (edges)
+        cfg_edge();
+      fork
+        begin
+          if (clear)
+            clear_flags();
+          else
+            read_reg(REG_STATUS, data);
+        end
+        begin
+          #(drive_delay);
+          issue = cycle;
+        end
+      join
+    end
+    wait_presented_taken();
+    taken = saturation ? model.round_cycle : error_cycle;
+    if (issue - taken != offset)
+      fail($sformatf("race sample at offset %0d ran at %0d", offset, issue - taken));
+
+    // The mirror takes a clear at the cycle of its response, and an error taken one cycle earlier
+    // also wins, so leave ORDER_ERROR open to this sample's own judgement there.
+    if (!saturation && clear && taken == bvalid_first_cycle - 1)
+      status_set(2, 1, 0);
+
+    // read the flag that the clear left, once the block has been computed
+    if (clear) begin
+      wait_computed();
+      wait_cycles(2 * STATUS_WINDOW);
+      read_reg(REG_STATUS, data);
+    end
+    result = (data & flag) != 0;
+    if (saturation && result && data[11:8] !== 4'd0)
+      fail($sformatf("race shows SAT_CHAIN %0d, expected 0", data[11:8]));
+    note($sformatf("%s %s at offset %0d: %s, beat taken at %0d, response first offered at %0d",
+                   saturation ? "saturation" : "order error", clear ? "clear" : "read", offset,
+                   clear ? (result ? "kept" : "cleared") : (result ? "seen" : "not seen"), taken,
+                   clear ? bvalid_first_cycle : -1));
+  endtask
+
+  // find the offset at which the result changes, by bisection between two offsets of opposite results
+  task automatic race_boundary(bit saturation, bit clear, int low, int high, output int boundary);
+    bit low_result;
+    bit high_result;
+    bit result;
+    int middle;
+    string what;
+    what = $sformatf("%s %s", saturation ? "saturation" : "order error", clear ? "clear" : "read");
+    race_sample(saturation, clear, low, low_result);
+    race_sample(saturation, clear, high, high_result);
+    if (low_result != clear || high_result != !clear) begin
+      fail($sformatf("%s: results %0d at offset %0d and %0d at %0d do not bracket a change", what, low_result, low,
+                     high_result, high));
+      boundary = 0;
+      return;
+    end
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      race_sample(saturation, clear, middle, result);
+      if (result == low_result)
+        low = middle;
+      else
+        high = middle;
+    end
+    boundary = clear ? low : high;
+    note($sformatf("%s: %s at offset %0d and %s at %0d", what, clear ? "kept" : "seen", boundary,
+                   clear ? "cleared" : "not seen", clear ? boundary + 1 : boundary - 1));
+  endtask
+
+  // A saturation in the cycle of the clear must win, as an order error does. Both flags are read
+  // through the same path, so the offsets from the first read that sees an event to the last clear
+  // that keeps it must be equal for the two.
+  task automatic run_sat_clear_race();
+    int sat_read;
+    int sat_clear;
+    int error_read;
+    int error_clear;
+    sat_setup();
+    sat_round("quiet round", 0, 0);
+    void'(push_marked_round(0));
+    wait_source_empty();
+    race_boundary(1, 0, -4, 48, sat_read);
+    race_boundary(1, 1, -4, 48, sat_clear);
+    race_boundary(0, 0, -16, 16, error_read);
+    race_boundary(0, 1, -16, 16, error_clear);
+    note($sformatf("first read that sees the event less the last clear that keeps it: saturation %0d, order error %0d cycles",
+                   sat_read - sat_clear, error_read - error_clear));
+    if (sat_read - sat_clear != error_read - error_clear)
+      fail($sformatf("a clear keeps a saturation up to %0d cycles before the first read that sees it, an order error up to %0d",
+                     sat_read - sat_clear, error_read - error_clear));
+    else
+      note("saturation in the cycle of the clear kept, as an order error is");
+  endtask
+
+  // blocks computed after an order error count, and a round cut by it does not
+  task automatic run_sat_order_error();
+    input_beat_t item;
+    int cut_beats[3] = '{3, 1, 0};
+    sat_setup();
+    for (int step = 0; step < 3; step++) begin
+      sat_round("quiet round", 0, 0);
+      sat_round("quiet round", 0, 0);
+      case (step)
+        0: begin
+          sat_round("chains 9 and 4, then an order error", sat_bits(4), 0);
+          sat_mark(31, 9, lane1_data(0, -21000, 0));
+          sat_mark(10, 4, lane0_data(1, 21000));
+          sat_round("chain 1 in the cut round", 0, 0);
+          sat_mark(0, 1, lane0_data(0, 30000));
+        end
+        1: begin
+          sat_round("chain 15, then an order error", sat_bits(15), 0);
+          sat_mark(31, 15, lane1_data(1, 26000, 0));
+          sat_round("chain 0 in the cut round", 0, 0);
+          sat_mark(0, 0, lane1_data(0, -26000, 0));
+        end
+        default: begin
+          sat_round("chain 6, then an order error with the output held", sat_bits(6), 0);
+          sat_mark(5, 6, lane0_data(0, -19000));
+          sat_round("cut round", 0, 0);
+        end
+      endcase
+
+      // three whole rounds, then the first beats of the next and a beat of the wrong chain
+      for (int r = 0; r < 3; r++)
+        void'(push_marked_round(4 * step + r));
+      for (int i = 0; i < cut_beats[step]; i++) begin
+        item = next_beat();
+        foreach (sat_marks[m])
+          if (sat_marks[m].round == 4 * step + 3 && sat_marks[m].row == 0 && sat_marks[m].chain == i)
+            item.data = sat_marks[m].data;
+        push_beat(item);
+      end
+      item = next_beat();
+      item.chain = (item.chain + 5) % CHAINS;
+      push_beat(item, 0, step == 2);
+      wait_order_errors(step + 1);
+      note($sformatf("%s: order error at beat %0d of the next round", sat_what[4 * step + 2], cut_beats[step]));
+      wait_source_empty();
+      wait_drained();
+      wait_computed();
+      expect_saturation(sat_expect[4 * step + 2], sat_what[4 * step + 2], ORDER_ERROR_BIT, ORDER_ERROR_BIT);
+      clear_flags();
+      wait_cycles(STATUS_WINDOW);
+      gen_next_slot();
+    end
+    note($sformatf("%0d order errors met a held output beat", case4_hits));
+    sat_marks.delete();
+    sat_expect.delete();
+    sat_clear_after.delete();
+    sat_what.delete();
+  endtask
+
+  // a core reset clears both fields, also with blocks still to compute, and a cfg reset keeps them
+  task automatic run_sat_reset();
+    input_beat_t item;
+    sat_setup();
+    sat_round("quiet round", 0, 0);
+    sat_round("chain 12", sat_bits(12), 0);
+    sat_mark(6, 12, lane1_data(0, -17000, 0));
+    sat_round("chains 0 and 3, core reset as the round is written", 0, 0);
+    sat_mark(0, 0, lane1_data(0, 27000, 0));
+    sat_mark(8, 3, lane0_data(0, 27000));
+    sat_round("chains 1 and 9, core reset in mid round", 0, 0);
+    sat_mark(2, 1, lane1_data(1, -27000, 0));
+    sat_mark(2, 9, lane1_data(1, 27000, 0));
+    sat_round("chain 7", sat_bits(7), 0);
+    sat_mark(19, 7, lane0_data(1, -28000));
+
+    void'(push_marked_round(0));
+    push_checked_round(1);
+    expect_saturation(sat_bits(12), "chain 12");
+    pulse_reset(0, 1);
+    wait_cycles(STATUS_WINDOW);
+    expect_saturation(sat_bits(12), "cfg reset alone");
+    pulse_reset(1, 0);
+    expect_saturation(0, "first read after a core reset");
+
+    // core reset in the cycles after the last beat of the round
+    stop_source();
+    source_queue.delete();
+    gen_next_slot();
+    source_mode = SOURCE_RATE;
+    void'(push_marked_round(0));
+    item = push_marked_round(2, 1);
+    wait_source_empty();
+    present_now(item);
+    wait_presented_taken();
+    pulse_reset(1, 0);
+    wait_cycles(COMPUTE_CYCLES);
+    expect_saturation(0, "core reset in the cycles after the round was written");
+
+    // core reset once the chain 1 block has set the flags and the chain 9 block is still to come
+    stop_source();
+    source_queue.delete();
+    gen_next_slot();
+    source_mode = SOURCE_RATE;
+    void'(push_marked_round(0));
+    void'(push_marked_round(3));
+    wait_rounds(model.rounds_complete + 2);
+    wait_cycles(100);
+    expect_saturation(sat_bits(1), "chain 1 set before the reset");
+    pulse_reset(1, 0);
+    wait_cycles(COMPUTE_CYCLES);
+    expect_saturation(0, "core reset with the chain 9 block still to compute");
+
+    // both resets
+    stop_source();
+    source_queue.delete();
+    gen_next_slot();
+    source_mode = SOURCE_RATE;
+    void'(push_marked_round(0));
+    push_checked_round(4);
+    expect_saturation(sat_bits(7), "chain 7");
+    stop_source();
+    source_queue.delete();
+    pulse_reset(1, 1);
+    wait_cycles(STATUS_WINDOW);
+    expect_saturation(0, "both resets");
+    sat_marks.delete();
+    sat_expect.delete();
+    sat_clear_after.delete();
+    sat_what.delete();
+  endtask
+
+  // -------------------------------------------------------------------------
   // Handshake log
 
   // With +axi_log, every AXI handshake after the power-on reset has acted is printed with its
@@ -2605,13 +3256,179 @@ module ccf_tb;
   end
 
   // -------------------------------------------------------------------------
-  // Sequence
+  // Parts of a run
 
-  initial begin
-    #1;
+  // Put the testbench back in its power-on state
+  // The reset tracking of the monitor and the port history are kept, because both resets are held
+  // across this, and the cycle count restarts so that the part runs as the test does alone.
+  function automatic void restart_testbench();
+    cycle = 0;
+    log_edge = 0;
+    core_release_cycle = -1000;
+    cfg_release_cycle = -1000;
+    cfg_reset_count = 0;
+    random_state = RANDOM_START ^ (64'(seed) * SEED_SCALE);
+    part_kinds.delete();
+    errors_printed = 0;
+    part_first_error = errors;
+    model = new(8);
+
+    // drive the inputs as at power-on
+    in_valid = 0;
+    in_data = '0;
+    in_chain = '0;
+    in_gain = '0;
+    in_slot_start = 0;
+    out_ready = 1;
+    s_axi_awvalid = 0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_bready = 1;
+    s_axi_arvalid = 0;
+    s_axi_araddr = '0;
+    s_axi_rready = 1;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    last_cfg_edge = -1.0;
+
+    // clear the register mirror
+    clear_mirror();
+    for (int b = 0; b < 2; b++)
+      for (int c = 0; c < CHAINS; c++)
+        for (int g = 0; g < 4; g++)
+          bank_known[b][c][g] = 0;
+    status_expect = '0;
+    status_known = '1;
+    for (int f = 0; f < STATUS_ENTRIES; f++)
+      status_changed[f] = 0;
+    drain_end_cycle = 0;
+    sat_uncertain = 0;
+    chain_uncertain = 0;
+    uncertain_cycle = 0;
+
+    // forget the AXI transactions
+    accepted_addr = '0;
+    accepted_data = '0;
+    accepted_strb = '0;
+    accepted_resp = OKAY;
+    read_addr = '0;
+    read_cycle = 0;
+    write_outstanding = 0;
+    read_outstanding = 0;
+    core_reset_in_flight = 0;
+    accepted_core_edges = 0;
+    writes_accepted = 0;
+    writes_answered = 0;
+    reads_checked = 0;
+    bvalid_first_cycle = 0;
+
+    // clear the output stream state and the measures
+    offer_open = 0;
+    first_offer = 0;
+    missing_reported = 0;
+    missing_limit = 600;
+    progress_cycle = 0;
+    owed_before_error = 0;
+    accepted_cycle = 0;
+    out_ready_low_cycle = -1000;
+    burst_cycle = -100000;
+    drained_cycle = -1000;
+    exact_checked = 0;
+    beats_taken = 0;
+    outputs_seen = 0;
+    first_slot_cycle = -1;
+    last_slot_cycle = -1;
+    stall_cycles = 0;
+    measure = 0;
+    latency_min = 0;
+    latency_max = 0;
+    delay_min = 0;
+    delay_max = 0;
+    measured = 0;
+    check_skid = 0;
+    order_errors_seen = 0;
+    case4_hits = 0;
+    error_cycle = -100;
+    swap_beats.delete();
+    slot_count = 0;
+    chain_measure = 0;
+    chain_beats = '{default: '{default: 0}};
+    chain_first = '{default: '{default: 0}};
+    chain_last = '{default: '{default: 0}};
+    chain_min = '{default: '{default: 0}};
+    chain_max = '{default: '{default: 0}};
+    chain_samples_first = '{default: '{default: 0}};
+    chain_samples_last = '{default: '{default: 0}};
+    chain_samples_min = '{default: '{default: 0}};
+    chain_samples_max = '{default: '{default: 0}};
+    out_ready_low_cycles = 0;
+    out_held_cycles = 0;
+    file_compare = 0;
+    file_out_count = 0;
+    file_out_next = 0;
+
+    // empty the source and restart the generator
+    source_queue.delete();
+    holding = 0;
+    source_mode = SOURCE_OFF;
+    rate_num = 7;
+    rate_den = 10;
+    rate_credit = 0;
+    random_pct = 70;
+    predict_errors = 0;
+    out_ready_pct = 100;
+    out_force_low = 0;
+    gen_round = 0;
+    gen_row = 0;
+    gen_chain = 0;
+    slot_rounds = 2;
+    gain_mode = GAIN_ZERO;
+    for (int c = 0; c < CHAINS; c++)
+      gen_gain[c] = 0;
+    quiet_data = 0;
+    sat_marks.delete();
+    sat_expect.delete();
+    sat_clear_after.delete();
+    sat_what.delete();
+    sat_checked = 0;
+  endfunction
+
+  // Start the next part with both resets, held until the power-on sequence of start_up
+  // The testbench state is replaced half a cycle after an edge and one edge before start_up begins,
+  // as at time 0 of a run, so the part draws the same random numbers in the same cycles.
+  task automatic restart_run(string name);
+    note($sformatf("both resets for the next part, %s", name));
+    @(posedge core_clk);
+    #(drive_delay);
+    assert_resets(1, 1);
+    source_mode = SOURCE_OFF;
+    repeat (JUDGE_EDGES) @(posedge core_clk);
+    #(2 * drive_delay);
+    restart_testbench();
+    test_name = name;
+    @(posedge core_clk);
+    #(2 * drive_delay);
     note($sformatf("core_clk period %0.3f ns, seed %0d", period_ns, seed));
     start_up(test_name == "both_reset");
-    case (test_name)
+  endtask
+
+  // split the list of +also at its commas
+  function automatic void read_also(string list);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if (i > start)
+          also_names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
       "workload": run_workload();
       "saturation": run_saturation();
       "cadence": run_cadence();
@@ -2624,8 +3441,32 @@ module ccf_tb;
       "both_reset": run_both_reset();
       "reset_axi": run_reset_axi();
       "swap_reset": run_swap_reset();
-      default: fail($sformatf("unknown test %s", test_name));
+      "sat_chains": run_sat_chains();
+      "sat_first": run_sat_first();
+      "sat_clear": run_sat_clear();
+      "sat_clear_race": run_sat_clear_race();
+      "sat_order_error": run_sat_order_error();
+      "sat_reset": run_sat_reset();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Sequence
+
+  initial begin
+    string also_list;
+    #1;
+    if ($value$plusargs("also=%s", also_list))
+      read_also(also_list);
+    note($sformatf("core_clk period %0.3f ns, seed %0d", period_ns, seed));
+    start_up(test_name == "both_reset");
+    run_test(test_name);
+    foreach (also_names[i]) begin
+      end_part();
+      restart_run(also_names[i]);
+      run_test(also_names[i]);
+    end
     finish_run();
   end
 

@@ -11,7 +11,7 @@ module regs_tb;
   localparam logic [11:0] REG_TAP_ADDR = 12'h00c;
   localparam logic [11:0] REG_TAP_COMMAND = 12'h010;
   localparam logic [11:0] REG_TAP_STAGE = 12'h020;
-  localparam logic [31:0] ID_VALUE = 32'h0ccf_0108;
+  localparam logic [31:0] ID_VALUE = 32'h0ccf_0208;
   localparam logic [31:0] STAGE_FIELDS = 32'h00ff_ffff;
   localparam logic [31:0] TAP_ADDR_FIELDS = 32'h0000_003f;
   localparam logic [31:0] SWAP_PENDING = 32'h1;

@@ -285,3 +285,105 @@ def test_taps_parameter_limits():
         CcfModel(taps=9)
     with pytest.raises(ValueError):
         CcfModel().write_shadow(0, 0, [(2048, 0)])
+
+
+# Saturation status
+
+SAT_WORD = ccf.pack_word([(-2048, 0), (1, 0)])
+
+
+def saturation_model():
+    model = CcfModel()
+    for c in range(16):
+        model.write_shadow_word(c, 0, SAT_WORD)
+    model.request_swap()
+    return model
+
+
+def later_sample(a, b=0):
+    """Beat whose later sample filters to -2048 a + b in I with SAT_WORD."""
+    return ccf.pack_samples([b, a], [0, 0])
+
+
+def quiet_round(marks=None, slot=True):
+    marks = marks or {}
+    return [InputBeat(marks.get((row, chain), 0), chain, 0, slot and row == 0 and chain == 0)
+            for row in range(32) for chain in range(16)]
+
+
+def feed(model, beats):
+    for item in beats:
+        model.beat(item.data, item.chain, item.gain, item.slot_start)
+
+
+def test_out_of_range_at_the_limits():
+    assert ccf.out_of_range(32767 * 1024 + 512)
+    assert not ccf.out_of_range(32767 * 1024 + 511)
+    assert ccf.out_of_range(32768 * 1024)
+    assert not ccf.out_of_range(-32768 * 1024)
+    assert not ccf.out_of_range(-32768 * 1024 - 512)
+    assert not ccf.out_of_range(-32768 * 1024 - 1)
+    assert ccf.out_of_range(-32768 * 1024 - 513)
+    assert ccf.round_saturate(-32768 * 1024 - 513) == -32768
+
+
+@pytest.mark.parametrize("chain", range(16))
+@pytest.mark.parametrize("a", [-16384, 16385])
+def test_saturated_on_every_chain_and_sign(chain, a):
+    model = saturation_model()
+    feed(model, quiet_round({(9, chain): later_sample(a)}))
+    assert model.saturated and model.sat_chain == chain
+    assert model.status_saturation() == 0x20 | chain << 8
+
+
+def test_sum_rounding_to_the_limit_is_not_saturated():
+    model = saturation_model()
+    feed(model, quiet_round({(3, 4): later_sample(-16384, -513), (5, 6): later_sample(16384, -512)}))
+    assert not model.saturated and model.status_saturation() == 0
+    feed(model, quiet_round({(3, 4): later_sample(-16384, -512)}, slot=False))
+    assert model.saturated and model.sat_chain == 4
+
+
+def test_first_block_in_computing_order():
+    model = saturation_model()
+    feed(model, quiet_round({(2, 7): later_sample(-20000), (20, 3): later_sample(20000)}))
+    assert model.sat_chain == 3
+    feed(model, quiet_round({(0, 0): later_sample(-20000)}, slot=False))
+    assert model.sat_chain == 3
+    assert [chain for chain, saturated in model.blocks if saturated] == [3, 7, 0]
+    assert [chain for chain, _ in model.blocks] == list(range(16)) * 2
+
+
+def test_clear_and_rearm():
+    model = saturation_model()
+    feed(model, quiet_round({(1, 5): later_sample(-20000)}))
+    model.clear_error()
+    assert not model.saturated and model.sat_chain == 0
+    feed(model, quiet_round({(30, 11): later_sample(20000), (31, 12): later_sample(20000)}, slot=False))
+    assert model.saturated and model.sat_chain == 11
+
+
+def test_blocks_after_an_order_error_count_and_a_cut_round_does_not():
+    model = saturation_model()
+    feed(model, quiet_round())
+    feed(model, quiet_round({(31, 15): later_sample(26000)}, slot=False))
+    cut = quiet_round({(0, 1): later_sample(26000)}, slot=False)[:3]
+    feed(model, cut)
+    model.beat(0, 9)
+    assert model.order_error and not model.synced
+    assert model.saturated and model.sat_chain == 15
+    assert len(model.outputs) == 2 * ROUND_BEATS + 3 - LAG_BEATS
+    model.clear_error()
+    assert not model.order_error and not model.saturated
+
+    # the cut round's beats never reach the sequencer
+    feed(model, quiet_round())
+    assert not model.saturated
+
+
+def test_core_reset_clears_saturation():
+    model = saturation_model()
+    feed(model, quiet_round({(4, 2): later_sample(30000)}))
+    assert model.saturated
+    model.core_reset()
+    assert not model.saturated and model.sat_chain == 0 and model.status_saturation() == 0
