@@ -89,8 +89,11 @@ module ccf_output (
   logic [68:0] fifo_entries [FIFO_DEPTH];
   logic [68:0] fifo_head;
   logic        fifo_ready;
+  logic        out_open;
   logic        out_load;
   logic        out_clk;
+  logic [2:0]  pop_next_ready;
+  logic [2:0]  pop_next_held;
 
   // Buffer ports
   logic [3:0]  write_here;
@@ -325,9 +328,16 @@ module ccf_output (
   assign fifo_head = fifo_entries[pop_ptr[1:0]];
 
   // Load the port registers
-  // out_ready reaches only the load enable of the port registers and the pop pointer.
+  // out_ready reaches only the port registers' load select, the pop pointer and the valid flag. It
+  // arrives late in the cycle, so it stays off the output gate's enable, which is clocked well ahead
+  // of the registers: the gate opens whenever the skid buffer holds a word, and out_ready selects
+  // between the new word and the held one at the registers. The next pop pointer is formed for both
+  // values of out_ready ahead of it.
   assign fifo_ready = push_ptr != pop_ptr;
-  assign out_load = fifo_ready & (~out_valid | out_ready);
+  assign out_open = ~out_valid | out_ready;
+  assign out_load = fifo_ready & out_open;
+  assign pop_next_ready = fifo_ready ? pop_ptr + 3'd1 : pop_ptr;
+  assign pop_next_held = (fifo_ready & ~out_valid) ? pop_ptr + 3'd1 : pop_ptr;
 
   // Withdraw the beat when the port closes for a reset, so that no transfer completes at the reset edge
   always_ff @(posedge clk) begin
@@ -342,22 +352,23 @@ module ccf_output (
         out_valid <= 1'b1;
       else if (out_ready)
         out_valid <= 1'b0;
-      if (out_load)
-        pop_ptr <= pop_ptr + 3'd1;
+      pop_ptr <= out_ready ? pop_next_ready : pop_next_held;
     end
   end
 
   ccf_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (fifo_ready),
     .test_enable (scan_en),
     .gclk        (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_data <= fifo_head[63:0];
-    out_chain <= fifo_head[67:64];
-    out_slot_start <= fifo_head[68];
+    if (out_open) begin
+      out_data <= fifo_head[63:0];
+      out_chain <= fifo_head[67:64];
+      out_slot_start <= fifo_head[68];
+    end
   end
 
   // Count the beats owed to the port
