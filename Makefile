@@ -14,6 +14,22 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FUNC = constraints/ccf_func.sdc
 
+# Grades
+# One layout serves the 1.41 GHz and the 1.6 GHz grades. It is built at the
+# 1.6 GHz grade's period, the tighter of the two, and judged at both. GRADE
+# selects the grade of the project scripts: 1g6 (625 ps) or 1g41 (709 ps).
+# The constraints read the period from CCF_CORE_PERIOD_PS.
+LAYOUT_PERIOD_PS = 625
+GRADE ?= 1g6
+GRADE_PERIOD_PS_1g6 = 625
+GRADE_PERIOD_PS_1g41 = 709
+CHECK_PERIOD_PS = $(GRADE_PERIOD_PS_$(GRADE))
+ifeq ($(CHECK_PERIOD_PS),)
+$(error GRADE must be 1g6 or 1g41)
+endif
+export CCF_CORE_PERIOD_PS = $(CHECK_PERIOD_PS)
+LAYOUT_ENV = CCF_CORE_PERIOD_PS=$(LAYOUT_PERIOD_PS)
+
 include tools/flow.mk
 include tools/layout.mk
 
@@ -42,16 +58,16 @@ endef
 
 # Write a stage database as DEF
 define save_def
-	CCF_ODB=$(RESULTS)/$(1).odb CCF_DEF=$(RESULTS)/$(1).def $(LAYOUT_CMD) flow/save_def.tcl
+	$(LAYOUT_ENV) CCF_ODB=$(RESULTS)/$(1).odb CCF_DEF=$(RESULTS)/$(1).def $(LAYOUT_CMD) flow/save_def.tcl
 endef
 
 # Synthesis
 $(STAMPS)/synth.hash: FORCE
-	$(call hash_inputs,$(SYNTH_INPUTS),$(DONT_USE_CELLS) $(SYNTH_LEAK_PRICE))
+	$(call hash_inputs,$(SYNTH_INPUTS),$(DONT_USE_CELLS) $(SYNTH_LEAK_PRICE) $(LAYOUT_PERIOD_PS))
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
 	@mkdir -p $(SYNTH_DIR)
-	$(SYNTH_CMD) $(SYNTH_DIR) $(SDC_FUNC) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(LAYOUT_ENV) $(SYNTH_CMD) $(SYNTH_DIR) $(SDC_FUNC) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	scripts/vt_mix $(SYNTH_DIR)/ccf.v
 	@touch $@
 
@@ -59,10 +75,10 @@ synth: $(STAMPS)/synth.done
 
 # Floorplan, from the synthesized netlist
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.done FORCE
-	$(call hash_inputs,$(FLOORPLAN_INPUTS),$(DONT_USE_CELLS))
+	$(call hash_inputs,$(FLOORPLAN_INPUTS),$(DONT_USE_CELLS) $(LAYOUT_PERIOD_PS))
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash
-	$(ORFS_CMD) do-yosys do-1_synth do-floorplan
+	$(LAYOUT_ENV) $(ORFS_CMD) do-yosys do-1_synth do-floorplan
 	$(call save_def,2_floorplan)
 	@touch $@
 
@@ -73,7 +89,7 @@ $(STAMPS)/place.hash: $(STAMPS)/floorplan.done FORCE
 	$(call hash_inputs,$(PLACE_INPUTS),$(DONT_USE_CELLS))
 
 $(STAMPS)/place.done: $(STAMPS)/place.hash
-	$(ORFS_CMD) do-place
+	$(LAYOUT_ENV) $(ORFS_CMD) do-place
 	$(call save_def,3_place)
 	@touch $@
 
@@ -84,7 +100,7 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.done FORCE
 	$(call hash_inputs,$(CTS_INPUTS),$(DONT_USE_CELLS))
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash
-	$(ORFS_CMD) do-cts
+	$(LAYOUT_ENV) $(ORFS_CMD) do-cts
 	$(call save_def,4_cts)
 	@touch $@
 
@@ -95,7 +111,7 @@ $(STAMPS)/route.hash: $(STAMPS)/cts.done FORCE
 	$(call hash_inputs,$(ROUTE_INPUTS),$(DONT_USE_CELLS))
 
 $(STAMPS)/route.done: $(STAMPS)/route.hash
-	$(ORFS_CMD) do-route
+	$(LAYOUT_ENV) $(ORFS_CMD) do-route
 	$(call save_def,5_route)
 	@touch $@
 
@@ -106,7 +122,7 @@ $(STAMPS)/final.hash: $(STAMPS)/route.done FORCE
 	$(call hash_inputs,$(FINAL_INPUTS),$(DONT_USE_CELLS))
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash
-	$(ORFS_CMD) do-finish do-gds
+	$(LAYOUT_ENV) $(ORFS_CMD) do-finish do-gds
 	@mkdir -p $(BUILD)/final
 	cp $(RESULTS)/6_final.def $(BUILD)/final/ccf.def
 	cp $(RESULTS)/6_final.gds $(BUILD)/final/ccf.gds
@@ -153,7 +169,6 @@ SLOW_LIBS = $(foreach vt,L SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_
     $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 include checks.mk
-include eco/eco.mk
 
 # Stream pin table from the release 1.2 abstract
 .PHONY: stream_pins

@@ -2,8 +2,18 @@
 
 source /opt/signoff/sdc.tcl
 
+# Period
+# One set of constraints serves both grades: the mode's variable
+# CCF_CORE_PERIOD_PS gives the core_clk period, 709 ps at 1.41 GHz and 625 ps
+# at 1.6 GHz. Sign-off sets it from the configuration's mode, and the make
+# files set it for the flow and the project scripts.
+if {![info exists ::env(CCF_CORE_PERIOD_PS)]} {
+    error "ccf_func.sdc: CCF_CORE_PERIOD_PS is not set"
+}
+set core_period $::env(CCF_CORE_PERIOD_PS)
+
 # Clocks
-create_clock -name core_clk -period 709 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # cfg_clk is core_clk gated open in every second cycle, so it rises on the
 # core_clk edges that the divider marks and falls half a core period later.
@@ -111,5 +121,5 @@ set_multicycle_path -hold -start 1 -from [get_cells u_clocks/cfg_close*] -to [ge
 # so their wires are bounded to one core_clk period and hold is not checked.
 set resets [get_ports {core_rst_n cfg_rst_n}]
 set_input_delay {*}$core_ref 0 $resets
-set_max_delay 709 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

@@ -2,6 +2,15 @@
 
 source /opt/signoff/sdc.tcl
 
+# Functional period
+# The mode's variable CCF_CORE_PERIOD_PS gives the functional core_clk period
+# of the grade, 709 ps at 1.41 GHz and 625 ps at 1.6 GHz, which bounds the
+# reset wires below.
+if {![info exists ::env(CCF_CORE_PERIOD_PS)]} {
+    error "ccf_shift.sdc: CCF_CORE_PERIOD_PS is not set"
+}
+set core_period $::env(CCF_CORE_PERIOD_PS)
+
 # Clock
 # test_mode opens the cfg_clk gate, so one clock reaches every scan flop.
 create_clock -name core_clk -period 10000 [get_ports core_clk]
@@ -48,5 +57,5 @@ set_output_delay {*}$core_ref -min 0 [all_outputs]
 # so their wires are bounded to one functional period and hold is not checked.
 set resets [get_ports {core_rst_n cfg_rst_n}]
 set_input_delay {*}$core_ref 0 $resets
-set_max_delay 709 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

@@ -1,30 +1,19 @@
-# Thirlmere-CCF sign-off configuration for level ccf
-include = "signoff/ccf.limits.toml"
+# Thirlmere-CCF sign-off configuration for level ccf, 1.41 GHz grade
+include = ["signoff/ccf.limits.toml", "signoff/ccf_common.toml"]
 design = "design.json"
 patience = 3
 
-[files]
-synth = "build/flow/synth/ccf.v"
-def = "build/flow/final/ccf.def"
-gds = "build/flow/final/ccf.gds"
-
 # Modes
+# The constraints read the core_clk period from CCF_CORE_PERIOD_PS.
 [[mode]]
 name = "func"
 sdc = ["constraints/ccf_func.sdc"]
+vars = { CCF_CORE_PERIOD_PS = "709" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ccf_shift.sdc"]
-
-# Macros
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.v"]
+vars = { CCF_CORE_PERIOD_PS = "709" }
 
 # Power and static drop
 # The requirements assume 3 mW per SRAM macro at full access. With gated
@@ -33,37 +22,6 @@ model = ["tb/models/fakeram7_64x256.v"]
 [power]
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram7_64x256 = 3.0
-
-# Register side bench
-[[extra_bench]]
-top = "regs_tb"
-files = ["tests/regs_tb.sv"]
-plusargs = ["+test=all"]
-
-# Asynchronous resets
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each synchronized by two flops on core_clk"
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# Ports that the register map leaves constant or unread
-[[allow]]
-what = "constant_output"
-names = ["s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rdata[24]", "s_axi_rdata[25]", "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[30]", "s_axi_rdata[31]"]
-reason = "the slave answers only OKAY or SLVERR, and no register drives these read data bits"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
-reason = "registers are word aligned and no register field lies in byte 3"
 
 # Planted faults, one for each project script that stands for a target
 
@@ -244,8 +202,8 @@ built = "build/flow/handoff/ccf.lef"
 
 [[rebuilt]]
 committed = "views/ccf_ss.lib"
-built = "build/flow/handoff/ccf_ss.lib"
+built = "build/flow/handoff/1g41/ccf_ss.lib"
 
 [[rebuilt]]
 committed = "views/ccf_ff.lib"
-built = "build/flow/handoff/ccf_ff.lib"
+built = "build/flow/handoff/1g41/ccf_ff.lib"
