@@ -75,6 +75,15 @@ export PRE_CTS_TCL = $(CCF_ROOT)/flow/cts.tcl
 export POST_CTS_TCL = $(CCF_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# Setup target and reserve of the repairs, in ps
+# Setup is repaired to the 1.6 GHz grade's target of +15 ps. The hold repairs
+# and the power recovery keep the reserve in hand: the target plus the gap
+# measured between the layout tool's setup after global routing and
+# sign-off's on the same layout, where the layout tool read up to 15.8 ps
+# more than sign-off (run record "Release 2.0", section Setup reserve).
+export CCF_SETUP_TARGET_PS ?= 15
+export CCF_SETUP_RESERVE_PS ?= 31
+
 # Timing repair after global routing
 # The global routing hook repairs setup and hold in two passes, so that the
 # hold pass keeps setup slack in hand, which the step's single pass cannot.
@@ -83,6 +92,10 @@ export POST_GLOBAL_ROUTE_TCL = $(CCF_ROOT)/flow/route_repair.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(CCF_ROOT)/flow/route.tcl
+
+# The last hold misses are padded on the routed database, and their nets
+# routed again, ahead of the filler
+export POST_DETAIL_ROUTE_TCL = $(CCF_ROOT)/flow/route_eco.tcl
 
 # Filling
 # The strip's blockages come off before the filler cells, which must close
