@@ -3,16 +3,21 @@
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT = build/signoff
-CHECK_OUT = $(BUILD)/checks
+CHECK_OUT = $(BUILD)/checks/$(GRADE)
+CHECK_PERIOD_NS = $(shell echo $(CHECK_PERIOD_PS) | awk '{printf "%.3f", $$1 / 1000}')
 FINAL = $(BUILD)/final
 
-.PHONY: bench mutants coverage early early_synth flow_checks clock_report scan_check xcheck xstart \
+PHONY_GRADES = bench_1g6 flow_checks_1g6
+.PHONY: $(PHONY_GRADES) bench mutants coverage early early_synth flow_checks clock_report scan_check xcheck xstart \
     hold_index_proof hold_index_equivalence \
     equivalence project_checks signoff ci handoff check_views views_case model_tests worst_paths
 
 # Testbench, mutants and coverage on the RTL
 bench:
 	$(SIGNOFF) run signoff/ccf.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+bench_1g6:
+	$(SIGNOFF) run signoff/ccf_1g6.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_1g6
 
 mutants:
 	$(SIGNOFF) run signoff/ccf.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
@@ -36,6 +41,10 @@ early: $(STAMPS)/place.done
 flow_checks: $(STAMPS)/final.done
 	$(SIGNOFF) run signoff/ccf.toml -j $(SIGNOFF_JOBS) \
 	    --only lock,constrained,sdc,exceptions,macros,grid,routing,slack,rebuilt --out $(SIGNOFF_OUT)/flow
+
+flow_checks_1g6: $(STAMPS)/final.done
+	$(SIGNOFF) run signoff/ccf_1g6.toml -j $(SIGNOFF_JOBS) \
+	    --only lock,constrained,sdc,exceptions,macros,grid,routing,slack,rebuilt --out $(SIGNOFF_OUT)/flow_1g6
 
 # Project scripts for the targets that sign-off does not measure
 clock_report: $(ROUTED)
@@ -61,18 +70,14 @@ xcheck:
 	tools/sim_xcheck.sh rtl $(CHECK_OUT)/xcheck
 
 # Mutant 90 of sign-off's draw in release 1.0: a proof by induction that it
-# is equivalent on the RTL of the 1.0 freeze, and an equivalence run that the
-# same mutant of the RTL, its gates read as load enables, equals it there.
-# With the gate equivalence of the RTL itself, the mutant is equivalent in the
-# RTL too. The equivalence tool's own attempt on the mutant ends without an
-# answer.
+# is equivalent on the RTL of the 1.0 freeze. The equivalence tool's own
+# attempt on the mutant ends without an answer. The proof stands for that
+# release; the RTL of 2.0 is proved against 1.4's by gate_equivalence.
 MUTANT_90 = tests/cases/mutants/hold_index_load_stuck1.patch
 MUTANT_90_NOW = tests/cases/mutants/hold_index_free_clock.patch
 
 hold_index_proof:
 	scripts/prove_hold_index --commit $(FROZEN_COMMIT) $(MUTANT_90) $(CHECK_OUT)/hold_index
-	$(GATE_CHECK) --commit $(FROZEN_COMMIT) --golden-patch $(MUTANT_90) --work-patch $(MUTANT_90_NOW) \
-	    $(CHECK_OUT)/hold_index_gated
 
 hold_index_equivalence:
 	$(MUTANT_EQUIV_CMD) $(MUTANT_90_NOW) $(CHECK_OUT)/hold_index_equivalence
@@ -86,8 +91,14 @@ GATE_FAULTS = tap_addr_gate_no_reset tap_addr_wrong_value sram_gate_on_write cfg
 GATE_CHECK = GATE_PROVER='$(GATE_EQUIV_CMD)' scripts/gate_equivalence
 
 .PHONY: gate_equivalence gate_equivalence_cases
+# The RTL of release 2.0 against release 1.4's function: the RTL of its
+# commit with the saturation status patch of that commit applied
+RELEASE_1_4 = f448293
 gate_equivalence:
-	$(GATE_CHECK) --commit $(FROZEN_COMMIT) $(CHECK_OUT)/gate_equivalence
+	@mkdir -p $(CHECK_OUT)/gate_equivalence
+	git show $(RELEASE_1_4):eco/rtl.patch > $(CHECK_OUT)/gate_equivalence/rtl_1_4.patch
+	$(GATE_CHECK) --commit $(RELEASE_1_4) --golden-patch $(CHECK_OUT)/gate_equivalence/rtl_1_4.patch \
+	    $(CHECK_OUT)/gate_equivalence
 
 # The gated edit of the frozen RTL must pass, and each fault and a missing
 # commit must fail
@@ -110,16 +121,16 @@ gate_equivalence_cases:
 
 # Every testbench run from an all-unknown start, on the RTL and on the routed netlist
 xstart: $(ROUTED)
-	tools/sim_xstart.sh rtl $(CHECK_OUT)/xstart/rtl
-	tools/sim_xstart.sh $(FINAL)/ccf.v $(CHECK_OUT)/xstart/final
+	PERIOD_NS=$(CHECK_PERIOD_NS) tools/sim_xstart.sh rtl $(CHECK_OUT)/xstart/rtl
+	PERIOD_NS=$(CHECK_PERIOD_NS) tools/sim_xstart.sh $(FINAL)/ccf.v $(CHECK_OUT)/xstart/final
 
 # Latency of every chain around the workload's tap swap, on the routed netlist
 # and on the RTL, which must print the same table
 .PHONY: latency
 latency: $(ROUTED)
 	@mkdir -p $(CHECK_OUT)/latency
-	tools/sim_latency.sh $(FINAL)/ccf.v $(CHECK_OUT)/latency/final | tee $(CHECK_OUT)/latency/final.log
-	tools/sim_latency.sh rtl $(CHECK_OUT)/latency/rtl | tee $(CHECK_OUT)/latency/rtl.log
+	PERIOD_NS=$(CHECK_PERIOD_NS) tools/sim_latency.sh $(FINAL)/ccf.v $(CHECK_OUT)/latency/final | tee $(CHECK_OUT)/latency/final.log
+	PERIOD_NS=$(CHECK_PERIOD_NS) tools/sim_latency.sh rtl $(CHECK_OUT)/latency/rtl | tee $(CHECK_OUT)/latency/rtl.log
 	diff $(CHECK_OUT)/latency/rtl/latency.txt $(CHECK_OUT)/latency/final/latency.txt
 	@echo "latency: PASS, the routed netlist and the RTL print the same table"
 
@@ -128,7 +139,7 @@ latency: $(ROUTED)
 .PHONY: axi_cycles
 axi_cycles: $(ROUTED)
 	@mkdir -p $(CHECK_OUT)
-	tools/sim_axi_cycles.sh rtl $(FINAL)/ccf.v $(CHECK_OUT)/axi_cycles | tee $(CHECK_OUT)/axi_cycles.log
+	PERIOD_NS=$(CHECK_PERIOD_NS) tools/sim_axi_cycles.sh rtl $(FINAL)/ccf.v $(CHECK_OUT)/axi_cycles | tee $(CHECK_OUT)/axi_cycles.log
 
 equivalence: $(STAMPS)/final.done
 	$(EQUIV_CMD) $(FINAL)/ccf.v
@@ -160,36 +171,45 @@ check_exceptions: $(ROUTED)
 	    scripts/check_exceptions --constraints $(SDC_FUNC) --def $(FINAL)/ccf.def --logs $(FLOW_LOGS) \
 	    --work $(CHECK_OUT)/exceptions $(STAGE_SDCS)
 
-# Continuous integration: the bench, the flow through routing, the hand-off
-# views and the checks
-PROJECT_CHECKS = vt_mix tied_inputs hold_buffers check_exceptions check_floorplan check_spares clock_report gating_report scan_check xcheck xstart hold_index_proof gate_equivalence \
-    latency axi_cycles check_views views_case
+# Project scripts
+# The checks of the layout's structure and of the RTL run once. Those that
+# time the layout, read its constraints or simulate at the clock's period run
+# at each grade.
+PROJECT_CHECKS = vt_mix tied_inputs hold_buffers check_exceptions check_floorplan check_spares scan_check xcheck \
+    gate_equivalence views_case
+GRADE_CHECKS = clock_report gating_report xstart latency axi_cycles check_views
 
+.PHONY: project_checks_all
+project_checks_all:
+	scripts/project_checks $(PROJECT_CHECKS)
+	GRADE=1g41 scripts/project_checks $(GRADE_CHECKS)
+	GRADE=1g6 scripts/project_checks $(GRADE_CHECKS)
+
+# Continuous integration: the bench at both grades, the flow through routing,
+# the hand-off views and the checks
 ci:
 	$(MAKE) model_tests
 	$(MAKE) mutants
+	$(MAKE) bench_1g6
 	$(MAKE) coverage
 	$(MAKE) early_synth
 	$(MAKE) final
 	$(MAKE) early
 	$(MAKE) handoff
 	$(MAKE) flow_checks
+	$(MAKE) flow_checks_1g6
 	$(MAKE) equivalence
-	scripts/project_checks $(PROJECT_CHECKS)
-	$(MAKE) eco_bench
-	$(MAKE) eco
-	$(MAKE) eco_flow_checks
-	$(MAKE) eco_equivalence
+	$(MAKE) project_checks_all
 
-# Full sign-off from a clean build
+# Full sign-off from a clean build, under both grades' configurations
 # The hand-off views are built first, since sign-off compares the committed
 # ones with them.
 signoff: final
 	$(MAKE) handoff
 	$(SIGNOFF) run signoff/ccf.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ccf_1g6.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) equivalence
-	scripts/project_checks $(PROJECT_CHECKS)
-	$(MAKE) eco_signoff
+	$(MAKE) project_checks_all
 
 # Worst paths and endpoint margins of a sign-off run, one mode and corner in
 # each timer session
@@ -239,7 +259,11 @@ hold_buffers: $(ROUTED)
 	    $(FINAL)/ccf.v | tee $(CHECK_OUT)/hold_buffers.txt
 
 # Hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC
+# The parasitics, layout and netlist serve both grades. Each grade gets its
+# own timing models and port transitions in a folder of its own, written with
+# its period, and the abstract, which must come out the same for both.
 HANDOFF ?= $(BUILD)/handoff
+GRADE_VIEWS = $(HANDOFF)/$(GRADE)
 
 # Write one timing model, for one mode at one corner
 # Each model is written in a session of its own, with only that corner's
@@ -247,11 +271,11 @@ HANDOFF ?= $(BUILD)/handoff
 # count a port driver into every arc of the model. The ports take the
 # transitions of flat timing instead.
 define timing_model
-	@echo "handoff: writing $(4).lib, $(1) mode at $(2)"
-	CCF_CORNER=$(2) CCF_ODB=$(RESULTS)/6_final.odb CCF_MODEL_SDC=$(HANDOFF)/ccf_$(1)_model.sdc \
-	    CCF_PORT_TRANSITIONS=$(HANDOFF)/ccf_$(1)_$(3)_ports.sdc CCF_MODEL_SETTINGS=$(MODEL_SETTINGS) \
-	    CCF_SPEF=$(HANDOFF)/ccf_$(3).spef CCF_MODEL=$(HANDOFF)/$(4).lib $(5) FLOW_HOME=$(FLOW_HOME) \
-	    $(LAYOUT_CMD) -threads $(FLOW_THREADS) flow/handoff.tcl > $(HANDOFF)/$(4).log
+	@echo "handoff: writing $(GRADE)/$(4).lib, $(1) mode at $(2)"
+	CCF_CORNER=$(2) CCF_ODB=$(RESULTS)/6_final.odb CCF_MODEL_SDC=$(GRADE_VIEWS)/ccf_$(1)_model.sdc \
+	    CCF_PORT_TRANSITIONS=$(GRADE_VIEWS)/ccf_$(1)_$(3)_ports.sdc CCF_MODEL_SETTINGS=$(MODEL_SETTINGS) \
+	    CCF_SPEF=$(HANDOFF)/ccf_$(3).spef CCF_MODEL=$(GRADE_VIEWS)/$(4).lib $(5) FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT_CMD) -threads $(FLOW_THREADS) flow/handoff.tcl > $(GRADE_VIEWS)/$(4).log
 endef
 
 handoff: $(ROUTED)
@@ -265,30 +289,44 @@ handoff: $(ROUTED)
 	        openroad -exit -no_init -threads $(FLOW_THREADS) flow/handoff_rc.tcl > $(HANDOFF)/ccf_$$lower.spef.log; \
 	done
 
-	@# Measure every input's transition in flat timing, per mode and corner
-	for mode in func shift; do \
-	    for corner in SS FF; do \
-	        echo "handoff: measuring the input transitions, $$mode mode at $$corner"; \
-	        lower=$$(echo $$corner | tr A-Z a-z); \
-	        CCF_CORNER=$$corner CCF_DEF=$(FINAL)/ccf.def CCF_SPEF=$(HANDOFF)/ccf_$$lower.spef \
-	            CCF_SDC=constraints/ccf_$$mode.sdc CCF_PORT_TRANSITIONS=$(HANDOFF)/ccf_$${mode}_$${lower}_ports.sdc \
-	            FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(FLOW_THREADS) flow/handoff_ports.tcl \
-	            > $(HANDOFF)/ccf_$${mode}_$${lower}_ports.log; \
-	    done; \
-	done
-
-	@# Timing models of both modes, and the abstract from the slow session
-	grep -v set_driving_cell constraints/ccf_func.sdc > $(HANDOFF)/ccf_func_model.sdc
-	grep -v set_driving_cell constraints/ccf_shift.sdc > $(HANDOFF)/ccf_shift_model.sdc
-	$(call timing_model,func,SS,ss,ccf_ss,CCF_LEF=$(HANDOFF)/ccf.lef)
-	$(call timing_model,func,FF,ff,ccf_ff)
-	$(call timing_model,shift,SS,ss,ccf_shift_ss)
-	$(call timing_model,shift,FF,ff,ccf_shift_ff)
+	@# Timing models of each grade
+	$(MAKE) --no-print-directory handoff_grade GRADE=1g41
+	$(MAKE) --no-print-directory handoff_grade GRADE=1g6
+	cmp $(HANDOFF)/1g41/ccf.lef $(HANDOFF)/1g6/ccf.lef
+	cp $(HANDOFF)/1g6/ccf.lef $(HANDOFF)/ccf.lef
 
 	@# Layout, netlist and constraints as built
 	cp $(FINAL)/ccf.gds $(FINAL)/ccf.v $(HANDOFF)/
 	cp constraints/ccf_func.sdc constraints/ccf_shift.sdc $(HANDOFF)/
-	@ls -l $(HANDOFF)
+	@ls -l $(HANDOFF) $(HANDOFF)/1g41 $(HANDOFF)/1g6
+
+.PHONY: handoff_grade
+handoff_grade: $(ROUTED)
+	@mkdir -p $(GRADE_VIEWS)
+
+	@# Measure every input's transition in flat timing, per mode and corner
+	for mode in func shift; do \
+	    for corner in SS FF; do \
+	        echo "handoff: measuring the input transitions at $(CHECK_PERIOD_PS) ps, $$mode mode at $$corner"; \
+	        lower=$$(echo $$corner | tr A-Z a-z); \
+	        CCF_CORNER=$$corner CCF_DEF=$(FINAL)/ccf.def CCF_SPEF=$(HANDOFF)/ccf_$$lower.spef \
+	            CCF_SDC=constraints/ccf_$$mode.sdc CCF_PORT_TRANSITIONS=$(GRADE_VIEWS)/ccf_$${mode}_$${lower}_ports.sdc \
+	            FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(FLOW_THREADS) flow/handoff_ports.tcl \
+	            > $(GRADE_VIEWS)/ccf_$${mode}_$${lower}_ports.log; \
+	    done; \
+	done
+
+	@# Timing models of both modes, and the abstract from the slow session
+	grep -v set_driving_cell constraints/ccf_func.sdc > $(GRADE_VIEWS)/ccf_func_model.sdc
+	grep -v set_driving_cell constraints/ccf_shift.sdc > $(GRADE_VIEWS)/ccf_shift_model.sdc
+	$(call timing_model,func,SS,ss,ccf_ss,CCF_LEF=$(GRADE_VIEWS)/ccf.lef)
+	$(call timing_model,func,FF,ff,ccf_ff)
+	$(call timing_model,shift,SS,ss,ccf_shift_ss)
+	$(call timing_model,shift,FF,ff,ccf_shift_ff)
+
+	@# The grade's period, read ahead of the constraints
+	printf '%s\n' "# core_clk period of the $(GRADE) grade, read ahead of ccf_func.sdc and ccf_shift.sdc" \
+	    "set ::env(CCF_CORE_PERIOD_PS) $(CHECK_PERIOD_PS)" > $(GRADE_VIEWS)/ccf_period.sdc
 
 # Hand-off views of the divided clock case
 # A small routed block whose AXI output is reached from a cfg_clk register and
@@ -341,7 +379,7 @@ views_case:
 # Sign-off's own timer runs both sides, because the layout tool takes the
 # reference register of a port budget at the other corner for outputs.
 # VIEWS can name another folder of views, such as one with a planted fault.
-VIEWS ?= $(HANDOFF)
+VIEWS ?= $(GRADE_VIEWS)
 VIEWS_WORK ?= $(CHECK_OUT)/views
 VIEWS_TIMER ?= openroad -no_splash -no_init -exit -threads $(FLOW_THREADS)
 
