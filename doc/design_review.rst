@@ -635,6 +635,127 @@ are those of the run record "Release 1.4".
        by behaviour and prove the netlist as it is.
      - ``make eco_equivalence``, sign-off's equiv and rtl checks
 
+Review of the release 2.0 plan
+------------------------------
+
+Release 2.0 lays the block out again for a 1.6 GHz grade beside the
+1.41 GHz one and holds the saturation status in the RTL. R-54 to R-60 are
+the plan review's DR-48 to DR-54 in that order. R-61 to R-63 were found
+while the layout was closed. The runs named below are those of the run
+record "Release 2.0", and every covering check ran in the release build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-54
+     - With the requirements' 355 ps budget at 625 ps, ``out_ready`` into
+       the pop pointer and into the output gate's enable fell short (-14.6
+       and -10.3 ps on the 1.3 layout). In the first layout built for
+       625 ps (trial A) the gate's enable still read +11.2 ps, because the
+       gate is clocked about 105 ps ahead of the mean arrival and takes
+       48 ps of setup, and no sizing reaches that.
+     - serious
+     - The grade keeps 320, 355 and 780 ps. ``out_ready`` no longer
+       reaches the gate: the gate opens whenever the skid buffer holds a
+       word, ``out_ready`` selects the new or the held word at the port
+       registers, and the next pop pointer is formed for both of its
+       values (commit ``1ba8778``).
+     - the 1.6 GHz sign-off's slack check, the worst-path tables at 625 ps
+       (``out_ready`` into ``out_data`` at +26.1 ps)
+   * - R-55
+     - The hold repairs refused a buffer that would leave less than 60 ps
+       of setup, which at 625 ps covers most of the SRAM inputs.
+     - serious
+     - The reserve is the grade's target (+15 ps) plus the 15.8 ps by
+       which the layout tool's setup after global routing read more than
+       sign-off's (``make hold_gap``), 31 ps in all. SRAM inputs are padded
+       to 28 ps after global routing, with the padding in their setup. Each
+       hold repair prints the endpoints that its reserve left short
+       (``hold_short``), and a repair after detailed routing pads those
+       that the extracted wires still put under their margin.
+     - hold and setup in both sign-offs, the repair reports in the run
+       record
+   * - R-56
+     - Only 1.41 GHz timing on the new layout would ship the slower grade
+       on masks never signed off at its clock, or the reverse.
+     - serious
+     - One layout, ``signoff/ccf.toml`` (709 ps, the requirements' limits)
+       and ``signoff/ccf_1g6.toml`` (625 ps, the grade's locked limits),
+       one set of constraints with the period from the mode's variables,
+       each grade's timing models and integration notes. Release 1.4 stays
+       buildable from ``f448293``.
+     - both configurations in ``make signoff``, with ``--release``
+   * - R-57
+     - A freeze at -31 ps placed would have left about 40 ps to sizing and
+       Vt alone on cell-limited paths.
+     - serious
+     - The RTL was frozen at ``1ba8778``, when placed timing at SS and
+       625 ps, with scan flops, clock gates, OCV, uncertainty and the
+       60 ps skew budget of the pre-tree constraints, read +17.7 ps.
+     - the placed timing record of trial C
+   * - R-58
+     - The lane flag into ``sat_chain[0]`` would have -17.5 ps at 625 ps,
+       and a flag taken straight from the rounding logic read -122.7 ps at
+       709 ps.
+     - minor
+     - Each lane's flag is a register beside its rounding register on the
+       round stage's gated clock (``lane_saturated[3:0]`` in
+       ``ccf_round``), and the word flag is the buffer write and any lane
+       flag.
+     - the 1.6 GHz sign-off's slack check: the lane flags read +55.2 ps
+       at 625 ps and the status flags +152.5 ps (``make worst_paths``)
+   * - R-59
+     - The outline is 1.3's, filled to 62.5%, and sizing, the adder, the
+       status logic and SLVT all take area.
+     - minor
+     - The final cell area is held to 8,124 um2 and reported with the
+       utilization.
+     - sign-off's placement figures
+   * - R-60
+     - 7 beats in 10 cycles is above the radio's load at 1.6 GHz, 384
+       beats in 625 cycles.
+     - minor
+     - The latency and power figures name the bench's cadence, and the
+       latency at 384 beats in 625 cycles (about 1,646 cycles, 126 samples)
+       is stated as derived, since the locked bench has no plusarg for that
+       rate.
+     - the latency tables at both periods (``latency``)
+   * - R-61
+     - With the grade's setup target at placement on top of the pre-tree
+       skew budget, the placement repair swapped the threshold of 21,131
+       cells, and the layout carried 19.5% SLVT cells and 3,869 hold
+       buffers.
+     - serious
+     - The placement repair aims at no margin beyond the skew budget
+       (17,026 swaps), and after each setup repair behind the tree and
+       after global routing the slack beyond the reserve is given back to
+       power and area before hold is repaired. The release layout carries
+       18.4% SLVT cells.
+     - ``vt_mix``, ``hold_buffers``
+   * - R-62
+     - Padded with BUFx2 and BUFx4 alone, the SRAM inputs' 50 ps of hold
+       took most of the hold buffers.
+     - minor
+     - The hold repairs may use the LVT delay cells HB1 to HB4, which the
+       platform bars elsewhere.
+     - ``hold_buffers`` (2,696 against 3,014 in 1.3)
+   * - R-63
+     - A scan margin of 18 ps after global routing, to keep sign-off's
+       hold above 12.8 ps on a few scan hops, padded 1,065 more endpoints.
+       A whole-design hold repair after detailed routing padded 1,137
+       endpoints for 16 short ones.
+     - minor
+     - Scan inputs are padded to 15 ps after global routing, and the stage
+       after detailed routing puts one delay cell ahead of each endpoint
+       that the extracted wires put under its margin (16 in the release).
+     - sign-off's hold at FF (+14.6 ps), ``hold_buffers``
+
 Found by the testbench
 ----------------------
 

@@ -24,7 +24,8 @@ Clock, resets and test
 =================  =====  =====  ==============================================
 Port               Dir    Width  Function
 =================  =====  =====  ==============================================
-``core_clk``       in     1      1.41 GHz clock, 709 ps
+``core_clk``       in     1      clock, 709 ps at the 1.41 GHz grade and
+                                 625 ps at the 1.6 GHz grade
 ``core_rst_n``     in     1      core domain reset, asynchronous, active low
 ``cfg_rst_n``      in     1      register domain reset, asynchronous, active low
 ``cfg_phase``      out    1      high in the cycle that ends on a ``cfg_clk``
@@ -231,16 +232,18 @@ The flags follow the blocks as they are computed, and not the output stream.
 Blocks are computed chain by chain, chain 0 to chain 15 of each round, while
 the stream interleaves the chains row by row, so with chain 7 saturating at
 row 2 and chain 3 at row 20 of one round, SAT_CHAIN reads 3. A block is
-computed about 1,440 cycles before its beats leave the block, so the flags can
-be set before the beats that saturated are seen at the output. The blocks that
-the sequencer still computes after an order error count too, although their
-beats never leave the block.
+computed about 1,440 cycles before its beats leave the block (at 7 beats in 10
+cycles), so the flags can be set before the beats that saturated are seen at
+the output. The blocks that the sequencer still computes after an order error
+count too, although their beats never leave the block.
 
 The flags are kept in the ``core_clk`` domain and read through the same path
 as ORDER_ERROR, so STATUS shows them within the same few cycles.
 
 Releases 1.0 to 1.3 give version 1 in ID. Version 1 has neither field, and
-STATUS[31:5] read 0 there.
+STATUS[31:5] read 0 there. Release 1.4 added the status as a change in metal,
+and release 2.0 holds it in the RTL with the same function. Both give
+version 2, and nothing else at the ports differs between them.
 
 Tap banks and swap
 ------------------

@@ -5,13 +5,16 @@ Thirlmere-CCF is the calibration correction filter of one quarter of the
 receive path. It takes the beats of 16 receive chains from the down-converter,
 filters every chain with a complex FIR whose taps are chosen by chain and
 receiver gain state, and passes the corrected beats to the beamformer in the
-order in which they arrived. It is built in ASAP7 for 1.41 GHz (``core_clk``,
-709 ps) and placed and routed flat as one level, ``ccf``, whose top module has
-the same name. It was planned at about 80,000 cells with 14 SRAM macros.
-Release 1.3 measures 39,530 cells after synthesis and 47,536 placed cells in its
-final layout, hold buffers and spare cells included (run record
-"Release 1.3"). Release 1.4 adds the saturation status to that layout as a
-change in metal, with the same cells (section Saturation status in metal).
+order in which they arrived. It is built in ASAP7 and placed and routed flat
+as one level, ``ccf``, whose top module has the same name. One layout is
+signed off at two grades, 1.41 GHz (``core_clk`` 709 ps) and 1.6 GHz
+(625 ps), as section Grades gives. It was planned at about 80,000 cells with
+14 SRAM macros. Release 1.3 measures 39,530 cells after synthesis and 47,536
+placed cells in its final layout, hold buffers and spare cells included (run
+record "Release 1.3"). Release 2.0 lays the block out again in the outline of
+1.3, so every mask is new, and holds the saturation status in the RTL
+(section Saturation status). It measures
+40,054 cells after synthesis and 48,385 placed cells.
 
 What you see at the ports and in the registers is given in the Thirlmere-CCF
 interface. This page gives the structure behind it, the floorplan and the
@@ -24,7 +27,9 @@ clock pins was gated (the clock gating report), and the RTL simulation took
 ``core_clk`` values into the register side one ``cfg_clk`` edge earlier than
 the layout (the AXI response cycle run). From the freeze on an RTL change
 needs a reason from a sign-off report, a review finding or a failing test,
-which its commit and run record give.
+which its commit and run record give. Release 2.0 changes the RTL for the
+saturation status and for the output port at 625 ps (sections Saturation
+status and Output port), and adds no register stage.
 
 TAPS, the number of complex taps per chain, is a parameter from 3 to 8. It is
 set at the first synthesis to bring the block nearest 80,000 cells, and the RTL
@@ -161,6 +166,27 @@ at 16 in 23). At the down-converter's exact cadence of 4096 beats in 5875
 cycles, 1008 beats take 1445.8 cycles, so the latency varies by one cycle. The
 next multiple of 112, 1120, would leave the second guard 96 beats short, and
 the one before, 896, would hold the first guard only to 66%.
+
+Output port
+^^^^^^^^^^^
+
+The read-out pushes every word that it reads into a skid buffer of four
+entries (``push_ptr``), and the port registers take words from its head
+(``pop_ptr``). The port registers stand behind their own clock gate,
+``u_out_gate``, which opens whenever the skid buffer holds a word
+(``push_ptr != pop_ptr``). At the registers, ``out_open``
+(``~out_valid | out_ready``) selects the new word, and otherwise the registers
+keep the word that they hold. The next pop pointer is formed for both values
+of ``out_ready`` ahead of it, so ``out_ready`` only selects between the two.
+
+``out_ready`` is kept off the gate's enable, because it arrives late in the
+cycle and the gate is clocked well ahead of the port registers. Up to
+release 1.4 the enable was ``out_load``, which holds ``out_ready``, and at
+625 ps that path read +11.2 ps at SS, because the gate is clocked about
+105 ps ahead of the mean arrival and takes 48 ps of setup. The change stays
+within the stage. No register is added or moved, and the port behaviour and
+its cycles are those of release 1.4. The gate now also opens while a word
+waits at a stalled port, which costs clock power only during the stall.
 
 Block sequencer
 ---------------
@@ -319,15 +345,17 @@ every multiplier.
 Clocks
 ------
 
-=============  ===============================================  =======  ===============
-Clock          Source                                           Period   Sinks
-=============  ===============================================  =======  ===============
-``core_clk``   port at the south-west corner                    709 ps   all but
-                                                                         ``ccf_regs``
-``cfg_clk``    clock gate on ``core_clk``                       1418 ps  ``ccf_regs``
-               (``u_clocks/u_cfg_gate``), open in every
+=============  ===============================================  ==========  ===============
+Clock          Source                                           Period      Sinks
+=============  ===============================================  ==========  ===============
+``core_clk``   port at the south-west corner                    709 ps or   all but
+                                                                625 ps      ``ccf_regs``
+``cfg_clk``    clock gate on ``core_clk``                       1418 ps or  ``ccf_regs``
+               (``u_clocks/u_cfg_gate``), open in every         1250 ps
                second cycle
-=============  ===============================================  =======  ===============
+=============  ===============================================  ==========  ===============
+
+The period depends on the grade (section Grades).
 
 The divider flop (``div_q``) toggles on every ``core_clk`` edge and is held at
 0 only while both resets are asserted (see Resets). It no longer drives a
@@ -344,6 +372,44 @@ hold at the same edge.
 ``cfg_phase`` is a ``core_clk`` register at the port. It is high in the
 ``core_clk`` cycle that ends on a ``cfg_clk`` rising edge, so a master outside
 can align to ``cfg_clk``, and it stays low while ``cfg_clk`` is stopped.
+
+Grades
+^^^^^^
+
+The layout is signed off at two grades, and the parts are sorted at test,
+so every die is the same. The grades differ only in the period of
+``core_clk``, and ``cfg_clk`` is ``core_clk`` divided by two at both.
+
+==============================  ====================  ===============================
+Item                            1.41 GHz              1.6 GHz
+==============================  ====================  ===============================
+``core_clk``                    709 ps                625 ps
+``cfg_clk``                     1418 ps               1250 ps
+input stream                    320 ps                320 ps
+output stream, other            355 ps                355 ps
+functional ports
+AXI4-Lite                       780 ps                780 ps
+uncertainty                     21 ps setup,          21 ps setup,
+                                8 ps hold             8 ps hold
+scan shift                      100 MHz               100 MHz
+macro power for the drop        3.0 mW                3.4 mW
+sign-off configuration          ``signoff/ccf.toml``  ``signoff/ccf_1g6.toml``
+limits                          the requirements      ``signoff/ccf_1g6.limits.toml``
+==============================  ====================  ===============================
+
+The port budgets stay in picoseconds, because the neighbours' clock-to-output
+and the wires between the blocks do not shrink with the period. At 625 ps the
+block therefore keeps 305 ps behind an input, 270 ps ahead of an output and
+470 ps on AXI4-Lite, against 389, 354 and 638 ps at 709 ps. The macro power
+for the drop is derived under Power grid.
+
+``constraints/ccf_func.sdc`` and ``constraints/ccf_shift.sdc`` read the
+``core_clk`` period in ps from the environment variable
+``CCF_CORE_PERIOD_PS``, and stop with an error when it is not set, so that no
+run falls back to a grade by default. In ``shift`` it only bounds the reset
+wires. Sign-off sets it from the mode of each configuration. The make files
+build the layout at 625 ps, the tighter grade, and ``GRADE=1g41`` or
+``GRADE=1g6`` (the default) selects the period of the project scripts.
 
 Clock gating
 ^^^^^^^^^^^^
@@ -363,10 +429,11 @@ each edge, enabled by the word bit as it moves down the pipeline
 (``word_valid``, then ``stage_valid``). The active tap registers load through
 a gate on ``load_armed``, the next-tap register on ``read_ready`` and the
 output buffer write data on ``round_enable``. At the ports the input register
-is clocked only by a taken beat (``port_take``), and the output register only
-when a beat moves to the port (``out_load``). The register side's gates stand
-behind the ``cfg_clk`` gate, one for each staging entry and byte lane, one for
-the write request, the read request, the read data and TAP_ADDR.
+is clocked only by a taken beat (``port_take``), and the output register
+whenever the skid buffer holds a word (section Output port). The register
+side's gates stand behind the ``cfg_clk`` gate, one for each staging entry and
+byte lane, one for the write request, the read request, the read data and
+TAP_ADDR.
 
 Each SRAM's clock pin has a gate of its own inside the SRAM wrapper, enabled
 by the macro's ``ce``. The gate opens for the cycle in which ``ce`` is high
@@ -555,83 +622,50 @@ stitched by location after global placement, in 16 strips that run south
 and back north, with the register side last in each chain. Behind the clock
 tree, before hold repair, each chain is reordered between its first and last
 flop so that consecutive flops hang on the same clock leaf, the leaves
-following the strip's route. 6,262 of the 6,839 links between flops then
-join flops of one leaf, against 3,927 in the stitch order, so the shift paths
-carry almost no clock difference and need few hold buffers. No flop follows
-the flop that drives its D, and the chains hold 428 or 429 flops. No chain
+following the strip's route. In release 1.3, 6,262 of the 6,839 links
+between flops then joined flops of one leaf, against 3,927 in the stitch
+order, so the shift paths carry almost no clock difference and need few hold
+buffers. No flop follows the flop that drives its D, and the chains are
+within one flop of each other, with
+429 flops in every chain in release 2.0. No chain
 ends on the first stage of a synchronizer, so that ``scan_out`` never shows
 a flop that samples an asynchronous input directly. Each ``scan_out`` is
 driven by a port buffer on the row nearest its pin, behind an AND gate with
-``scan_en`` fixed beside it. The spare flops are on no chain until a change in metal uses them. Every clock gate but the ``cfg_clk`` gate takes
-``scan_en`` on its test enable, so every flop and macro is clocked in the
-shift.
+``scan_en`` fixed beside it. The spare flops are on no chain. Every clock
+gate but the ``cfg_clk`` gate takes ``scan_en`` on its test enable, so every
+flop and macro is clocked in the shift.
 
-Saturation status in metal
---------------------------
+Saturation status
+-----------------
 
-Release 1.4 adds the saturation status of the Thirlmere-CCF interface
-(section Saturation status) as a change in metal on the routed database of
-release 1.3. The frozen RTL, the bench and the layout scripts build 1.3 as
-they are, and the change is kept in ``eco/``: patches of the RTL, the model
-and the bench, which ``make eco_src`` applies to a copy under
-``build/eco/src``, the connection table ``eco/saturation.txt``, the stage
-script ``eco/eco.tcl`` and the sign-off configuration
-``signoff/ccf_eco.toml``.
+The saturation status of the Thirlmere-CCF interface (section Saturation
+status) is part of the RTL. Release 1.4 added it as a change in metal, and
+release 2.0 keeps its function exactly. The flags stand in ``ccf_round``
+beside the rounding registers.
 
-In the patched RTL the flags stand in ``ccf_round`` beside the rounding
-registers. Each of the four sample lanes (lane 0 I and Q, lane 1 I and Q)
-has a flop ``lane_saturated`` on the rounding register's gated clock, which
-takes whether the lane's rounded value lies outside the 16-bit range with
-the output word. A sum lies outside when its bits 31 to 25 differ, unless
-bits 31 to 9 are ``0x7EFFFF`` (-32768.5 to just below -32768, which rounds
-up to -32768), or when bits 31 to 9 are ``0x00FFFF`` (32767.5 and above).
-In the cycle of the output buffer write, ``ob_wr_en`` and any lane flag make
-the word flag, and ``{ob_wr_macro[0], ob_wr_addr[7:5]}`` give its block's
-chain. ``saturated`` and ``sat_chain`` stand behind a clock gate of their
-own, enabled by ``core_rst``, the clear or a word flag while ``saturated``
-is clear. On each edge that it passes they take the word flag and its chain,
-or 0 in reset. The clear is ``clear_first`` of ``ccf_input``, the one
-``core_clk`` cycle of CLEAR_ERROR that ORDER_ERROR takes too. The register
-side reads the five flops through the read mux and ``read_word``, as it
-reads ORDER_ERROR, and ID gives version 2.
+Each of the four sample lanes (lane 0 I and Q, lane 1 I and Q) has a flop in
+``lane_saturated[3:0]`` on the rounding register's gated clock, which takes
+whether the lane's rounded value lies outside the 16-bit range with the
+output word. A sum lies outside when its bits 31 to 25 differ, unless bits 31
+to 9 are ``0x7EFFFF`` (-32768.5 to just below -32768, which rounds up to
+-32768), or when bits 31 to 9 are ``0x00FFFF`` (32767.5 and above). The flag
+is registered in the stage, because a flag taken straight from the rounding
+logic across the die read -122.7 ps at 709 ps (run 27e of the run record
+"Release 1.4").
 
-The change reconnects 266 pins of existing cells, 78 spare cells among them,
-to 78 new nets and to nets of the base. No cell is added, moved, resized or
-removed. Each lane's test is built next to its rounding logic from the
-base's nets: the range check, the test of bits 25 to 9 for the rounding
-edge, and ``OR(~t29, ~t30, ~t31)`` with the inverted outputs of bits 26 to
-28 for bits 31 to 26 all ones. The lane flag sits on the clock leaf of the
-lane's rounding register (leaves 0, 5, 6 and 11 of the rounding gate), and
-its output is buffered to the west end of the band, where the word flag,
-the flag gate and the five flags stand beside ``out_pipe[7]``, the clear and
-``core_rst``. The register side's new terms go into ``read_word[5]`` and
-``read_word[11:8]``, each through an AO22 that keeps the bit's old value.
-
-===========  ============  ====
-Spare        Used          Left
-===========  ============  ====
-SDFHx1       9             75
-ICGx1        1             41
-NAND2x1      10            74
-NOR2x1       24            60
-AO22x1       9             33
-OAI22x1      6             36
-XOR2x1       2             40
-INVx2        11            73
-BUFx4        6             36
-===========  ============  ====
-
-The used spares lie in 20 of the 42 groups, and every group keeps free
-cells. The flag gate takes its clock from the net above the buffer pair that
-feeds leaf 52, where the base's own gates hang, so that its delay and the
-spare buffer behind it replace the pair. The five flags form one run in
-chain 12, between ``round_complete[0]`` and ``round_complete[1]``, so that
-only its first hop crosses from another clock, through a spare XOR with its
-other input low for hold. Each lane flag lies in chain 13 between two
-output word flops of its own leaf. Chain 12 goes from 428 to 433 flops and
-chain 13 from 429 to 433. The touched nets are routed again on M1 to M7, so
-the metal and via masks up to V6 change, and the cells, the filler, M8, M9,
-V7 and V8 stay as the base has them.
+In the cycle of the output buffer write the word flag is
+``word_saturated = ob_wr_en & |lane_saturated``, and
+``{ob_wr_macro[0], ob_wr_addr[7:5]}`` give the chain of the word being
+written. ``saturated`` and ``sat_chain`` stand behind a clock gate of their
+own, ``u_flag_gate``, whose enable is
+``rst | clear | (word_saturated & ~saturated)``. On each edge that it passes
+they take the word flag and its chain, or 0 in reset (``rst`` is
+``core_rst``). The first block to saturate since the flags were clear is
+therefore kept, and a saturation in the cycle of a clear wins. The clear is
+``clear_first`` of ``ccf_input``, the one ``core_clk`` cycle of CLEAR_ERROR
+that ORDER_ERROR takes too. The flags stay in the ``core_clk`` domain, and
+the register side reads them through the read mux as it reads ORDER_ERROR.
+ID gives version 2.
 
 Units
 -----
@@ -662,7 +696,7 @@ Instance           Module             Job
 ``u_lane0``,       ``ccf_lane``       active tap register, partial products,
 ``u_lane1``                           carry-save tree, carry-propagate adders
 ``u_round``        ``ccf_round``      rounding, saturation, output buffer write
-                                      data register
+                                      data register, saturation status
 ``u_output``       ``ccf_output``     OB0 to OB3, priming, credits, read-out,
                                       ``out_ready`` skid, stall and drain
 =================  =================  ==========================================
@@ -723,7 +757,8 @@ Signal                                      Direction   Meaning
                                                         SWAP_PENDING is set
 ``clear_error``                             to core     held until taken
 ``swap_pending``, ``active_bank``,          to regs     STATUS fields
-``order_error``, ``synced``, ``primed``
+``order_error``, ``synced``, ``primed``,
+``saturated``, ``sat_chain``
 ==========================================  ==========  ==========================
 
 The B response of a command is offered only after the core's answer.
@@ -731,14 +766,15 @@ The B response of a command is offered only after the core's answer.
 ``cfg_clk`` rises at every second rising edge of ``core_clk``, and both come
 from one tree. A path from a ``core_clk`` register into a ``cfg_clk``
 register is checked for setup from the ``core_clk`` edge between two
-``cfg_clk`` edges to the next ``cfg_clk`` edge (709 ps), and for hold at each
-``cfg_clk`` edge against the ``core_clk`` edge that coincides with it. At each
-of its edges the register side therefore takes the value that the core held
-before that edge. A value launched at an edge that the two clocks share is
-taken two ``core_clk`` cycles later, and one launched at the edge between them
-one cycle later. A path from a ``cfg_clk`` register into the core is checked
-for setup at the next ``core_clk`` edge and for hold at the same edge, so the
-core takes it one cycle after the ``cfg_clk`` edge that launched it.
+``cfg_clk`` edges to the next ``cfg_clk`` edge (one ``core_clk`` period), and
+for hold at each ``cfg_clk`` edge against the ``core_clk`` edge that coincides
+with it. At each of its edges the register side therefore takes the value
+that the core held before that edge. A value launched at an edge that the two
+clocks share is taken two ``core_clk`` cycles later, and one launched at the
+edge between them one cycle later. A path from a ``cfg_clk`` register into
+the core is checked for setup at the next ``core_clk`` edge and for hold at the
+same edge, so the core takes it one cycle after the ``cfg_clk`` edge that
+launched it.
 ``cfg_close`` changes only at ``cfg_clk`` edges. Its paths into the register
 side and to the AXI outputs have two ``core_clk`` periods for setup and hold
 at the same edge, so the register side sees each change one ``cfg_clk`` cycle
@@ -858,6 +894,7 @@ their sites before global placement. Every spare but the flops, and every
 tie net, is do-not-touch, so no repair or buffer removal takes them. The
 spares take 86.3 µm² (1.1% of the standard-cell area) and leak 0.80 µW at
 TT. The checks of tied inputs, scan and clock gating list them apart.
+Release 2.0 uses none of them.
 
 Port cell strip
 ^^^^^^^^^^^^^^^
@@ -1005,12 +1042,13 @@ the M8 mesh. The M6 to M7 cuts are spaced at 78 nm and the M8 to M9 cuts at
 114 nm, because the default spacing breaks the kit's via rules.
 
 The macros' Liberty gives 1.345 pJ on each clock edge, which is 3.8 mW for a
-macro clocked every cycle (estimate, typical-only model). Behind their gates
-the macros are clocked only when accessed, and draw about 1 mW each at the
-workload, below the 3 mW per macro that the requirements assume at full
-access. The sign-off power settings therefore add 3 mW to every macro
-instance for the static drop, and the power is stated with and without that
-addition.
+macro clocked every cycle at 709 ps and 4.3 mW at 625 ps (estimate,
+typical-only model). Behind their gates the macros are clocked only when
+accessed, and draw about 1 mW each at the workload at 709 ps, below the 3 mW
+per macro that the requirements assume at full access. The sign-off power
+settings therefore add that figure to every macro instance for the static
+drop, scaled with the clock to each grade (3.0 mW at 709 ps and 3.4 mW at
+625 ps), and the power is stated with and without that addition.
 
 Budgets
 -------
@@ -1018,7 +1056,8 @@ Budgets
 =========================  ================================================  ===========================
 Item                       Target                                            Measured by
 =========================  ================================================  ===========================
-clock periods              709 ps, 1418 ps, 10 ns in shift, at SS 0.63 V     sign-off
+clock periods              709 ps and 1418 ps, or 625 ps and 1250 ps         sign-off
+                           (section Grades), 10 ns in shift, at SS 0.63 V
                            100 C with 5% OCV, hold also at FF
 uncertainty                21 ps setup, 8 ps hold                            sign-off
 input stream               320 ps input and output delay on ``core_clk``     sign-off
@@ -1035,8 +1074,9 @@ utilization                62% at the first floorplan, at most 63% in the    pro
 insertion, skew            380 ps each clock (450 ps limit on ``cfg_clk``),    project clock report
                            60 ps in each clock and across both
 datapath latency           8 cycles (at most 10), every chain and tap set    RTL constant, testbench
-end-to-end latency         126 samples every chain, constant in cycles at    testbench on RTL and the
-                           7 beats in 10 cycles, before and after a swap     routed netlist
+end-to-end latency         126 samples every chain, 1446 cycles at 7 beats   testbench on RTL and the
+                           in 10 cycles at both periods, before and after a  routed netlist
+                           swap
 throughput                 no stall at 7 beats in 10 cycles, at least 70%    testbench, sequencer
                            of cycles at saturation, blocks 36 cycles apart   assertion
 input buffer write wait    at most 4 cycles, then 1 for the next write       sequencer assertion
@@ -1044,8 +1084,9 @@ reset length               16 ``core_clk`` cycles                            tes
 scan                       16 chains                                         project script
 IR drop                    3% per rail                                       sign-off
 layers                     signals M1 to M7, supply M8 and M9                sign-off
-macro power                as the workload gives (estimate), and 3 mW added  power and IR report
-                           to each macro for the static drop
+macro power                as the workload gives (estimate), and 3.0 mW      power and IR report
+                           (709 ps) or 3.4 mW (625 ps) added to each macro
+                           for the static drop
 =========================  ================================================  ===========================
 
 Open items
@@ -1061,4 +1102,11 @@ Open items
   "Clock gating throughout"). The model is the pessimistic side for hold.
 * The SRAM views are typical only, so the SRAM timing and power are
   estimates.
-* The block keeps no hold margin of its own for the chip's flat timing.
+* Of the hold at FF, 6 ps is the block's reserve for the chip's flat timing,
+  since hold inside a block has read 4 to 6 ps worse in flat timing than
+  alone.
+* The testbench runs at 7 beats in 10 cycles, which is above the radio's
+  load at 1.6 GHz (384 beats in 625 cycles, 61.4%). The latency at that
+  cadence, about 1,646 cycles (1008 beats × 625/384 plus the fixed delay of
+  the read-out), is derived and not run, because the locked bench has no
+  setting for that rate.
