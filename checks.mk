@@ -52,10 +52,13 @@ clock_report: $(ROUTED)
 	CCF_LAYOUT=$(RESULTS)/6_final.odb CCF_SDC=$(SDC_FUNC) CCF_SPEF=$(RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
 	    $(LAYOUT_CMD) scripts/clock_report.tcl | tee $(CHECK_OUT)/clock_report.txt
 
-# Clock gating per unit, with the power of the last sign-off run where one exists
-# The power rows must match the netlist instance for instance, so point
-# GATING_POWER at the run of this layout when both sign-off folders exist.
-GATING_POWER ?= $(lastword $(wildcard $(SIGNOFF_OUT)/final/power/instances.tsv $(SIGNOFF_OUT)/ccf/power/instances.tsv))
+# Clock gating per unit, with the power of the grade's sign-off run where one
+# exists
+# The power rows must match the netlist instance for instance, so the run
+# must be of this layout.
+GRADE_CONFIG_1g41 = ccf
+GRADE_CONFIG_1g6 = ccf_1g6
+GATING_POWER ?= $(wildcard $(SIGNOFF_OUT)/$(GRADE_CONFIG_$(GRADE))/power/instances.tsv)
 
 .PHONY: gating_report
 gating_report: $(ROUTED)
@@ -181,9 +184,11 @@ GRADE_CHECKS = clock_report gating_report xstart latency axi_cycles check_views
 
 .PHONY: project_checks_all
 project_checks_all:
-	scripts/project_checks $(PROJECT_CHECKS)
-	GRADE=1g41 scripts/project_checks $(GRADE_CHECKS)
-	GRADE=1g6 scripts/project_checks $(GRADE_CHECKS)
+	status=0; \
+	scripts/project_checks $(PROJECT_CHECKS) || status=1; \
+	GRADE=1g41 scripts/project_checks $(GRADE_CHECKS) || status=1; \
+	GRADE=1g6 scripts/project_checks $(GRADE_CHECKS) || status=1; \
+	exit $$status
 
 # Continuous integration: the bench at both grades, the flow through routing,
 # the hand-off views and the checks
