@@ -120,3 +120,24 @@ Run   Record                                               Stage      WNS (ps)  
 27g   Release 1.4                                          sign-off   +66.8     0         +13.5     \-     18,924
 27h   Release 1.4                                          sign-off   +66.5     0         +13.5     0      18,924
 ====  ===================================================  =========  ========  ========  ========  =====  ======
+
+Release 2.0 lays the block out again at 625 ps for a 1.6 GHz grade beside
+the 1.41 GHz one, with the saturation status in the RTL. Each run is a full
+build of the flow, judged by sign-off's slack at 625 ps, and run 28h is the
+release's. Slack is sign-off's here. B was judged by the layout tool's
+timing alone and G by its hold repair's count, so they have no sign-off
+figures.
+
+====  ===================================================  =========  ========  ========  ========  =====  ======
+Run   Record                                               Stage      WNS (ps)  TNS (ps)  Hold      DRC    Area
+                                                                                          (ps)             (um2)
+====  ===================================================  =========  ========  ========  ========  =====  ======
+28a   Release 2.0                                          sign-off   +11.2     0         +13.7     \-     19,037
+28b   Release 2.0                                          route      \-        \-        \-        0      \-
+28c   Release 2.0                                          sign-off   +43.7     0         +12.3     \-     \-
+28d   Release 2.0                                          sign-off   +7.2      0         +13.4     \-     \-
+28e   Release 2.0                                          sign-off   +18.6     0         +12.7     \-     \-
+28f   Release 2.0                                          sign-off   +25.7     0         +14.5     \-     \-
+28g   Release 2.0                                          route      \-        \-        \-        0      \-
+28h   Release 2.0                                          sign-off   +26.1     0         +14.6     0      18,959
+====  ===================================================  =========  ========  ========  ========  =====  ======
