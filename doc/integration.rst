@@ -7,48 +7,55 @@ grid and scan chains. This page gives what you need to place one, connect it
 and bring it up. The behaviour at the ports is specified in the Thirlmere-CCF
 interface, and the structure behind it in the Thirlmere-CCF specification.
 
-Release 1.4
+Release 2.0
 -----------
 
-Release 1.4 is a change in metal on the routed release 1.3. It adds the
-saturation status (STATUS[5] SATURATED and STATUS[11:8] SAT_CHAIN) and gives
-version 2 in ID[15:8], as the Thirlmere-CCF interface describes (section
-Saturation status). Software that reads version 2 can rely on the two
-fields, and software written for version 1 sees bits that read 0 there
-before.
+Release 2.0 is a new layout of the block, so every mask is new. The same
+layout is signed off at two grades, 1.41 GHz and 1.6 GHz, and parts are
+sorted at test, so every die carries 2.0 whichever grade it is sold at. The
+level ``ccf``, its top module, the clocks, the modes, the ports, the pins,
+the macros and their places and the outline are those of 1.4, and the
+abstract ``views/ccf.lef`` equals 1.3's. The function is 1.4's, saturation
+status included (STATUS[5] SATURATED, STATUS[11:8] SAT_CHAIN and version 2
+in ID[15:8], as the Thirlmere-CCF interface gives in section Saturation
+status), now held in the RTL. Software cannot tell 1.4 from 2.0 by ID, and
+needs no change.
 
-The cells, their places and the filler are those of 1.3, and so are the
-pins, the outline and the supply layers. The change reconnects pins of
-spare and existing cells and routes the touched nets again on M1 to M7, so
-these masks change and the others stay:
+Each grade has its own timing models and its own period, and both use one
+set of constraints:
 
-================================  ==================================================
-Layers                            In 1.4
-================================  ==================================================
-wells, diffusion, poly, contacts  as in 1.3 (no cell added, moved, resized or removed)
-M1 to M7, V1 to V6                changed, 471 nets routed again
-M8, M9, V7, V8                    as in 1.3
-================================  ==================================================
+===========================  ==============================  ==============================
+Item                         1.41 GHz                        1.6 GHz
+===========================  ==============================  ==============================
+``core_clk``, ``cfg_clk``    709 ps, 1418 ps                 625 ps, 1250 ps
+timing models of ``func``    ``views/ccf_ss.lib``,           ``views/ccf_1g6_ss.lib``,
+                             ``views/ccf_ff.lib``            ``views/ccf_1g6_ff.lib``
+hand-off folder              ``build/flow/handoff/1g41/``    ``build/flow/handoff/1g6/``
+period file                  ``ccf_period.sdc`` (709)        ``ccf_period.sdc`` (625)
+constraints                  ``ccf_func.sdc``,               ``ccf_func.sdc``,
+                             ``ccf_shift.sdc``               ``ccf_shift.sdc``
+abstract                     ``views/ccf.lef``               ``views/ccf.lef``
+power added to each macro    3.0 mW                          3.4 mW
+for the static drop          (section Power)                 (section Power)
+===========================  ==============================  ==============================
 
-The abstract ``views/ccf.lef`` is unchanged. The timing models are written
-again from the change's layout and committed in ``views/eco/``, and the
-change's sign-off checks both against the views that it builds. The clock
-report of the change, at SS, counts the nine new flops:
+``ccf_func.sdc`` and ``ccf_shift.sdc`` take the ``core_clk`` period in ps
+from the variable ``CCF_CORE_PERIOD_PS`` and stop with an error when it is
+not set. Each grade's ``ccf_period.sdc`` holds one line that sets it
+(``set ::env(CCF_CORE_PERIOD_PS) 709`` or ``625``), so you read the file of
+your grade ahead of ``ccf_func.sdc`` or ``ccf_shift.sdc``, or set the
+variable in the environment of your timer. The port budgets are the same at
+both grades (section Outline and pins).
 
-=========================  ==========  ==========  =========  ======  ======
-Clock                      Sinks       Earliest    Latest     Skew    Target
-=========================  ==========  ==========  =========  ======  ======
-``core_clk``               6,594       252.0 ps    301.1 ps   49.1    380 ps
-``cfg_clk``                284         273.9 ps    287.1 ps   13.3    380 ps
-both together              6,878       252.0 ps    301.1 ps   49.1
-=========================  ==========  ==========  =========  ======  ======
+At both grades every sample leaves 126 samples of its own chain after it
+arrived. In cycles that is 1446 at 7 beats in 10 cycles, the testbench's
+cadence. The radio's load at 1.6 GHz is 384 beats in 625 cycles (61.4%), at
+which the latency comes to about 1,646 cycles. That figure is derived from
+the cadence and the read-out's fixed delay, and was not run, because the
+testbench has no setting for that rate.
 
-The latest sink is a saturation flag behind its spare clock gate. The mean
-``core_clk`` arrival is 268.7 ps, as in 1.3 within 0.2 ps, so a chip tree
-balanced to 1.3 needs no change. Chains 12 and 13 hold 433 flops each, and
-the other 14 chains 428 or 429 as before. Power at the workload is 70.0 mW
-with 3 mW added to each macro, and the static drop 1.40% on VDD and 1.58%
-on VSS, as in 1.3.
+Release 1.4 (commit ``f448293``) builds from its own commit, with its change
+in metal and its views, which are no longer in this release.
 
 Outline and pins
 ----------------
@@ -111,7 +118,8 @@ stream pins, which the pin placer had chosen with each layout, are now placed
 from a table written from the 1.2 abstract (``make stream_pins``), so later
 layouts keep them too.
 
-The budgets that the block was closed to are these:
+The budgets that the block was closed to are these, the same in picoseconds
+at both grades:
 
 =============================  ==============================================
 Interface                      Budget in ``func``
@@ -122,7 +130,8 @@ output stream                  355 ps input and output delay on ``core_clk``,
                                20 fF load
 AXI4-Lite                      780 ps on ``cfg_clk``, 8 fF load
 ``cfg_phase``                  355 ps on ``core_clk``
-resets                         asynchronous, 709 ps bound to the synchronizer
+resets                         asynchronous, one ``core_clk`` period (709 or
+                               625 ps) bound to the synchronizer
 test ports                     3.0 ns in ``shift``
 =============================  ==============================================
 
@@ -132,31 +141,32 @@ on ``core_clk``) and 5 fF on the pins that the table does not load.
 Clock
 -----
 
-You drive ``core_clk`` at 1.41 GHz (709 ps) into the pin at the south-west
-corner. The block makes ``cfg_clk`` inside with a clock gate on ``core_clk``
-that opens in every second cycle, so there is no second clock pin. The gate
+You drive ``core_clk`` at your grade's clock, 1.41 GHz (709 ps) or 1.6 GHz
+(625 ps), into the pin at the south-west corner. The block makes ``cfg_clk``
+inside with a clock gate on ``core_clk`` that opens in every second cycle, so
+there is no second clock pin. The gate
 and the divider flop that enables it are ``core_clk`` sinks of the block's
 tree, and ``test_mode`` holds the gate open in scan shift.
 
-The clock report of the release 1.3 run gives, at SS with the routed
-parasitics and the macros counted as sinks:
+The clock report of release 2.0 gives, at SS with the routed parasitics and
+the macros counted as sinks:
 
-=========================  ==========  ==========  =========  ======  ======
-Clock                      Sinks       Earliest    Latest     Skew    Target
-=========================  ==========  ==========  =========  ======  ======
-``core_clk``               6,585       251.9 ps    285.0 ps   33.2    380 ps
-``cfg_clk``                284         273.3 ps    287.2 ps   13.9    380 ps
-both together              6,869       251.9 ps    287.2 ps   35.3
-=========================  ==========  ==========  =========  ======  ======
+=========================  ========  ========  ========  ======
+Clock                      Earliest  Latest    Skew      Target
+=========================  ========  ========  ========  ======
+``core_clk``               267.4 ps  286.9 ps  19.5 ps   380 ps
+``cfg_clk``                271.1 ps  288.6 ps  17.5 ps   450 ps
+both together              267.4 ps  288.6 ps  21.2 ps
+=========================  ========  ========  ========  ======
 
-The skew target is 60 ps in each clock and across both. The earliest sink is
-the clock pin of an input buffer SRAM (``u_input/u_ib0/u_macro``) and the
-latest a round stage flop. The 84 spare flops have no clock until a change
-in metal connects one, and are not counted. Balance the chip's tree to the
-block's mean insertion of 268.5 ps at SS, not to zero. The port budgets
-count from a register near that mean, so the timing models already hold the
-block's tree. Release 1.2 had a mean of 283.4 ps, so a chip tree balanced to
-1.2 must be retimed.
+Insertion delay does not depend on the grade, so one report serves both. The
+skew target is 60 ps in each clock and across both. The 84 spare flops have
+no clock and are not counted. Balance the chip's tree to the block's mean
+``core_clk`` insertion, 277.3 ps, and not
+to zero. The port budgets count from a register near that mean, so the
+timing models already hold the block's tree. Releases 1.3 and 1.4 had a mean
+of 268.5 and 268.7 ps, so a chip tree balanced to them must be timed again
+against 2.0's.
 
 AXI master on ``core_clk``
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -170,7 +180,8 @@ ends on a ``cfg_clk`` rising edge. A master that runs on ``core_clk`` must:
 * change its own AXI outputs only at such an edge, so that they are stable for
   the whole ``cfg_clk`` cycle of two ``core_clk`` cycles
 * treat the AXI paths as two-cycle paths on ``core_clk`` in its own
-  constraints, since the block allows 780 ps of the 1418 ps period.
+  constraints, since the block allows 780 ps of the 1418 ps or 1250 ps
+  period.
 
 A handshake is complete only at such an edge. ``cfg_phase`` stays low while
 ``cfg_clk`` is stopped, which happens only while both resets are asserted, so
@@ -228,34 +239,42 @@ and M2 rails, and every SRAM has straps of its own. Connect the chip's grid to
 every M9 stripe along its whole length. M8 is blocked over the whole block,
 and signals inside it use M2 to M7.
 
-The block's own static drop is 1.40% on VDD and 1.58% on VSS at the
-workload, taken from its M9 pins as ideal sources, with 3 mW added to each
-SRAM macro for the drop, the requirements' figure for a macro at full
-access. The worst drop lies at the east edge beside the output stream
-(216.8, 51.3 µm). The limit is 3% per rail, so the drop of the chip's grid
-down to the pins must fit in what the chip's supply budget leaves after
-that.
+The block's own static drop is taken at the workload from its M9 pins as
+ideal sources, with each grade's assumption for an SRAM macro at full access
+added to every macro (3.0 mW at 709 ps and 3.4 mW at 625 ps, the
+requirements' 3 mW scaled with the clock). Power at the workload is given at
+the typical corner, without and with that addition:
 
-Power at the workload is 28.0 mW at the typical corner, or 70.0 mW with the
-3 mW added to each macro (1.2: 28.8 and 70.8 mW). Every SRAM clock is gated
-by the macro's own access, so the SRAMs take 8.3 mW. The clock tree takes
-3.5 mW and the flops 6.9 mW. The SRAM figures rest on the typical-only
-macro Liberty and are estimates.
+=============================  ======================  ======================
+Figure at the workload         1.41 GHz                1.6 GHz
+=============================  ======================  ======================
+power, typical corner          28.50 mW                32.06 mW
+power with the macro addition  70.50 mW (3.0 mW each)  79.66 mW (3.4 mW each)
+static drop on VDD             1.50%                   1.71%
+static drop on VSS             1.58%                   1.79%
+=============================  ======================  ======================
+
+The limit is 3% per rail, so the drop of the chip's grid down to the pins
+must fit in what the chip's supply budget leaves after that. Every SRAM
+clock is gated by the macro's own access. Both power figures come from the
+same workload at 7 beats in 10 cycles, which is above the radio's load at
+1.6 GHz. The SRAM figures rest on the typical-only macro Liberty and are
+estimates.
 
 Scan
 ----
 
 The block has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]`` on
-the north edge, with 428 or 429 flops each (6,855 in all) in release 1.3. In
-1.4 the nine new flops of the change in metal are on chains 12 and 13, which
-hold 433 flops each (6,864 in all). Within each chain
-the flops follow their clock leaves, so the order is that of the routed
-netlist, not of the RTL. The spare flops are on no chain. In shift you hold
-``test_mode`` and ``scan_en`` high and run ``core_clk`` at 100 MHz.
-``test_mode`` then holds the ``cfg_clk`` gate open, so one clock shifts
-every chain. The scan ports are timed with 3.0 ns of input and output delay
-in that mode. Every other clock gate takes ``scan_en`` on its test enable, so
-the SRAM clocks run in the shift too. Outside scan shift ``scan_out`` is 0. In functional operation tie
+the north edge, with 429 flops each
+(6,864 in all), the saturation flags
+among them. Within each chain the flops follow their clock leaves, so the
+order is that of the routed netlist, not of the RTL. The spare flops are on
+no chain. In shift you hold ``test_mode`` and ``scan_en`` high and run
+``core_clk`` at 100 MHz at either grade. ``test_mode`` then holds the
+``cfg_clk`` gate open, so one clock shifts every chain. The scan ports are
+timed with 3.0 ns of input and output delay in that mode. Every other clock
+gate takes ``scan_en`` on its test enable, so the SRAM clocks run in the
+shift too. Outside scan shift ``scan_out`` is 0. In functional operation tie
 ``test_mode`` and ``scan_en`` low. Note that the chains invert at each flop,
 because the scan flop has only an inverted output, so a pattern generator
 must read the netlist rather than assume a plain shift register.
@@ -292,10 +311,8 @@ pins of these cells and leaves their places. The spare flops and gates have
 no clock until one is connected, and the clock gating report lists them
 apart. Together they take 86.3 um2 and leak 0.80 uW at TT.
 
-Release 1.4 uses 78 of the 588 cells in 20 groups: 9 SDFHx1, 1 ICGx1, 10
-NAND2x1, 24 NOR2x1, 9 AO22x1, 6 OAI22x1, 2 XOR2x1, 11 INVx2 and 6 BUFx4
-(``make eco_check_spares`` lists them). Every group keeps free cells, so
-every row position still lies within the grid distances of a group.
+Release 2.0 holds the saturation status in its RTL and uses none of the
+spare cells, so all 588 are free.
 
 Port timing from the views
 --------------------------
@@ -303,77 +320,82 @@ Port timing from the views
 The timing models hold the block's delays without on-chip variation. Time
 them as any other cell of the chip, with the chip's 5% late and early derate
 on their cell delays. Their setup and hold checks already carry the block's
-own derate. The AXI4-Lite arcs are on ``core_clk``, so the chip times them as
-two-cycle paths, as described under AXI master on ``core_clk``. ``test_mode``
-and ``scan_en`` have no arcs, because both modes hold them by case analysis,
-and the resets have setup arcs only.
+own derate. Use the models of your grade, which are written from the same
+layout at the grade's period. The AXI4-Lite arcs are on ``core_clk``, so the
+chip times them as two-cycle paths, as described under AXI master on
+``core_clk``. ``test_mode`` and ``scan_en`` have no arcs, because both modes
+hold them by case analysis, and the resets have setup arcs only.
 
-The view check times the interface from the models, derated so, with the
-budgets above, and compares it with flat timing of the routed block at the
-same corner. An output is compared by its earliest and latest arrival, and
-an input by its worst slack. Worst slack in ps for each group, and the
-largest difference at one port (view minus flat, positive where the view
-reads better), from the check on the layout of release 1.3 (see the run
-record "Release 1.3"):
+The view check runs at each grade. It times the interface from that grade's
+models, derated so, with the budgets above, and compares it with flat timing
+of the routed block at the same corner and period. An output is compared by
+its earliest and latest arrival, and an input by its worst slack. The
+figures below are in ps, and a difference is positive where the view reads
+better than flat timing.
 
-===========================  =====  =======  =======  ======  =======  =======  =====
-Group                        Check  SS flat  SS view  port    FF flat  FF view  port
-===========================  =====  =======  =======  ======  =======  =======  =====
-input stream, inputs         setup  136.41   137.40   +1.0    246.72   247.43   +0.7
-input stream, inputs         hold   76.47    75.87    -0.6    29.68    29.17    -0.5
-``in_ready``                 setup  226.98   225.90   -1.1    297.78   296.81   -1.0
-``in_ready``                 hold   112.12   113.11   +1.0    53.96    54.63    +0.7
-``out_ready``                setup  69.37    72.23    +2.9    190.14   191.72   +1.6
-``out_ready``                hold   58.46    58.61    +0.1    24.67    24.54    -0.1
-output stream, outputs       setup  157.74   156.74   -1.1    243.44   242.49   -1.1
-output stream, outputs       hold   95.46    96.49    +1.1    49.05    49.67    +0.8
-AXI4-Lite, inputs            setup  264.52   265.62   +1.1    417.66   418.37   +0.8
-AXI4-Lite, inputs            hold   96.44    95.71    -0.8    47.59    46.97    -0.7
-AXI4-Lite, outputs           setup  371.52   379.93   -1.4    488.67   493.33   -1.1
-AXI4-Lite, outputs           hold   129.93   130.93   +1.1    65.31    66.06    +0.8
-``cfg_phase``                setup  153.14   151.93   -1.2    240.62   239.64   -1.0
-``cfg_phase``                hold   155.06   156.03   +1.0    75.83    76.39    +0.6
-test inputs, shift           setup  6749.94  6751.04  +1.1    6846.41  6847.02  +0.8
-test inputs, shift           hold   46.85    46.25    -0.7    20.25    19.76    -0.6
-test outputs, shift          setup  6596.91  6595.90  -1.4    6784.37  6783.58  -1.2
-test outputs, shift          hold   137.76   139.25   +1.5    69.46    70.34    +1.0
-===========================  =====  =======  =======  ======  =======  =======  =====
+=========================  ===========================  ===========================
+Figure                     1.41 GHz                     1.6 GHz
+=========================  ===========================  ===========================
+worst setup slack at SS    +110.1 ps (``out_ready``)    +26.1 ps (``out_ready``)
+``out_ready`` setup at SS  +110.1 ps                    +26.1 ps
+worst hold slack at FF     +23.0 ps (``in_valid``)      +23.0 ps (``in_valid``)
+largest view minus flat    +2.9 ps (``out_ready``)      +2.9 ps (``out_ready``)
+=========================  ===========================  ===========================
 
-Every port agrees with flat timing within 2.9 ps, ``out_ready`` setup at SS
-the largest. In release 1.1 the models read the hold of three AXI4-Lite
-inputs up to 12.1 ps worse than flat timing, through a cell with two inputs
-on one net and through the input buffer behind an ideal pin edge. Synthesis
-now maps no such cell, and the models are written with the port drivers'
-transitions of flat timing and each input of a gate timed alone, as flat
-timing does, so no margin is needed at any port.
+In release 1.4 ``out_ready`` had the least setup of any port, +69.4 ps at SS
+at 709 ps. Its 355 ps budget does not shrink with the period, so release 2.0
+restructures the logic behind it within its stage (Thirlmere-CCF
+specification, section Output port). Its behaviour at the port is
+unchanged.
+
+In release 1.1 the models read the hold of three AXI4-Lite inputs up to
+12.1 ps worse than flat timing, through a cell with two inputs on one net and
+through the input buffer behind an ideal pin edge. Synthesis now maps no such
+cell, and the models are written with the port drivers' transitions of flat
+timing and each input of a gate timed alone, as flat timing does.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views from the final layout and writes them to
-``build/flow/handoff/``. The abstract and the SS and FF models of ``func``
-are also committed in ``views/``, and every sign-off run checks that they
-equal the ones just built. For release 1.4, ``make eco_handoff`` builds the
-same views of the change into ``build/eco/handoff/``, its abstract equals
-``views/ccf.lef``, and its SS and FF models of ``func`` are committed in
-``views/eco/``.
+``build/flow/handoff/``. The layout, the abstract, the netlist, the
+parasitics and the constraints serve both grades and stand in that folder.
+Each grade's timing models and period file stand in a folder of their own,
+``1g41/`` for 1.41 GHz and ``1g6/`` for 1.6 GHz. The abstract is written in
+both grades' sessions, and the build stops unless the two are equal.
 
-=========================  ====================================================
-File                       View
-=========================  ====================================================
-``ccf.gds``                layout, with the macros merged
-``ccf.lef``                abstract: outline, pins, obstructions on M1 to M8,
-                           supply pins on M9
-``ccf_ss.lib``             timing model of ``func`` at SS (0.63 V, 100 C)
-``ccf_ff.lib``             timing model of ``func`` at FF (0.77 V, 0 C)
-``ccf_shift_ss.lib``,      timing models of ``shift``, where ``scan_out``
-``ccf_shift_ff.lib``       has arcs
-``ccf.v``                  routed netlist
-``ccf_ss.spef``,           parasitics at the SS and FF extraction corners
+==============================  ================================================
+File                            View
+==============================  ================================================
+``ccf.gds``                     layout, with the macros merged
+``ccf.lef``                     abstract: outline, pins, obstructions on M1 to
+                                M8, supply pins on M9
+``ccf.v``                       routed netlist
+``ccf_ss.spef``,                parasitics at the SS and FF extraction corners
 ``ccf_ff.spef``
-``ccf_func.sdc``,          constraints of the two modes
-``ccf_shift.sdc``
-=========================  ====================================================
+``ccf_func.sdc``,               constraints of the two modes, with the period
+``ccf_shift.sdc``               from ``CCF_CORE_PERIOD_PS``
+``GRADE/ccf_period.sdc``        the grade's period, read ahead of the
+                                constraints
+``GRADE/ccf_ss.lib``            timing model of ``func`` at SS (0.63 V, 100 C)
+``GRADE/ccf_ff.lib``            timing model of ``func`` at FF (0.77 V, 0 C)
+``GRADE/ccf_shift_ss.lib``,     timing models of ``shift``, where ``scan_out``
+``GRADE/ccf_shift_ff.lib``      has arcs
+==============================  ================================================
+
+GRADE is ``1g41`` or ``1g6``. The abstract and the models of ``func`` are
+also committed in ``views/``, and every sign-off run checks that they equal
+the ones just built:
+
+==========  ==========================  ===================================
+Grade       Committed                   Built
+==========  ==========================  ===================================
+both        ``views/ccf.lef``           ``ccf.lef``
+1.41 GHz    ``views/ccf_ss.lib``,       ``1g41/ccf_ss.lib``,
+            ``views/ccf_ff.lib``        ``1g41/ccf_ff.lib``
+1.6 GHz     ``views/ccf_1g6_ss.lib``,   ``1g6/ccf_ss.lib``,
+            ``views/ccf_1g6_ff.lib``    ``1g6/ccf_ff.lib``
+==========  ==========================  ===================================
 
 Each model is written in a session with only its corner loaded, from
 constraints without driving cells. Build them after ``make final``, or from
@@ -386,14 +408,16 @@ Known limits
   with a 10% derate and are estimates, in the models too, and so are the
   SRAM power and its share of the IR drop.
 * The DRC deck runs on windows that sign-off draws, 62 of the die's 308 in
-  each run. For release 1.3 it ran on 180 windows over 9 draws with no
-  marker; 128 windows, 67 of them over the macro rows that the draw never
-  reached, have no DRC from sign-off. For release 1.4 see the run record
-  "Release 1.4" for the draws of the windows that the change touches.
+  each run. For release 2.0 it ran on 173 of them, in the release draw and
+  six further seeds, with no violation. In 49 draws sign-off never reached
+  87 windows, which lie over the macro rows, so those have no DRC from
+  sign-off.
 * The mutation run of release 1.0 left mutant 90 (the input hold register's
   index loaded in every cycle), which is proved equivalent, so no test can
-  kill it. Release 1.1's mutation run left no survivor.
-* Of the block's worst hold slack, +13.5 ps at FF in both modes, 6 ps is
-  its reserve for the chip's flat timing, since hold inside a block has read
-  4 to 6 ps worse in flat timing than alone. The rest, 7.5 ps, is what a
-  change in metal may spend before it needs spare buffers.
+  kill it. The mutation runs of release 2.0 caught 30 of 30 and 20 of 20
+  mutants at each grade.
+* Of the block's worst hold slack at FF,
+  +14.6 ps in both modes, 6 ps is its
+  reserve for the chip's flat timing, since hold inside a block has read 4 to
+  6 ps worse in flat timing than alone. The rest is what a change in metal
+  may spend before it needs spare buffers.

@@ -8,6 +8,84 @@ outline, pins, macros, strip of port cells, spare grid and scan order by
 clock leaf. The layout is built at 625 ps, the tighter grade, and judged at
 both.
 
+Release runs
+------------
+
+The repository was cloned at ``7b5ceec`` into an empty folder beside the
+locked files, with an empty build folder, and run with an empty ``HOME``:
+
+::
+
+    make signoff
+    signoff run signoff/ccf.toml --release --out build/signoff/release_1g41
+    signoff run signoff/ccf_1g6.toml --release --out build/signoff/release_1g6
+
+``make signoff`` built every stage and the views of both grades, ran both
+configurations, the equivalence proof and the project scripts, in 66.4
+minutes beside the release runs, CI and DRC draws. Its final DEF, netlist
+and timing models are byte for byte those of the working build on which
+``signoff run --record`` wrote both configurations' rows of
+``runs/signoff.csv``.
+
+::
+
+    SIGNOFF PASS ccf: 31 passed; not applicable: frozen, antenna, levels                  (make signoff)
+    SIGNOFF PASS ccf_1g6: 30 passed; not applicable: frozen, antenna, levels, faults      (make signoff)
+    eqcheck: PASS, build/flow/final/ccf.v is equivalent to the RTL (12 s)
+    project_checks: 10 passed, 0 failed (structure and RTL)
+    project_checks: 6 passed, 0 failed (GRADE=1g41)
+    project_checks: 6 passed, 0 failed (GRADE=1g6)
+    SIGNOFF PASS ccf: 31 passed; not applicable: frozen, antenna, levels                  (--release)
+    SIGNOFF PASS ccf_1g6: 30 passed; not applicable: frozen, antenna, levels, faults      (--release)
+
+Excerpts of the release runs:
+
+::
+
+    ccf      pass setup/func/SS: 0.11009 ns (at least 0), out_ready to u_output/out_data[41]$_DFFE_PP_/D
+    ccf_1g6  pass setup/func/SS: 0.026095 ns (at least 0), out_ready to u_output/out_data[41]$_DFFE_PP_/D
+    both     pass hold/func/FF: 0.014598 ns (at least 0), u_sequencer/last_pipe[5]$_DFF_P_/QN to u_sequencer/macro_pipe[4][1]$_DFF_P_/SI
+    both     pass slew/func/TT: 28.981 ps (at most 60), u_taps/swap_requested$_DFFE_PP_/CLK; 0 of 6864 pins over
+    ccf      pass drop/VDD: 1.5046 % (at most 3), 10.5 mV at output_buffer_out_data_3 (216.81, 51.57)
+    ccf      pass drop/VSS: 1.5797 % (at most 3), 11.1 mV at output_buffer_out_chain_0 (216.81, 62.1)
+    ccf_1g6  pass drop/VDD: 1.7051 % (at most 3), 11.9 mV at output_buffer_out_data_3 (216.81, 51.57)
+    ccf_1g6  pass drop/VSS: 1.7899 % (at most 3), 12.5 mV at output_buffer_out_chain_0 (216.81, 62.1)
+    ccf      pass total: 70.5 mW on the run test=workload, mode func, corner TT
+    ccf_1g6  pass total: 79.66 mW on the run test=workload, mode func, corner TT
+    both     pass registers: 6878 of 6878 registers' next states proved equal to the RTL
+    both     pass all: 100 % (at least 85), 30 of 30 caught (make signoff and --release)
+    both     pass control: 100 % (at least 70), 20 of 20 caught (make signoff)
+    both     pass control: 90 % (at least 70), 18 of 20 caught (--release)
+    both     figures: cell_area_um2=7420.1 synth_cells=40054 hold_slack_ns=0.014598
+
+The power totals hold the macro addition, 42.0 mW at 709 ps and 47.6 mW at
+625 ps, so the block draws 28.50 and 32.06 mW of its own at the workload.
+
+At ``--release`` sign-off counts the locked bench alone. It left two of the
+20 control mutants: ``s_axi_wvalid`` stuck at 1 in the read arbitration
+(``ccf_regs.sv`` line 191) and the write strobe of byte 1 stuck at 1 in the
+load of one stage register (line 125). The register bench
+``tests/regs_tb.sv`` catches both in the runs of ``make signoff``, where it
+counts. ``tb/`` is locked, so no test of the main bench was added.
+
+The project scripts at each grade gave the same figures at 709 and 625 ps
+where the period does not enter: clock insertion 286.9 ps and skew 19.5 ps
+for ``core_clk``, 288.6 and 17.5 ps for ``cfg_clk``, 21.2 ps across both;
+latency 1446 cycles and 126 samples for every chain before and after the
+swap, on the routed netlist and the RTL alike; AXI response cycles equal on
+both. The view check read the models within 2.9 ps of flat timing at both
+grades (``out_ready`` at SS, +2.88 ps).
+
+DRC
+---
+
+Sign-off draws 62 of the die's 308 windows of 10 um in a run, and both
+configurations draw the same 62. Six further seeds of the deck alone (24, 8,
+45, 20, 34 and 30, each with its own ``--out``) were chosen from 47 probed
+seeds for the most new windows, and the drc check passed in every one. The
+seven draws cover 173 windows. The 49 probed and run draws reached 221
+windows, and the other 87, over the macro rows, none.
+
 Start
 -----
 
@@ -122,7 +200,21 @@ data inputs         3,913      -42.1   -17.9   +15.8
 ==================  =========  ======  ======  =======
 
 The layout tool reads most endpoints worse than sign-off, but some data
-inputs up to 15.8 ps better. The reserve that the hold repairs and the power
+inputs up to 15.8 ps better. On the release layout (trial H) the same
+comparison gave:
+
+==================  =========  ======  ======  =======
+Kind, 5_1_grt       Endpoints  1%      Median  Largest
+==================  =========  ======  ======  =======
+SRAM pins           765        -33.9   -8.1    +67.8
+clock gate enables  55         -45.4   -18.1   -1.6
+from input ports    325        -39.4   -33.6   -1.1
+data inputs         3,862      -35.3   -15.6   +17.0
+==================  =========  ======  ======  =======
+
+so the largest gap on data inputs grew to 17.0 ps, 1.2 ps beyond what the
+reserve allows for. No endpoint came near the target: the worst register
+endpoint has +48.3 ps at sign-off, and every SRAM input at least +69.4 ps. The reserve that the hold repairs and the power
 recovery keep is therefore the target plus that gap, 15 + 15.8, rounded to
 31 ps (``CCF_SETUP_RESERVE_PS``). SRAM inputs, whose setup reads up to
 31.2 ps better in the layout tool, are padded to 28 ps of hold and keep at
