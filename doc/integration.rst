@@ -408,8 +408,8 @@ Known limits
   with a 10% derate and are estimates, in the models too, and so are the
   SRAM power and its share of the IR drop.
 * The DRC deck runs on windows that sign-off draws, 62 of the die's 308 in
-  each run. For release 2.0 it ran on 173 of them, in the release draw and
-  six further seeds, with no violation. In 49 draws sign-off never reached
+  each run. For release 2.0 it ran on 211 of them, in the release draw and
+  19 further seeds, with no violation. In 49 draws sign-off never reached
   87 windows, which lie over the macro rows, so those have no DRC from
   sign-off.
 * The mutation run of release 1.0 left mutant 90 (the input hold register's

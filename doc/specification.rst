@@ -1092,14 +1092,11 @@ macro power                as the workload gives (estimate), and 3.0 mW      pow
 Open items
 ----------
 
-* The hand-off timing models are written by the layout tool's timer, which
-  times some arcs faster than the open timer of sign-off does: a cell with
-  two inputs on one net, as synthesis maps most 2-2 AND-OR functions to an
-  AO32x1 with A2 and A3 tied, and an input buffer behind the ideal edge at
-  which the model is written. On the hold path from ``s_axi_awvalid`` to
-  ``write_ready`` the model's arc is 12.1 ps larger than flat timing at SS,
-  so the view check fails on three AXI4-Lite inputs (see the run record
-  "Clock gating throughout"). The model is the pessimistic side for hold.
+* The hand-off timing models are written by the layout tool's timer and
+  checked against flat timing in sign-off's timer. In release 2.0 they agree
+  within 2.9 ps at every port at both grades, and the models of the two
+  grades come out the same, since no arc holds the period. No TT model is
+  written.
 * The SRAM views are typical only, so the SRAM timing and power are
   estimates.
 * Of the hold at FF, 6 ps is the block's reserve for the chip's flat timing,

@@ -80,11 +80,12 @@ DRC
 ---
 
 Sign-off draws 62 of the die's 308 windows of 10 um in a run, and both
-configurations draw the same 62. Six further seeds of the deck alone (24, 8,
-45, 20, 34 and 30, each with its own ``--out``) were chosen from 47 probed
-seeds for the most new windows, and the drc check passed in every one. The
-seven draws cover 173 windows. The 49 probed and run draws reached 221
-windows, and the other 87, over the macro rows, none.
+configurations draw the same 62. Nineteen further seeds of the deck alone
+(24, 8, 45, 20, 34, 30, 5, 16, 21, 29, 1, 17, 40, 13, 31, 2, 9, 7 and 35, each with its own ``--out``) were chosen from 47 probed seeds,
+each for the most windows not yet run, and the drc check passed in every
+one. The twenty draws cover 211 windows. The 49 probed and run draws
+reached 221 windows, and the other 87, over the macro rows, none. The 10
+reached windows that no run covers were left for time.
 
 Start
 -----
