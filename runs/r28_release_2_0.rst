@@ -31,7 +31,7 @@ and timing models are byte for byte those of the working build on which
 
     SIGNOFF PASS ccf: 31 passed; not applicable: frozen, antenna, levels                  (make signoff)
     SIGNOFF PASS ccf_1g6: 30 passed; not applicable: frozen, antenna, levels, faults      (make signoff)
-    eqcheck: PASS, build/flow/final/ccf.v is equivalent to the RTL (12 s)
+    make equivalence: the final netlist is equivalent to the RTL (12 s)
     project_checks: 10 passed, 0 failed (structure and RTL)
     project_checks: 6 passed, 0 failed (GRADE=1g41)
     project_checks: 6 passed, 0 failed (GRADE=1g6)
