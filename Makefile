@@ -3,7 +3,21 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 
-BUILD ?= build/flow
+# Layouts
+# Two layouts of the same netlist: the standard layout in the requirements'
+# outline, and the compact derivative. LAYOUT selects one; each has its own
+# figures (flow/layouts/LAYOUT.mk), build folder, stamps and hand-off views.
+LAYOUT ?= standard
+LAYOUT_FILE = flow/layouts/$(LAYOUT).mk
+ifeq ($(wildcard $(LAYOUT_FILE)),)
+$(error LAYOUT must name a file of flow/layouts: standard or compact)
+endif
+CCF_ROOT := $(CURDIR)
+include $(LAYOUT_FILE)
+export CCF_LAYOUT = $(LAYOUT)
+BUILD_standard = build/flow
+BUILD_compact = build/compact
+BUILD ?= $(BUILD_$(LAYOUT))
 SYNTH_DIR = $(BUILD)/synth
 ORFS_WORK = $(BUILD)/orfs
 RESULTS = $(ORFS_WORK)/results/asap7/ccf/base
@@ -38,11 +52,11 @@ all: place
 
 # Inputs of each stage, hashed by content
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(SDC_FUNC)
-FLOORPLAN_INPUTS = $(SYNTH_DIR)/ccf.v flow/config.mk $(SDC_FUNC) flow/floorplan.tcl \
-    flow/scan_insert.tcl flow/spare_cells.tcl flow/spares.txt flow/pins.tcl flow/stream_pins.txt flow/macros.tcl flow/port_strip.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/ccf.v flow/config.mk $(LAYOUT_FILE) $(SDC_FUNC) flow/floorplan.tcl \
+    flow/scan_insert.tcl flow/spare_cells.tcl $(CCF_SPARES) flow/pins.tcl $(CCF_STREAM_PINS) flow/macros.tcl flow/port_strip.tcl \
     flow/pdn.tcl
-PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl \
-    flow/port_cells.tcl flow/spare_place.tcl flow/spares.txt flow/place_repair.tcl
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk $(LAYOUT_FILE) flow/scan_stitch.tcl \
+    flow/port_cells.tcl flow/spare_place.tcl $(CCF_SPARES) flow/place_repair.tcl
 CTS_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/cts.tcl \
     flow/cts_repair.tcl flow/scan_reorder.tcl flow/hold_margins.tcl tools/layout.mk
 ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/route.tcl flow/strip_fill.tcl flow/route_repair.tcl flow/hold_margins.tcl \
@@ -118,6 +132,12 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash
 
 route: $(STAMPS)/route.done
 
+# Global routing alone, from the clock tree database, to judge a layout
+# before detailed routing. The routing stage redoes it.
+.PHONY: grt
+grt: $(STAMPS)/cts.done
+	$(LAYOUT_ENV) $(ORFS_CMD) do-5_1_grt
+
 # Final reports and GDS, from the routed database
 $(STAMPS)/final.hash: $(STAMPS)/route.done FORCE
 	$(call hash_inputs,$(FINAL_INPUTS),$(DONT_USE_CELLS))
@@ -145,10 +165,12 @@ ROUTED = $(STAMPS)/final.done
 endif
 
 # Checks and reports on the placed design
-# The chains are read after the tree stage, which reorders them.
-check_floorplan: $(PLACED) $(CLOCKED)
+# The chains are read after the tree stage, which reorders them, and the
+# row fill from the final layout.
+check_floorplan: $(PLACED) $(CLOCKED) $(ROUTED)
 	scripts/check_floorplan --def $(RESULTS)/3_place.def --scan-def $(RESULTS)/4_cts.def \
-	    --netlist $(SYNTH_DIR)/ccf.v --config flow/config.mk --platform $(PLATFORM_DIR)
+	    --final-def $(FINAL)/ccf.def --netlist $(SYNTH_DIR)/ccf.v --config flow/config.mk --layout $(LAYOUT_FILE) \
+	    --platform $(PLATFORM_DIR)
 
 vt_mix: $(ROUTED)
 	scripts/vt_mix $(BUILD)/final/ccf.v
@@ -177,7 +199,7 @@ stream_pins:
 	@mkdir -p $(BUILD)
 	git show c1d353e:views/ccf.lef > $(BUILD)/ccf_1_2.lef
 	scripts/pin_table $(BUILD)/ccf_1_2.lef --pins 'in_*' 'out_*' \
-	    --source "the release 1.2 abstract (views/ccf.lef at commit c1d353e)" > flow/stream_pins.txt
+	    --source "the release 1.2 abstract (views/ccf.lef at commit c1d353e)" > flow/layouts/standard_stream_pins.txt
 
 # Run a script of the layout tool from the project's root, as a planted fault's build step does
 layout_script:

@@ -159,7 +159,7 @@ tied_inputs: $(ROUTED)
 # distances on the grid
 .PHONY: check_spares
 check_spares: $(PLACED) $(ROUTED)
-	scripts/check_spares --spares flow/spares.txt --platform $(PLATFORM_DIR) --netlist $(FINAL)/ccf.v \
+	scripts/check_spares --spares $(CCF_SPARES) --platform $(PLATFORM_DIR) --netlist $(FINAL)/ccf.v \
 	    $(RESULTS)/3_place.def $(FINAL)/ccf.def
 
 # Every exception of the constraints in each stage's written constraints, and

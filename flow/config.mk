@@ -2,6 +2,13 @@
 
 CCF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
+# Layout
+# The layout's figures: outline, macros, strip, pins, spares and grid
+ifndef CCF_LAYOUT
+$(error CCF_LAYOUT names no layout of flow/layouts)
+endif
+include $(CCF_ROOT)/flow/layouts/$(CCF_LAYOUT).mk
+
 # Design
 export PLATFORM = asap7
 export DESIGN_NAME = ccf
@@ -31,18 +38,6 @@ export PRE_FLOORPLAN_TCL = $(CCF_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(CCF_ROOT)/flow/scan_insert.tcl
 export IO_CONSTRAINTS = $(CCF_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(CCF_ROOT)/flow/macros.tcl
-
-# The row halo beside the macros is wider than half a pin channel, so that
-# the channels hold no rows and the rows beside the macros keep their taps.
-export MACRO_ROWS_HALO_X = 5.2
-export MACRO_ROWS_HALO_Y = 2
-
-# Rows of port cells under IB4 to IB7, below their row halo. The buffers of
-# the resets, cfg_phase and AXI4-Lite take one pin pitch each in the first
-# row, and the wider ones move a row back. Four rows is the fewest that the
-# row cutting keeps between a macro's halo and the core edge: with three,
-# all of them were removed.
-export CCF_PORT_ROWS = 4
 
 # The strip's hard blockage comes after the tap cells, because row cutting
 # removes the rows under a hard blockage.

@@ -1,11 +1,10 @@
 # Die outline for ccf
 
-# The outline is fixed at RTL freeze: 1.6:1, with the synthesized cells and
-# the macros of the frozen netlist at 62% of the core. A later netlist keeps
+# The layout's figures fix the outline (flow/layouts). A later netlist keeps
 # the outline and the pins, and only its utilization moves.
-set die_width 219.564
-set die_height 137.430
-set margin 2.160
+set die_width $::env(CCF_DIE_WIDTH)
+set die_height $::env(CCF_DIE_HEIGHT)
+set margin $::env(CCF_CORE_MARGIN)
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
     [expr {$die_width - $margin}] [expr {$die_height - $margin}]]

@@ -10,8 +10,11 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 set core_box [list $core_left $core_bottom $core_right $core_top]
 set site_width 0.054
 
-# Pin channel between facing pin edges
-set channel 10.0
+# Pin channels between facing pin edges, and the tap banks' shift along
+# their rows, from the layout's figures
+set channel $::env(CCF_PAIR_CHANNEL)
+set bank_channel $::env(CCF_BANK_CHANNEL)
+set bank_shift $::env(CCF_BANK_SHIFT)
 
 # Find the macros by instance name
 foreach inst [$block getInsts] {
@@ -92,7 +95,7 @@ set input_end [expr {$core_left + 2 * $pair_width + $site_width}]
 # Tap banks, north and south of the lanes
 # Each bank's pin edge faces a channel on its west side, so that the tap read
 # mux sits between both lanes at the same distance from either bank.
-set bank_left [expr {$input_end + $channel}]
+set bank_left [expr {$input_end + $bank_channel + $bank_shift}]
 set box_north [place_on_grid $macro(tb0) $bank_left north R0 $core_box $dbu]
 set box_south [place_on_grid $macro(tb1) $bank_left south R0 $core_box $dbu]
 lappend channels [list $input_end [lindex $box_north 1] [lindex $box_north 0] $core_top]

@@ -15,9 +15,9 @@ set bank [$db findMaster fakeram7_64x256]
 set buffer_width [expr {double([$buffer getWidth]) / $dbu}]
 set bank_width [expr {double([$bank getWidth]) / $dbu}]
 set bank_height [expr {double([$bank getHeight]) / $dbu}]
-set channel 10.0
+set channel $::env(CCF_PAIR_CHANNEL)
 set input_end [expr {$core_left + 4 * $buffer_width + 2 * $channel + 0.054}]
-set bank_end [expr {$input_end + $channel + $bank_width}]
+set bank_end [expr {$input_end + $::env(CCF_BANK_CHANNEL) + $::env(CCF_BANK_SHIFT) + $bank_width}]
 set output_start [expr {$core_right - 2 * $buffer_width - $channel}]
 
 # Keep side pins in the middle band, where M4 is free of macros
@@ -89,7 +89,7 @@ puts [format "pins: %d pins at %.3f um pitch east of core_clk, the last %.2f um 
 # in the middle band. Left to the pin placer they would follow each new
 # global placement, and the chip's abstract would change with the layout.
 set die_right [expr {double([[$block getDieArea] xMax]) / $dbu}]
-set table [open [file join [file dirname [info script]] stream_pins.txt]]
+set table [open [file join [file dirname [info script]] .. $::env(CCF_STREAM_PINS)]]
 set stream 0
 while {[gets $table line] >= 0} {
     if {[string match "#*" $line]} {

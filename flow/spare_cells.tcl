@@ -6,7 +6,7 @@ set db [ord::get_db]
 # Read the groups from the spare cell table
 set group_count ""
 set roles {}
-set table [open [file join [file dirname [info script]] spares.txt]]
+set table [open [file join [file dirname [info script]] .. $::env(CCF_SPARES)]]
 foreach line [split [read $table] "\n"] {
     switch -- [lindex $line 0] {
         groups {set group_count [lindex $line 1]}
@@ -15,7 +15,7 @@ foreach line [split [read $table] "\n"] {
 }
 close $table
 if {![string is integer -strict $group_count] || $group_count < 1 || $group_count > 100} {
-    utl::error FLW 971 "spares.txt gives no group count from 1 to 100"
+    utl::error FLW 971 "$::env(CCF_SPARES) gives no group count from 1 to 100"
 }
 foreach {role cell} $roles {
     set master($role) [$db findMaster ${cell}_ASAP7_75t_L]

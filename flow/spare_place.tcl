@@ -7,7 +7,7 @@ set core [$block getCoreArea]
 # Read the cell order and the areas of the grid
 set roles {}
 set areas {}
-set table [open [file join [file dirname [info script]] spares.txt]]
+set table [open [file join [file dirname [info script]] .. $::env(CCF_SPARES)]]
 foreach line [split [read $table] "\n"] {
     switch -- [lindex $line 0] {
         cell {lappend roles [lindex $line 1]}
@@ -21,7 +21,7 @@ foreach line [split [read $table] "\n"] {
 close $table
 set areas [lsort -integer -index 1 $areas]
 if {[llength $roles] == 0 || [llength $areas] == 0} {
-    utl::error FLW 973 "spares.txt gives no cells or no areas"
+    utl::error FLW 973 "$::env(CCF_SPARES) gives no cells or no areas"
 }
 
 # Collect the groups in their cell order
@@ -206,7 +206,7 @@ foreach area $areas {
                 continue
             }
             if {[llength $free_groups] == 0} {
-                utl::error FLW 977 "the grid needs more than the [llength $groups] spare groups of spares.txt"
+                utl::error FLW 977 "the grid needs more than the [llength $groups] spare groups of $::env(CCF_SPARES)"
             }
             set group [lindex $free_groups 0]
             set free_groups [lrange $free_groups 1 end]

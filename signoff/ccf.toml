@@ -47,7 +47,7 @@ name = "wide_die"
 build = "sed -i 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 240000 137430 ) ;/' build/flow/orfs/results/asap7/ccf/base/3_place.def"
 command = "make check_floorplan NO_BUILD=1"
 says = "check_floorplan: FAIL outline"
-needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/orfs/results/asap7/ccf/base/4_cts.def", "build/flow/synth/ccf.v"]
+needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/orfs/results/asap7/ccf/base/4_cts.def", "build/flow/synth/ccf.v", "build/flow/final/ccf.def"]
 
 # Floorplan check: one AXI4-Lite pin moved 147 um east of core_clk
 [[fault]]
@@ -55,7 +55,7 @@ name = "far_axi_pin"
 build = 'perl -0pi -e "s/(- s_axi_wdata\[0\] [+] NET.*?[+] FIXED [(] )\d+/\${1}150000/s" build/flow/orfs/results/asap7/ccf/base/3_place.def'
 command = "make check_floorplan NO_BUILD=1"
 says = "check_floorplan: FAIL AXI4-Lite group"
-needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/orfs/results/asap7/ccf/base/4_cts.def", "build/flow/synth/ccf.v"]
+needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/orfs/results/asap7/ccf/base/4_cts.def", "build/flow/synth/ccf.v", "build/flow/final/ccf.def"]
 
 # Floorplan check: in_data[0] moved down the west edge beside IB4
 [[fault]]
@@ -63,7 +63,7 @@ name = "side_pin_beside_macro"
 build = 'perl -0pi -e "s/(- in_data\[0\] [+] NET.*?[+] FIXED [(] \d+ )\d+/\${1}20000/s" build/flow/orfs/results/asap7/ccf/base/3_place.def'
 command = "make check_floorplan NO_BUILD=1"
 says = "check_floorplan: FAIL side pins clear of macros"
-needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/orfs/results/asap7/ccf/base/4_cts.def", "build/flow/synth/ccf.v"]
+needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/orfs/results/asap7/ccf/base/4_cts.def", "build/flow/synth/ccf.v", "build/flow/final/ccf.def"]
 
 # Floorplan check: the buffer of s_axi_wvalid moved into the middle band
 [[fault]]
@@ -71,7 +71,7 @@ name = "distant_port_cell"
 build = 'perl -pi -e "s/^(\s*- input_buffer_s_axi_wvalid \S+ [+] FIXED [(] )\d+ \d+/\${1}60000 60000/" build/flow/orfs/results/asap7/ccf/base/3_place.def'
 command = "make check_floorplan NO_BUILD=1"
 says = "check_floorplan: FAIL port cells"
-needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/orfs/results/asap7/ccf/base/4_cts.def", "build/flow/synth/ccf.v"]
+needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/orfs/results/asap7/ccf/base/4_cts.def", "build/flow/synth/ccf.v", "build/flow/final/ccf.def"]
 
 # Floorplan check: the first reset synchronizer flop moved into the strip
 [[fault]]
@@ -79,7 +79,7 @@ name = "flop_in_strip"
 build = 'perl -pi -e "s/^(\s*- u_clocks.{2}u_core_sync.{2}sync_stage1\S+ \S+ [+] PLACED [(] )\d+ \d+/\${1}10000 2160/" build/flow/orfs/results/asap7/ccf/base/3_place.def'
 command = "make check_floorplan NO_BUILD=1"
 says = "check_floorplan: FAIL strip contents"
-needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/orfs/results/asap7/ccf/base/4_cts.def", "build/flow/synth/ccf.v"]
+needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/orfs/results/asap7/ccf/base/4_cts.def", "build/flow/synth/ccf.v", "build/flow/final/ccf.def"]
 
 # Floorplan check: the scan_out gate of chain 5 moved into the middle band
 [[fault]]
@@ -87,7 +87,7 @@ name = "distant_scan_out_gate"
 build = 'perl -pi -e "s/^(\s*- scan_out_gate_5 \S+ [+] FIXED [(] )\d+ \d+/\${1}60000 60000/" build/flow/orfs/results/asap7/ccf/base/3_place.def'
 command = "make check_floorplan NO_BUILD=1"
 says = "over: ['scan_out[5]']"
-needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/orfs/results/asap7/ccf/base/4_cts.def", "build/flow/synth/ccf.v"]
+needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/orfs/results/asap7/ccf/base/4_cts.def", "build/flow/synth/ccf.v", "build/flow/final/ccf.def"]
 
 # Floorplan check: a flop on a chain after the tree, renamed as a spare
 [[fault]]
@@ -95,7 +95,7 @@ name = "spare_flop_on_chain"
 build = 'sed -i "s/in_ready[$]_DFF_P_/spare_group_0_flop_0/g" build/flow/orfs/results/asap7/ccf/base/4_cts.def'
 command = "make check_floorplan NO_BUILD=1"
 says = "spare flops on the chain"
-needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/orfs/results/asap7/ccf/base/4_cts.def", "build/flow/synth/ccf.v"]
+needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/orfs/results/asap7/ccf/base/4_cts.def", "build/flow/synth/ccf.v", "build/flow/final/ccf.def"]
 
 # Scan shift check: the first scan input of the netlist tied low
 [[fault]]
