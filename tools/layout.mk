@@ -5,3 +5,8 @@
 # purpose in some layouts, and the repair after global routing then padded
 # the hold of about 1,900 endpoints against it.
 export CCF_TREE_OPTIONS = -max_skew 0
+
+# A layout's setup target at placement is reached on the failing paths
+# alone. Without the option the layout tool's repair resizes every cell, for
+# slack and area, also on paths that met.
+export CCF_PLACE_TARGET_OPTIONS = -few_cells
