@@ -15,9 +15,8 @@ endif
 CCF_ROOT := $(CURDIR)
 include $(LAYOUT_FILE)
 export CCF_LAYOUT = $(LAYOUT)
-BUILD_standard = build/flow
-BUILD_compact = build/compact
-BUILD ?= $(BUILD_$(LAYOUT))
+export LAYOUT
+BUILD ?= $(CCF_BUILD_DIR)
 SYNTH_DIR = $(BUILD)/synth
 ORFS_WORK = $(BUILD)/orfs
 RESULTS = $(ORFS_WORK)/results/asap7/ccf/base
@@ -56,7 +55,7 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/ccf.v flow/config.mk $(LAYOUT_FILE) $(SDC_FUNC) 
     flow/scan_insert.tcl flow/spare_cells.tcl $(CCF_SPARES) flow/pins.tcl $(CCF_STREAM_PINS) flow/macros.tcl flow/port_strip.tcl \
     flow/pdn.tcl
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk $(LAYOUT_FILE) flow/scan_stitch.tcl \
-    flow/port_cells.tcl flow/spare_place.tcl $(CCF_SPARES) flow/place_repair.tcl
+    flow/port_cells.tcl flow/spare_place.tcl $(CCF_SPARES) flow/place_repair.tcl tools/layout.mk
 CTS_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/cts.tcl \
     flow/cts_repair.tcl flow/scan_reorder.tcl flow/hold_margins.tcl tools/layout.mk
 ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/route.tcl flow/strip_fill.tcl flow/route_repair.tcl flow/hold_margins.tcl \
@@ -184,9 +183,19 @@ picture: $(STAMPS)/place.done
 	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/picture.tcl
 
 # Routed picture of the documents, written from the final DEF
+LAYOUT_PNG_standard = doc/images/ccf_layout.png
+LAYOUT_PNG_compact = doc/images/ccf_compact_layout.png
 layout_picture: $(STAMPS)/final.done
-	CCF_DEF=$(BUILD)/final/ccf.def CCF_PNG=doc/images/ccf_layout.png CCF_RESOLUTION=0.275 FLOW_HOME=$(FLOW_HOME) \
+	CCF_DEF=$(BUILD)/final/ccf.def CCF_PNG=$(LAYOUT_PNG_$(LAYOUT)) CCF_RESOLUTION=0.275 FLOW_HOME=$(FLOW_HOME) \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/picture.tcl
+
+# Congestion map of the layout, drawn from the tree stage's DEF
+CONGESTION_DEF ?= $(RESULTS)/4_cts.def
+CONGESTION_PNG ?= doc/images/ccf_$(LAYOUT)_congestion.png
+.PHONY: congestion_picture
+congestion_picture:
+	CCF_DEF=$(CONGESTION_DEF) CCF_ROUTE_TCL=flow/route.tcl CCF_PNG=$(CONGESTION_PNG) FLOW_HOME=$(FLOW_HOME) \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -threads $(FLOW_THREADS) flow/congestion_picture.tcl
 
 SLOW_LIBS = $(foreach vt,L SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*)) \
     $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
@@ -200,6 +209,23 @@ stream_pins:
 	git show c1d353e:views/ccf.lef > $(BUILD)/ccf_1_2.lef
 	scripts/pin_table $(BUILD)/ccf_1_2.lef --pins 'in_*' 'out_*' \
 	    --source "the release 1.2 abstract (views/ccf.lef at commit c1d353e)" > flow/layouts/standard_stream_pins.txt
+
+# Stream pin table of the compact layout, fitted to its middle band from the
+# standard layout's table
+.PHONY: compact_stream_pins compact_spares
+compact_stream_pins:
+	scripts/fit_stream_pins --table flow/layouts/standard_stream_pins.txt --source flow/layouts/standard.mk \
+	    --target flow/layouts/compact.mk --platform $(PLATFORM_DIR) > flow/layouts/compact_stream_pins.txt
+
+# Spare table of the compact layout, its narrow areas from the registers of a
+# trial placement in its outline (build/trials/compact_spares)
+COMPACT_SPARE_GROUPS = 34
+compact_spares:
+	scripts/outline_trial compact_spares $$(sed -n 's/^export CCF_DIE_WIDTH = //p' flow/layouts/compact.mk) \
+	    $$(sed -n 's/^export CCF_DIE_HEIGHT = //p' flow/layouts/compact.mk)
+	scripts/spare_areas build/trials/compact_spares/orfs/results/asap7/ccf/base/3_place.def \
+	    --cells flow/layouts/standard_spares.txt --groups $(COMPACT_SPARE_GROUPS) \
+	    --source "a trial placement in the compact outline (make compact_spares)" > flow/layouts/compact_spares.txt
 
 # Run a script of the layout tool from the project's root, as a planted fault's build step does
 layout_script:

@@ -9,6 +9,10 @@ $(error CCF_LAYOUT names no layout of flow/layouts)
 endif
 include $(CCF_ROOT)/flow/layouts/$(CCF_LAYOUT).mk
 
+# The placement stage clears the floorplan's variables, so the spare grid
+# reads the row halo under a name of its own
+export CCF_ROWS_HALO_X = $(MACRO_ROWS_HALO_X)
+
 # Design
 export PLATFORM = asap7
 export DESIGN_NAME = ccf

@@ -102,7 +102,7 @@ proc report_hold_short {stage repair_margin margins} {
         set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : "inf"}]
         lappend ::hold_short_ends [list $end $kind $hold $margin $setup]
         if {$short <= 40} {
-            puts [format "hold_short: %s %s %-6s hold %6.1f ps (margin %d) setup %s ps" $stage $end $kind $hold $margin \
+            puts [format "hold_short: %s %s %-6s hold %6.1f ps (margin %g) setup %s ps" $stage $end $kind $hold $margin \
                 [expr {$setup eq "inf" ? "none" : [format %.1f $setup]}]]
         }
     }

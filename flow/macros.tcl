@@ -14,7 +14,9 @@ set site_width 0.054
 # their rows, from the layout's figures
 set channel $::env(CCF_PAIR_CHANNEL)
 set bank_channel $::env(CCF_BANK_CHANNEL)
-set bank_shift $::env(CCF_BANK_SHIFT)
+set pair_gap $::env(CCF_PAIR_GAP)
+set north_shift $::env(CCF_TB0_SHIFT)
+set south_shift $::env(CCF_TB1_SHIFT)
 
 # Find the macros by instance name
 foreach inst [$block getInsts] {
@@ -81,7 +83,7 @@ set strip_height [expr {floor($strip_height / $track + 1e-6) * $track}]
 set pair_width [expr {2 * $buffer_width + $channel}]
 foreach {row first lift} [list north 0 0.0 south 4 $strip_height] {
     for {set pair 0} {$pair < 2} {incr pair} {
-        set left [expr {$core_left + $pair * ($pair_width + $site_width)}]
+        set left [expr {$core_left + $pair * ($pair_width + $pair_gap)}]
         set right [expr {$left + $buffer_width + $channel}]
         set west [expr {$first + 2 * $pair}]
         set east [expr {$west + 1}]
@@ -90,16 +92,30 @@ foreach {row first lift} [list north 0 0.0 south 4 $strip_height] {
         lappend channels [list [lindex $box_west 2] [lindex $box_west 1] [lindex $box_east 0] [lindex $box_west 3]]
     }
 }
-set input_end [expr {$core_left + 2 * $pair_width + $site_width}]
+set input_end [expr {$core_left + 2 * $pair_width + $pair_gap}]
 
 # Tap banks, north and south of the lanes
-# Each bank's pin edge faces a channel on its west side, so that the tap read
-# mux sits between both lanes at the same distance from either bank.
-set bank_left [expr {$input_end + $bank_channel + $bank_shift}]
-set box_north [place_on_grid $macro(tb0) $bank_left north R0 $core_box $dbu]
-set box_south [place_on_grid $macro(tb1) $bank_left south R0 $core_box $dbu]
-lappend channels [list $input_end [lindex $box_north 1] [lindex $box_north 0] $core_top]
-lappend channels [list $input_end $core_bottom [lindex $box_south 0] [lindex $box_south 3]]
+# Each bank's pin edge faces a channel on its west side. Unshifted, both
+# banks stand in one column beside the input buffers, so that the tap read
+# mux sits between both lanes at the same distance from either bank. A bank
+# moved east along its row leaves rows between the input buffers and its
+# channel, and the tap cell hook cuts the rows in its channel.
+foreach {key row shift} [list tb0 north $north_shift tb1 south $south_shift] {
+    set bank_left [expr {$input_end + $bank_channel + $shift}]
+    set box [place_on_grid $macro($key) $bank_left $row R0 $core_box $dbu]
+    set box_$row $box
+    if {$row eq "north"} {
+        set channel_box [list [lindex $box 1] $core_top]
+    } else {
+        set channel_box [list $core_bottom [lindex $box 3]]
+    }
+    if {$shift == 0} {
+        lappend channels [list $input_end [lindex $channel_box 0] [lindex $box 0] [lindex $channel_box 1]]
+    } else {
+        lappend channels [list [expr {[lindex $box 0] - $bank_channel}] [lindex $channel_box 0] \
+            [lindex $box 0] [lindex $channel_box 1]]
+    }
+}
 
 # Output buffers, east corners
 set left [expr {$core_right - $pair_width}]
@@ -125,6 +141,10 @@ foreach box $channels {
 }
 
 # Report the strip, which the tap cell hook blocks
-set strip_box [list $core_left $core_bottom [lindex $box_south 0] [expr {$core_bottom + $strip_height}]]
+set strip_right [lindex $box_south 0]
+if {$south_shift != 0} {
+    set strip_right [expr {double([[$macro(ib7) getBBox] xMax]) / $dbu + $::env(MACRO_ROWS_HALO_X)}]
+}
+set strip_box [list $core_left $core_bottom $strip_right [expr {$core_bottom + $strip_height}]]
 puts [format "macros: port cell strip %.2f %.2f %.2f %.2f (%d rows, %.2f um with the row halo)" {*}$strip_box \
     $strip_rows $strip_height]

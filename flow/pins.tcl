@@ -16,8 +16,8 @@ set buffer_width [expr {double([$buffer getWidth]) / $dbu}]
 set bank_width [expr {double([$bank getWidth]) / $dbu}]
 set bank_height [expr {double([$bank getHeight]) / $dbu}]
 set channel $::env(CCF_PAIR_CHANNEL)
-set input_end [expr {$core_left + 4 * $buffer_width + 2 * $channel + 0.054}]
-set bank_end [expr {$input_end + $::env(CCF_BANK_CHANNEL) + $::env(CCF_BANK_SHIFT) + $bank_width}]
+set input_end [expr {$core_left + 4 * $buffer_width + 2 * $channel + $::env(CCF_PAIR_GAP)}]
+set bank_end [expr {$input_end + $::env(CCF_BANK_CHANNEL) + $::env(CCF_TB0_SHIFT) + $bank_width}]
 set output_start [expr {$core_right - 2 * $buffer_width - $channel}]
 
 # Keep side pins in the middle band, where M4 is free of macros

@@ -7,6 +7,14 @@
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 
+# A layout may set a setup target for placement, which a second repair
+# reaches on the paths below it alone (options from CCF_PLACE_TARGET_OPTIONS),
+# so that the threshold of the other cells stays as the first repair left it
+if {[info exists ::env(CCF_PLACE_SETUP_TARGET_PS)] && $::env(CCF_PLACE_SETUP_TARGET_PS) > 0} {
+    repair_timing -setup -setup_margin $::env(CCF_PLACE_SETUP_TARGET_PS) -repair_tns 100 \
+        {*}$::env(CCF_PLACE_TARGET_OPTIONS)
+}
+
 # Legalize what the repair moved or added
 detailed_placement
 check_placement

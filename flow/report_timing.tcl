@@ -18,3 +18,8 @@ report_worst_slack -min
 # Worst paths, one per endpoint
 report_checks -path_delay max -group_path_count 20 -format end
 report_checks -path_delay max -group_path_count 5 -fields {slew cap input_pins fanout} -digits 1
+
+# Worst register to register paths, apart from the port budgets
+puts "register to register:"
+report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+    -group_path_count 5 -format end

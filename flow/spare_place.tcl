@@ -71,6 +71,13 @@ if {$strip_top eq "" || $strip_right eq ""} {
     utl::error FLW 976 "the south input buffers or TB1 are not placed"
 }
 
+# The strip ends at TB1, or where TB1 is moved along its row, at the row halo
+# east of IB7
+if {$::env(CCF_TB1_SHIFT) != 0} {
+    set ib7 [[$block findInst u_input/u_ib7/u_macro] getBBox]
+    set strip_right [expr {[$ib7 xMax] + round($::env(CCF_ROWS_HALO_X) * $dbu)}]
+}
+
 # Note the rows, and the spans that fixed cells and blockages hold in them
 set row_count 0
 foreach row [$block getRows] {
@@ -227,6 +234,9 @@ foreach index [lsort -integer [array names row_info]] {
         continue
     }
     set step [expr {max(1, $dbu / $site_width) * $site_width}]
+    if {[info exists ::env(CCF_SPARE_SAMPLE_SITES)]} {
+        set step [expr {$::env(CCF_SPARE_SAMPLE_SITES) * $site_width}]
+    }
     for {set x [expr {$x1 + $site_width / 2}]} {$x < $x2} {incr x $step} {
         foreach area $areas {
             lassign $area name bound ax1 ay1 ax2 ay2
