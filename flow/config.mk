@@ -83,6 +83,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CCF_SETUP_TARGET_PS ?= 15
 export CCF_SETUP_RESERVE_PS ?= 31
 
+# Hold margins of the kinds of endpoints after global routing, in ps, and
+# the setup reserve of the routed repair, which a layout may set from its own
+# gaps (flow/route_repair.tcl, flow/route_eco.tcl)
+export CCF_GRT_HOLD_MARGINS ?= scan 15 sram 28 inputs 20
+export CCF_ECO_SETUP_RESERVE_PS ?= $(CCF_SETUP_RESERVE_PS)
+
 # Timing repair after global routing
 # The global routing hook repairs setup and hold in two passes, so that the
 # hold pass keeps setup slack in hand, which the step's single pass cannot.

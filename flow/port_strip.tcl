@@ -56,8 +56,9 @@ if {$rows == 0} {
 
 # Cut the rows in front of a tap bank moved along its row
 # Such a bank's channel borders rows, not another macro, so the halos leave
-# rows in it. Each row that reaches into the channel ends at its west edge,
-# and the end cap moves there with it.
+# rows in it. Each row that reaches into the channel, the row that straddles
+# the bank's edge too, ends at its west edge, and the end cap moves there
+# with it.
 set site_x_min ""
 foreach {key shift} [list tb0 $::env(CCF_TB0_SHIFT) tb1 $::env(CCF_TB1_SHIFT)] {
     if {$shift == 0} {
@@ -75,7 +76,7 @@ foreach {key shift} [list tb0 $::env(CCF_TB0_SHIFT) tb1 $::env(CCF_TB1_SHIFT)] {
     set cut 0
     foreach row [$block getRows] {
         set rbox [$row getBBox]
-        if {[$rbox yMin] < $y1 || [$rbox yMax] > $y2 || [$rbox xMax] <= $x1 || [$rbox xMin] >= $x1} {
+        if {[$rbox yMax] <= $y1 || [$rbox yMin] >= $y2 || [$rbox xMax] <= $x1 || [$rbox xMin] >= $x1} {
             continue
         }
         set site [$row getSite]

@@ -17,7 +17,7 @@ read_spef -corner fast $spef
 # on SRAM inputs, 1.2 ps on data inputs and 0.5 ps on scan inputs. Each kind
 # is padded to 12.8 ps, the block's own hold target, plus that gap and 1.5 ps.
 source [file join [file dirname [info script]] hold_margins.tcl]
-set setup_reserve $::env(CCF_SETUP_RESERVE_PS)
+set setup_reserve $::env(CCF_ECO_SETUP_RESERVE_PS)
 set eco_margins {scan 15 sram 16.5}
 set eco_margin 15.5
 report_worst_slack -max
@@ -46,8 +46,23 @@ foreach end $::hold_short_ends {
         continue
     }
     set pin [get_pins $pin_name]
+    # A delay cell ahead of one SRAM input speeds the net for the other SRAM
+    # inputs on it, the same write data bit of the pair's other buffer, so
+    # they take the cell together
+    set loads [list $pin]
+    if {$kind eq "sram"} {
+        set loads {}
+        foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+            if {[string match fakeram* [get_property [get_cells -of_objects $load] ref_name]]} {
+                lappend loads $load
+            }
+        }
+        if {[llength $loads] > 1} {
+            puts "route_eco: $pin_name takes its cell with [expr {[llength $loads] - 1}] more SRAM inputs of its net"
+        }
+    }
     unset_dont_use [get_lib_cells */$cell]
-    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_eco -net_name hold_eco_net
+    insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name hold_eco -net_name hold_eco_net
     set_dont_use [get_lib_cells */$cell]
     incr padded
 }

@@ -20,7 +20,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # margins stand for the setup repair too, which repairs hold again after it
 # takes back moves that cost hold.
 source [file join [file dirname [info script]] hold_margins.tcl]
-set_hold_margins 17 {scan 15 sram 28 inputs 20}
+set_hold_margins 17 $::env(CCF_GRT_HOLD_MARGINS)
 
 # Repair setup at both corners
 estimate_parasitics -global_routing
@@ -44,7 +44,7 @@ free_delay_cells
 repair_timing -hold -setup_margin $setup_reserve -hold_margin 17 -verbose
 bar_delay_cells
 unset_hold_margins
-report_hold_short grt 17 {scan 15 sram 28 inputs 20}
+report_hold_short grt 17 $::env(CCF_GRT_HOLD_MARGINS)
 
 # Legalize and route what the repairs added or moved
 global_route -start_incremental
