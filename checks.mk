@@ -4,6 +4,14 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT = build/signoff
 CHECK_OUT = $(BUILD)/checks/$(GRADE)
+
+# Sign-off configuration of each layout at each grade
+CONFIG_standard_1g41 = ccf
+CONFIG_standard_1g6 = ccf_1g6
+CONFIG_compact_1g41 = ccf_compact
+CONFIG_compact_1g6 = ccf_compact_1g6
+CONFIG_1g41 = $(CONFIG_$(LAYOUT)_1g41)
+CONFIG_1g6 = $(CONFIG_$(LAYOUT)_1g6)
 CHECK_PERIOD_NS = $(shell echo $(CHECK_PERIOD_PS) | awk '{printf "%.3f", $$1 / 1000}')
 FINAL = $(BUILD)/final
 
@@ -34,17 +42,18 @@ early_synth: $(STAMPS)/synth.done
 	$(SIGNOFF) run signoff/ccf.toml -j $(SIGNOFF_JOBS) --early $(SYNTH_DIR)/ccf.v --out $(SIGNOFF_OUT)/early_synth
 
 early: $(STAMPS)/place.done
-	$(SIGNOFF) run signoff/ccf.toml -j $(SIGNOFF_JOBS) --early $(RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
+	$(SIGNOFF) run signoff/$(CONFIG_1g41).toml -j $(SIGNOFF_JOBS) --early $(RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early_$(CONFIG_1g41)
 
 # Routed design: constraints, macros, supplies, routing and slack
 # signoff/pending lists what may still be open, so an unlisted miss fails.
+# The layout's configuration at each grade
 flow_checks: $(STAMPS)/final.done
-	$(SIGNOFF) run signoff/ccf.toml -j $(SIGNOFF_JOBS) \
-	    --only lock,constrained,sdc,exceptions,macros,grid,routing,slack,rebuilt --out $(SIGNOFF_OUT)/flow
+	$(SIGNOFF) run signoff/$(CONFIG_1g41).toml -j $(SIGNOFF_JOBS) \
+	    --only lock,constrained,sdc,exceptions,macros,grid,routing,slack,rebuilt --out $(SIGNOFF_OUT)/flow_$(CONFIG_1g41)
 
 flow_checks_1g6: $(STAMPS)/final.done
-	$(SIGNOFF) run signoff/ccf_1g6.toml -j $(SIGNOFF_JOBS) \
-	    --only lock,constrained,sdc,exceptions,macros,grid,routing,slack,rebuilt --out $(SIGNOFF_OUT)/flow_1g6
+	$(SIGNOFF) run signoff/$(CONFIG_1g6).toml -j $(SIGNOFF_JOBS) \
+	    --only lock,constrained,sdc,exceptions,macros,grid,routing,slack,rebuilt --out $(SIGNOFF_OUT)/flow_$(CONFIG_1g6)
 
 # Project scripts for the targets that sign-off does not measure
 clock_report: $(ROUTED)
@@ -56,9 +65,7 @@ clock_report: $(ROUTED)
 # exists
 # The power rows must match the netlist instance for instance, so the run
 # must be of this layout.
-GRADE_CONFIG_1g41 = ccf
-GRADE_CONFIG_1g6 = ccf_1g6
-GATING_POWER ?= $(wildcard $(SIGNOFF_OUT)/$(GRADE_CONFIG_$(GRADE))/power/instances.tsv)
+GATING_POWER ?= $(wildcard $(SIGNOFF_OUT)/$(CONFIG_$(GRADE))/power/instances.tsv)
 
 .PHONY: gating_report
 gating_report: $(ROUTED)
@@ -159,7 +166,7 @@ tied_inputs: $(ROUTED)
 # distances on the grid
 .PHONY: check_spares
 check_spares: $(PLACED) $(ROUTED)
-	scripts/check_spares --spares $(CCF_SPARES) --platform $(PLATFORM_DIR) --netlist $(FINAL)/ccf.v \
+	scripts/check_spares --spares $(CCF_SPARES) --tb1-shift $(CCF_TB1_SHIFT) --halo-x $(MACRO_ROWS_HALO_X) --platform $(PLATFORM_DIR) --netlist $(FINAL)/ccf.v \
 	    $(RESULTS)/3_place.def $(FINAL)/ccf.def
 
 # Every exception of the constraints in each stage's written constraints, and
@@ -175,30 +182,26 @@ check_exceptions: $(ROUTED)
 	    --work $(CHECK_OUT)/exceptions $(STAGE_SDCS)
 
 # Project scripts
-# The checks of the layout's structure and of the RTL run once. Those that
-# time the layout, read its constraints or simulate at the clock's period run
-# at each grade.
-PROJECT_CHECKS = vt_mix tied_inputs hold_buffers check_exceptions check_floorplan check_spares scan_check xcheck \
-    gate_equivalence views_case
+# The checks of the layout's structure run once for each layout, and those of
+# the RTL and the divided clock case once, with the standard layout. Those
+# that time the layout, read its constraints or simulate at the clock's
+# period run at each grade.
+PROJECT_CHECKS = vt_mix tied_inputs hold_buffers check_exceptions check_floorplan check_spares scan_check
+RTL_CHECKS = xcheck gate_equivalence views_case
 GRADE_CHECKS = clock_report gating_report xstart latency axi_cycles check_views
 
 .PHONY: project_checks_all
 project_checks_all:
 	status=0; \
-	scripts/project_checks $(PROJECT_CHECKS) || status=1; \
+	scripts/project_checks $(PROJECT_CHECKS) $(if $(filter standard,$(LAYOUT)),$(RTL_CHECKS)) || status=1; \
 	GRADE=1g41 scripts/project_checks $(GRADE_CHECKS) || status=1; \
 	GRADE=1g6 scripts/project_checks $(GRADE_CHECKS) || status=1; \
 	exit $$status
 
-# Continuous integration: the bench at both grades, the flow through routing,
-# the hand-off views and the checks
-ci:
-	$(MAKE) model_tests
-	$(MAKE) mutants
-	$(MAKE) bench_1g6
-	$(MAKE) coverage
-	$(MAKE) early_synth
-	$(MAKE) final
+# Routed checks of one layout: its hand-off views, its configurations'
+# routed checks at both grades, equivalence and the project scripts
+.PHONY: layout_checks
+layout_checks: $(STAMPS)/final.done
 	$(MAKE) early
 	$(MAKE) handoff
 	$(MAKE) flow_checks
@@ -206,15 +209,36 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) project_checks_all
 
-# Full sign-off from a clean build, under both grades' configurations
+# Continuous integration: the bench at both grades, both layouts through
+# routing and their routed checks
+ci:
+	$(MAKE) model_tests
+	$(MAKE) mutants
+	$(MAKE) bench_1g6
+	$(MAKE) coverage
+	$(MAKE) early_synth
+	$(MAKE) final LAYOUT=standard
+	$(MAKE) final LAYOUT=compact
+	$(MAKE) layout_checks LAYOUT=standard
+	$(MAKE) layout_checks LAYOUT=compact
+
+# Full sign-off from a clean build: both layouts, each under both grades'
+# configurations, and the project scripts of each
 # The hand-off views are built first, since sign-off compares the committed
 # ones with them.
-signoff: final
-	$(MAKE) handoff
+signoff:
+	$(MAKE) final handoff LAYOUT=standard
+	$(MAKE) final handoff LAYOUT=compact
 	$(SIGNOFF) run signoff/ccf.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/ccf_1g6.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) equivalence
-	$(MAKE) project_checks_all
+	$(SIGNOFF) run signoff/ccf_compact.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ccf_compact_1g6.toml -j $(SIGNOFF_JOBS)
+	status=0; \
+	for layout in standard compact; do \
+	    $(MAKE) equivalence LAYOUT=$$layout || status=1; \
+	    $(MAKE) project_checks_all LAYOUT=$$layout || status=1; \
+	done; \
+	exit $$status
 
 # Worst paths and endpoint margins of a sign-off run, one mode and corner in
 # each timer session

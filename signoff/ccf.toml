@@ -3,6 +3,10 @@ include = ["signoff/ccf.limits.toml", "signoff/ccf_common.toml"]
 design = "design.json"
 patience = 3
 
+# The standard layout's build folder
+[vars]
+flow = "build/flow"
+
 # Modes
 # The constraints read the core_clk period from CCF_CORE_PERIOD_PS.
 [[mode]]
@@ -42,17 +46,19 @@ says = "vt_mix: FAIL, SLVT holds"
 needs = ["build/flow/final/ccf.v"]
 
 # Floorplan check: a die wider than the fixed outline
+# The faults of the layout's checks take their places from the layout's
+# figures (CCF_FAULT_* in flow/layouts/standard.mk).
 [[fault]]
 name = "wide_die"
-build = "sed -i 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 240000 137430 ) ;/' build/flow/orfs/results/asap7/ccf/base/3_place.def"
+build = "tests/cases/faults/plant standard wide_die"
 command = "make check_floorplan NO_BUILD=1"
 says = "check_floorplan: FAIL outline"
 needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/orfs/results/asap7/ccf/base/4_cts.def", "build/flow/synth/ccf.v", "build/flow/final/ccf.def"]
 
-# Floorplan check: one AXI4-Lite pin moved 147 um east of core_clk
+# Floorplan check: one AXI4-Lite pin moved to x 150 um, far east of core_clk
 [[fault]]
 name = "far_axi_pin"
-build = 'perl -0pi -e "s/(- s_axi_wdata\[0\] [+] NET.*?[+] FIXED [(] )\d+/\${1}150000/s" build/flow/orfs/results/asap7/ccf/base/3_place.def'
+build = "tests/cases/faults/plant standard far_axi_pin"
 command = "make check_floorplan NO_BUILD=1"
 says = "check_floorplan: FAIL AXI4-Lite group"
 needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/orfs/results/asap7/ccf/base/4_cts.def", "build/flow/synth/ccf.v", "build/flow/final/ccf.def"]
@@ -60,7 +66,7 @@ needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/orfs/
 # Floorplan check: in_data[0] moved down the west edge beside IB4
 [[fault]]
 name = "side_pin_beside_macro"
-build = 'perl -0pi -e "s/(- in_data\[0\] [+] NET.*?[+] FIXED [(] \d+ )\d+/\${1}20000/s" build/flow/orfs/results/asap7/ccf/base/3_place.def'
+build = "tests/cases/faults/plant standard side_pin_beside_macro"
 command = "make check_floorplan NO_BUILD=1"
 says = "check_floorplan: FAIL side pins clear of macros"
 needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/orfs/results/asap7/ccf/base/4_cts.def", "build/flow/synth/ccf.v", "build/flow/final/ccf.def"]
@@ -68,7 +74,7 @@ needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/orfs/
 # Floorplan check: the buffer of s_axi_wvalid moved into the middle band
 [[fault]]
 name = "distant_port_cell"
-build = 'perl -pi -e "s/^(\s*- input_buffer_s_axi_wvalid \S+ [+] FIXED [(] )\d+ \d+/\${1}60000 60000/" build/flow/orfs/results/asap7/ccf/base/3_place.def'
+build = "tests/cases/faults/plant standard distant_port_cell"
 command = "make check_floorplan NO_BUILD=1"
 says = "check_floorplan: FAIL port cells"
 needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/orfs/results/asap7/ccf/base/4_cts.def", "build/flow/synth/ccf.v", "build/flow/final/ccf.def"]
@@ -76,7 +82,7 @@ needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/orfs/
 # Floorplan check: the first reset synchronizer flop moved into the strip
 [[fault]]
 name = "flop_in_strip"
-build = 'perl -pi -e "s/^(\s*- u_clocks.{2}u_core_sync.{2}sync_stage1\S+ \S+ [+] PLACED [(] )\d+ \d+/\${1}10000 2160/" build/flow/orfs/results/asap7/ccf/base/3_place.def'
+build = "tests/cases/faults/plant standard flop_in_strip"
 command = "make check_floorplan NO_BUILD=1"
 says = "check_floorplan: FAIL strip contents"
 needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/orfs/results/asap7/ccf/base/4_cts.def", "build/flow/synth/ccf.v", "build/flow/final/ccf.def"]
@@ -84,7 +90,7 @@ needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/orfs/
 # Floorplan check: the scan_out gate of chain 5 moved into the middle band
 [[fault]]
 name = "distant_scan_out_gate"
-build = 'perl -pi -e "s/^(\s*- scan_out_gate_5 \S+ [+] FIXED [(] )\d+ \d+/\${1}60000 60000/" build/flow/orfs/results/asap7/ccf/base/3_place.def'
+build = "tests/cases/faults/plant standard distant_scan_out_gate"
 command = "make check_floorplan NO_BUILD=1"
 says = "over: ['scan_out[5]']"
 needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/orfs/results/asap7/ccf/base/4_cts.def", "build/flow/synth/ccf.v", "build/flow/final/ccf.def"]
@@ -92,7 +98,7 @@ needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/orfs/
 # Floorplan check: a flop on a chain after the tree, renamed as a spare
 [[fault]]
 name = "spare_flop_on_chain"
-build = 'sed -i "s/in_ready[$]_DFF_P_/spare_group_0_flop_0/g" build/flow/orfs/results/asap7/ccf/base/4_cts.def'
+build = "tests/cases/faults/plant standard spare_flop_on_chain"
 command = "make check_floorplan NO_BUILD=1"
 says = "spare flops on the chain"
 needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/orfs/results/asap7/ccf/base/4_cts.def", "build/flow/synth/ccf.v", "build/flow/final/ccf.def"]
@@ -174,7 +180,7 @@ needs = ["build/flow/synth/ccf.v", "build/flow/final/ccf.v"]
 # Spare cells: one cell taken out of the final layout
 [[fault]]
 name = "missing_spare"
-build = "sed -i '/^ *- spare_07_xor /d' build/flow/final/ccf.def"
+build = "tests/cases/faults/plant standard missing_spare"
 command = "make check_spares NO_BUILD=1"
 says = "check_spares: FAIL ccf.def groups complete"
 needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/final/ccf.def", "build/flow/final/ccf.v"]
@@ -182,9 +188,17 @@ needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/final
 # Spare cells: the group of the round stage's south cluster moved 27 um north
 [[fault]]
 name = "moved_spare_group"
-build = 'perl -pi -e "s/^(\s*- spare_01_\S+ \S+ [+] FIXED [(] \d+ )(\d+)/\$1.(\$2 + 27000)/e" build/flow/orfs/results/asap7/ccf/base/3_place.def'
+build = "tests/cases/faults/plant standard moved_spare_group"
 command = "make check_spares NO_BUILD=1"
 says = "check_spares: FAIL 3_place.def distance round"
+needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/final/ccf.def", "build/flow/final/ccf.v"]
+
+# Spare cells: an area of the grid over IB0, where no row stands
+[[fault]]
+name = "empty_spare_area"
+build = "tests/cases/faults/plant standard empty_spare_area"
+command = "make check_spares NO_BUILD=1"
+says = "areas hold rows: round (5 100 15 130) holds none"
 needs = ["build/flow/orfs/results/asap7/ccf/base/3_place.def", "build/flow/final/ccf.def", "build/flow/final/ccf.v"]
 
 # Exceptions through the flow: the cfg_close setup multicycle cut from the tree stage's constraints

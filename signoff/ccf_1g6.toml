@@ -4,6 +4,10 @@ include = ["signoff/ccf_1g6.limits.toml", "signoff/ccf_common.toml"]
 design = "designs/ccf_1g6.json"
 patience = 3
 
+# The standard layout's build folder
+[vars]
+flow = "build/flow"
+
 # Modes
 # The constraints read the core_clk period from CCF_CORE_PERIOD_PS.
 [[mode]]

@@ -1,10 +1,11 @@
-# Thirlmere-CCF sign-off settings that both grades share
-# One layout serves the 1.41 GHz grade (signoff/ccf.toml) and the 1.6 GHz grade
-# (signoff/ccf_1g6.toml); both include this file.
+# Thirlmere-CCF sign-off settings that every configuration shares
+# Each layout serves the 1.41 GHz grade and the 1.6 GHz grade: the standard
+# layout under signoff/ccf.toml and signoff/ccf_1g6.toml, the compact layout
+# under signoff/ccf_compact.toml and signoff/ccf_compact_1g6.toml. All four
+# include this file.
 
-# The build folder of the layout; -D flow=FOLDER judges another
-[vars]
-flow = "build/flow"
+# Each configuration names its layout's build folder as the variable flow
+# ([vars]); -D flow=FOLDER judges another.
 
 [files]
 synth = "$flow/synth/ccf.v"
