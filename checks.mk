@@ -223,21 +223,28 @@ ci:
 	$(MAKE) layout_checks LAYOUT=compact
 
 # Full sign-off from a clean build: both layouts, each under both grades'
-# configurations, and the project scripts of each
+# configurations, with its equivalence proof and project scripts
 # The hand-off views are built first, since sign-off compares the committed
-# ones with them.
+# ones with them. The layouts have separate build folders, so make -j2
+# signoff takes them side by side. SIGNOFF_RUN_FLAGS adds options to each
+# sign-off run, such as --record.
+SIGNOFF_RUN_FLAGS ?=
+.PHONY: signoff signoff_layout
 signoff:
-	$(MAKE) final handoff LAYOUT=standard
-	$(MAKE) final handoff LAYOUT=compact
-	$(SIGNOFF) run signoff/ccf.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/ccf_1g6.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/ccf_compact.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/ccf_compact_1g6.toml -j $(SIGNOFF_JOBS)
 	status=0; \
-	for layout in standard compact; do \
-	    $(MAKE) equivalence LAYOUT=$$layout || status=1; \
-	    $(MAKE) project_checks_all LAYOUT=$$layout || status=1; \
-	done; \
+	$(MAKE) signoff_layout LAYOUT=standard & standard=$$!; \
+	$(MAKE) signoff_layout LAYOUT=compact & compact=$$!; \
+	wait $$standard || status=1; \
+	wait $$compact || status=1; \
+	exit $$status
+
+signoff_layout:
+	$(MAKE) final handoff
+	status=0; \
+	$(SIGNOFF) run signoff/$(CONFIG_1g41).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/$(CONFIG_1g6).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS) || status=1; \
+	$(MAKE) equivalence || status=1; \
+	$(MAKE) project_checks_all || status=1; \
 	exit $$status
 
 # Worst paths and endpoint margins of a sign-off run, one mode and corner in
