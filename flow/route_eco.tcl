@@ -38,8 +38,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source [file join [file dirname [info script]] route.tcl]
 global_route -start_incremental
 set padded 0
+set done [dict create]
 foreach end $::hold_short_ends {
     lassign $end pin_name kind hold margin setup
+    if {[dict exists $done $pin_name]} {
+        continue
+    }
     set cell [expr {$margin - $hold < 4.0 ? "HB1xp67_ASAP7_75t_L" : "HB2xp67_ASAP7_75t_L"}]
     if {$setup ne "inf" && $setup < $setup_reserve + 30.0} {
         puts "route_eco: $pin_name left short, setup $setup ps"
@@ -48,7 +52,8 @@ foreach end $::hold_short_ends {
     set pin [get_pins $pin_name]
     # A delay cell ahead of one SRAM input speeds the net for the other SRAM
     # inputs on it, the same write data bit of the pair's other buffer, so
-    # they take the cell together
+    # each of them takes a delay cell of its own too. One cell ahead of both
+    # drove them with a 330 ps slew at SS.
     set loads [list $pin]
     if {$kind eq "sram"} {
         set loads {}
@@ -58,11 +63,14 @@ foreach end $::hold_short_ends {
             }
         }
         if {[llength $loads] > 1} {
-            puts "route_eco: $pin_name takes its cell with [expr {[llength $loads] - 1}] more SRAM inputs of its net"
+            puts "route_eco: $pin_name is padded with [expr {[llength $loads] - 1}] more SRAM inputs of its net"
         }
     }
     unset_dont_use [get_lib_cells */$cell]
-    insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name hold_eco -net_name hold_eco_net
+    foreach load $loads {
+        insert_buffer -buffer_cell $cell -load_pins $load -buffer_name hold_eco -net_name hold_eco_net
+        dict set done [get_full_name $load] 1
+    }
     set_dont_use [get_lib_cells */$cell]
     incr padded
 }
