@@ -35,3 +35,39 @@ ccf_1g6,setup_slack_ns,0.026095
 ccf_1g6,synth_cells,40054
 ccf_1g6,timed_endpoints,30431
 ccf_1g6,wire_length_um,552402
+ccf_compact,bench_cycles,11600
+ccf_compact,bench_latency_spread_cycles,0
+ccf_compact,bench_max_load_pct,84.5
+ccf_compact,bench_stall_cycles,0
+ccf_compact,cell_area_um2,7302.6
+ccf_compact,core_area_um2,25702.8
+ccf_compact,die_area_um2,27147.5
+ccf_compact,excepted_endpoints,480
+ccf_compact,exceptions,10
+ccf_compact,hold_slack_ns,0.014408
+ccf_compact,max_delays_ns,0.709
+ccf_compact,multicycles,3
+ccf_compact,period_ns,0.709
+ccf_compact,power_mw,69.8143
+ccf_compact,setup_slack_ns,0.105585
+ccf_compact,synth_cells,40054
+ccf_compact,timed_endpoints,30431
+ccf_compact,wire_length_um,521792
+ccf_compact_1g6,bench_cycles,11601
+ccf_compact_1g6,bench_latency_spread_cycles,0
+ccf_compact_1g6,bench_max_load_pct,84.5
+ccf_compact_1g6,bench_stall_cycles,0
+ccf_compact_1g6,cell_area_um2,7302.6
+ccf_compact_1g6,core_area_um2,25702.8
+ccf_compact_1g6,die_area_um2,27147.5
+ccf_compact_1g6,excepted_endpoints,480
+ccf_compact_1g6,exceptions,10
+ccf_compact_1g6,hold_slack_ns,0.014408
+ccf_compact_1g6,max_delays_ns,0.625
+ccf_compact_1g6,multicycles,3
+ccf_compact_1g6,period_ns,0.625
+ccf_compact_1g6,power_mw,78.8818
+ccf_compact_1g6,setup_slack_ns,0.021585
+ccf_compact_1g6,synth_cells,40054
+ccf_compact_1g6,timed_endpoints,30431
+ccf_compact_1g6,wire_length_um,521792
