@@ -756,6 +756,161 @@ record "Release 2.0", and every covering check ran in the release build.
        that the extracted wires put under its margin (16 in the release).
      - sign-off's hold at FF (+14.6 ps), ``hold_buffers``
 
+Review of the release 3.0 plan
+------------------------------
+
+Release 3.0 adds the compact layout beside the standard one. R-64 to R-70
+are the plan review's DR-55 to DR-61 in that order. R-71 to R-78 were found
+while the compact layout was closed. The runs named below are those of the
+run record "Release 3.0", and every covering check ran in the release
+build of both layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-64
+     - Utilization counted with the macros hides the rows: a 10% smaller die
+       with 2.0's channels and halos keeps about 9,600 um2 of rows (run
+       31a), which 2.0's final cells would fill to 77%.
+     - serious
+     - The buffer pairs' channels are cut from 10 to 5 um and the tap banks'
+       from 10 to 7 um, and the row halo beside the macros from 5.2 to
+       3.6 um. The outline is chosen from trial placements and global
+       routes of 2.0's netlist in four candidates (6, 8, 10 and 12% below
+       2.0's die). At 10% the rows hold 10,582 um2, and the final cells
+       fill them to 69.0%.
+     - the trial table of the run record (runs 31a to 31f); the floorplan
+       check's row fill, at most 72% in the compact layout
+   * - R-65
+     - With TB0 and TB1 facing each other across the middle band, the band
+       between them falls from 39.3 to 32.0 um. Every candidate overflowed
+       there, at the mouths of the banks' channels (runs 31a, 31b).
+     - serious
+     - The banks keep their orientation. TB1 moves east along its row by
+       41.45 um, until its row halo meets the output buffers', so that no
+       bank faces the other across the band. The tap cell hook cuts the
+       rows in front of TB1's pins, which now face rows.
+     - the trial global routes (runs 31d to 31f); sign-off's routing check
+       on the compact layout
+   * - R-66
+     - A denser outline in place of 2.0 would leave main without a design
+       in the requirements' outline.
+     - serious
+     - Main builds both layouts from the same netlist. The standard layout
+       keeps every figure of 2.0 and rebuilds 2.0's final DEF byte for byte;
+       the compact layout has its own figures, build folder, views and two
+       configurations under the same locked limits.
+     - ``cmp`` of the standard layout's final DEF with 2.0's release build;
+       SIGNOFF PASS under all four configurations
+   * - R-67
+     - The spare areas kept 2.0's coordinates, and the spare check passed an
+       area in which it found no row.
+     - serious
+     - The compact layout's areas come from its own trial placement
+       (``make compact_spares``, ``scripts/spare_areas``), clipped to its
+       core; the check fails on an area of the table that holds no row
+       position, in both layouts.
+     - ``check_spares`` on each layout; the planted fault
+       ``empty_spare_area`` (an area over IB0) in ``signoff/ccf.toml`` and
+       ``signoff/ccf_compact.toml``
+   * - R-68
+     - A 1.6:1 core with the 2.16 um margin gives a die of about 1.58:1.
+     - minor
+     - The die is 208.602 x 130.140 um, 1.6029:1, and the floorplan check
+       holds the die at 1.6:1 within 1% in both layouts.
+     - ``check_floorplan`` (outline ratio)
+   * - R-69
+     - 2.0's figures were fixed in the flow and its checks.
+     - minor
+     - Each layout's figures stand once in ``flow/layouts/NAME.mk`` and the
+       check limits in ``NAME_checks.mk``; the floorplan, macro, pin, grid,
+       strip and spare scripts, the checks and the planted faults
+       (``tests/cases/faults/plant``) read them.
+     - the standard layout rebuilt as 2.0; the planted faults of both
+       configurations
+   * - R-70
+     - The drop estimate scaled with die area, not with the current per row.
+     - minor
+     - The grid keeps 2.0's straps over the rows, and sign-off judges the
+       drop of the compact layout at both grades with 3.0 and 3.4 mW added
+       to each macro.
+     - sign-off's ir check under ``signoff/ccf_compact.toml`` and
+       ``signoff/ccf_compact_1g6.toml``
+   * - R-71
+     - The input buffer pairs stand one site apart, which the macro
+       placement's move onto the site grid turned into 0.020 um between IB1
+       and IB2 in the compact outline, closer than M4's spacing (the router
+       counted 2 violations after the routed repair).
+     - minor
+     - The pair gap is a figure of the layout: one site in the standard
+       layout, two in the compact one, which leaves 0.074 um as in 2.0.
+     - the router's count after the routed repair (0); sign-off's drc
+   * - R-72
+     - The spare grid's placement samples the rows every micron. It read
+       15.0 um at the south-west corner of a register side area, where the
+       spare check read 15.23 um, so no further group went there, with 34 or
+       36 groups.
+     - minor
+     - The compact layout samples every 5 sites (0.27 um); 34 groups then
+       pass.
+     - ``check_spares`` on the compact layout
+   * - R-73
+     - After the tree, the layout tool read the input port endpoints of the
+       compact layout up to 45 ps better than sign-off. Its hold repairs
+       padded the ``out_ready`` trunk, and sign-off read -6.9 ps on
+       ``out_ready`` into ``out_data`` at 625 ps (run 31g).
+     - serious
+     - The compact layout's setup reserve is the target plus that gap,
+       60 ps, and its input ports take a hold margin of 12 ps after global
+       routing, from its own gap table (runs 31h, 31i).
+     - ``make hold_gap LAYOUT=compact``; sign-off's setup at SS at 625 ps
+   * - R-74
+     - After routing, the layout tool read ``pop_ptr[0]`` and two scan
+       inputs fed from ``scan_in`` under their hold margins, and the routed
+       repair left them, since their setup slack lay within the 60 ps
+       reserve and the delay cell allowance; sign-off read +10.3 ps on one
+       (run 31h).
+     - minor
+     - The routed repair takes its own reserve from the routed stage's gap
+       (10 ps in the compact layout, where the layout tool reads every input
+       port endpoint worse than sign-off).
+     - sign-off's hold at FF on the compact layout
+   * - R-75
+     - The stages' input hashes left the layout's figures out of the tree,
+       routing and final stages, so a new setup reserve did not redo them.
+     - minor
+     - Every stage hashes the layout's figures.
+     - a changed figure redoes the stages that read it (run 31h)
+   * - R-76
+     - The report of short hold endpoints printed each margin as an integer
+       and stopped the routed repair on a margin of 15.5 ps.
+     - minor
+     - The margins print as they are.
+     - the routed repair's report in every build
+   * - R-77
+     - The rows in front of TB1's pins were cut only where they lay within
+       TB1's height. The row that straddles TB1's top edge kept 3.5 um in
+       front of the pins, and the floorplan check found eight cells there.
+     - minor
+     - Every row that reaches into the channel is cut.
+     - ``check_floorplan`` (channel tb1) on the compact layout
+   * - R-78
+     - After the routed repair put a delay cell ahead of one SRAM write data
+       input, sign-off read the same bit's input on the pair's other buffer
+       at +10.4 ps of hold, since the net had lost a load (run 31j). One cell
+       ahead of both inputs then drove them with a 330 ps slew at SS, over
+       the electrical check's 320 ps (run 31k, the first release run).
+     - minor
+     - Each SRAM input of a short write data net takes a delay cell of its
+       own, and an endpoint is padded once.
+     - sign-off's hold at FF and electrical check on the compact layout
+
 Found by the testbench
 ----------------------
 

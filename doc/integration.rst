@@ -57,6 +57,55 @@ testbench has no setting for that rate.
 Release 1.4 (commit ``f448293``) builds from its own commit, with its change
 in metal and its views, which are no longer in this release.
 
+Release 3.0: the compact layout
+-------------------------------
+
+Release 3.0 holds two products from the same RTL and netlist. The standard
+layout is release 2.0's, rebuilt unchanged: its views in ``views/`` and
+everything below this section stand for it. The compact layout is a second
+hard macro for slots smaller than the standard outline, 10% smaller in area.
+Both are signed off at both grades, and the function, the ports, the clocks,
+the modes, the budgets, the constraints, the period files and the software
+view are the same. A chip places one or the other; they share no view.
+
+=============================  ==============================  ==============================
+Item                           Standard layout                 Compact layout
+=============================  ==============================  ==============================
+outline                        219.564 x 137.430 um            208.602 x 130.140 um
+                               (30,175 um2, 1.598:1)           (27,147 um2, 1.603:1)
+abstract                       ``views/ccf.lef``               ``views/compact/ccf.lef``
+timing models, 1.41 GHz        ``views/ccf_ss.lib``,           ``views/compact/ccf_ss.lib``,
+                               ``views/ccf_ff.lib``            ``views/compact/ccf_ff.lib``
+timing models, 1.6 GHz         ``views/ccf_1g6_ss.lib``,       ``views/compact/ccf_1g6_ss.lib``,
+                               ``views/ccf_1g6_ff.lib``        ``views/compact/ccf_1g6_ff.lib``
+hand-off folder                ``build/flow/handoff/``         ``build/compact/handoff/``
+built by                       ``make handoff``                ``make handoff LAYOUT=compact``
+sign-off configurations        ``signoff/ccf.toml``,           ``signoff/ccf_compact.toml``,
+                               ``signoff/ccf_1g6.toml``        ``signoff/ccf_compact_1g6.toml``
+=============================  ==============================  ==============================
+
+Every pin of the compact layout stands on the same edge, on the same layer
+and in the same order as in the standard layout. What moves:
+
+=================================  =====  ======  =====  ======================  ======================
+Interface                          Pins   Edge    Layer  Standard (um)           Compact (um)
+=================================  =====  ======  =====  ======================  ======================
+``core_clk``, ``core_rst_n``,      4      south   M5     x 3.180 to 5.052        the same
+``cfg_rst_n``, ``cfg_phase``
+AXI4-Lite (``s_axi_*``)            106    south   M5     x 5.676 to 71.196       the same
+input stream (``in_*``)            73     west    M4     y 64.716 to 84.396      y 61.884 to 77.628
+output stream (``out_*``)          71     east    M4     y 50.988 to 86.412      y 50.988 to 79.164
+``test_mode``, ``scan_en``,        34     north   M5     x 138.012 to 168.108    x 123.612 to 163.212
+``scan_in``, ``scan_out``
+=================================  =====  ======  =====  ======================  ======================
+
+The stream pins keep their order and are mapped onto the compact layout's
+lower middle band, at least two M4 tracks apart. Inside the block, the
+buffer pairs' channels are 5 um and the tap banks' 7 um, and TB1 stands
+41.45 um further east, beside the south output buffers (the specification,
+section Compact layout). The supply pins are on M9, as in the standard
+layout. Each grade's figures of the compact layout stand in the README.
+
 Outline and pins
 ----------------
 
@@ -254,6 +303,19 @@ static drop on VDD             1.50%                   1.71%
 static drop on VSS             1.58%                   1.79%
 =============================  ======================  ======================
 
+In the compact layout the supply stripes are 17 a rail at the same width
+and pitch, across its 130.140 um height, and its grid keeps the standard
+layout's straps over fewer rows:
+
+==============================  ==========================  ==========================
+Compact layout at the workload  1.41 GHz                    1.6 GHz
+==============================  ==========================  ==========================
+power, typical corner           27.81 mW                    31.28 mW
+power with the macro addition   69.81 mW (3.0 mW each)      78.88 mW (3.4 mW each)
+static drop on VDD              2.35%                       2.67%
+static drop on VSS              2.30%                       2.61%
+==============================  ==========================  ==========================
+
 The limit is 3% per rail, so the drop of the chip's grid down to the pins
 must fit in what the chip's supply budget leaves after that. Every SRAM
 clock is gated by the macro's own access. Both power figures come from the
@@ -305,7 +367,7 @@ TIELOx1            1          ``tie``
 The groups stand on a grid about 25 um apart over the core, closer over the
 round stage, the output stage and the register side, so that every row
 position lies within 25 um of a group centre, and within 15 um in those
-regions. ``flow/spares.txt`` gives the mix and the regions, and ``make
+regions. ``flow/layouts/standard_spares.txt`` gives the mix and the regions, and ``make
 check_spares`` lists each group's place. A change in metal reconnects the
 pins of these cells and leaves their places. The spare flops and gates have
 no clock until one is connected, and the clock gating report lists them
@@ -313,6 +375,11 @@ apart. Together they take 86.3 um2 and leak 0.80 uW at TT.
 
 Release 2.0 holds the saturation status in its RTL and uses none of the
 spare cells, so all 588 are free.
+
+The compact layout holds 34 groups of the same cells (476 cells), on a grid
+with the same distance rules over its own areas, which a trial placement in
+its outline gave (``flow/layouts/compact_spares.txt``); ``make check_spares
+LAYOUT=compact`` lists them. Release 3.0 uses none of them.
 
 Port timing from the views
 --------------------------

@@ -886,7 +886,7 @@ The groups stand on a designed grid of rows of groups about 25 µm apart,
 every other row shifted by half a pitch, with extra groups over the round
 stage, the output stage and the register side, where changes are most
 likely. Every row position lies within 25 µm of a group centre and within
-15 µm over those three regions, counted along the axes. ``flow/spares.txt``
+15 µm over those three regions, counted along the axes. ``flow/layouts/standard_spares.txt``
 holds the group count, the mix and the region outlines, and both the flow
 and the spare cell check read it. The groups are created after the
 floorplan stage's tie repair, so each keeps its one tie cell, and fixed on
@@ -976,6 +976,95 @@ clock, resets,             south    4, from the south-west corner
 AXI4-Lite                  south    106, east of ``cfg_phase``
 test                       north    34, between TB0 and the output buffers
 =========================  =======  =========================================
+
+Compact layout
+--------------
+
+Release 3.0 adds a second layout of the same netlist for chips with smaller
+slots: the compact layout, with the standard layout's RTL, function, clocks,
+modes, ports, macros, pin edges and pin order, and both grades. The standard
+layout above stays the requirements' design and is rebuilt as in release
+2.0. Each layout's figures stand in ``flow/layouts/standard.mk`` and
+``flow/layouts/compact.mk`` (the floorplan check's limits in
+``NAME_checks.mk``), and ``make LAYOUT=compact`` builds the compact layout
+in ``build/compact``.
+
+Outline. The die is 208.602 x 130.140 um (27,147 um2, 10.0% below the
+standard layout's 30,175 um2, 1.6029:1) with the same 2.16 um margin, so the
+core is 204.282 x 125.820 um on whole rows and sites. The macros, their
+halos, the rowless channels and the strip take the same area in any
+outline, so the cut comes out of the rows: the outline is sized from row
+area, not from utilization with the macros. Its rows hold 10,582 um2, which
+the final cells fill to 69.0% (the standard layout: 11,770 um2, 63.0%). The
+synthesized cells, spares and macros fill 69.9% of the core. The candidates
+of 6, 8, 10 and 12% below the standard die were placed and globally routed
+first; the run record "Release 3.0" gives them, and why 10% was taken.
+
+Channels and halos. The buffer pairs' channels are 5 um (10 um in the
+standard layout). A pair's 278 pins stand at 0.288 um and more along M4; in
+the channel each needs only its stub and a via to M3 or M5, since M5 to M7
+run over the buffers, which block M1 to M4 only. The tap banks' channels are
+7 um (10 um): a bank's 521 pins stand on every M4 track, and their vias are
+staggered over several M5 and M3 tracks. The row halo beside the macros is
+3.6 um (5.2 um), more than half a pair channel, so that no channel between
+two macros holds rows; the halo above and below a macro stays 2 um, which
+the macro grids' reach of 1 um needs. The input buffer pairs stand two sites
+apart before the move onto the site grid, which leaves 0.074 um between IB1
+and IB2, as in the standard layout (one site would leave 0.020 um, under
+M4's spacing).
+
+Macro arrangement. TB0 keeps its place in the north row beside IB3. TB1
+moves east along the south row by 41.45 um, until its 3.6 um row halo meets
+that of OB2, so that the banks no longer face each other across the middle
+band. Facing each other in this outline they left a band of 32.0 um between
+them (39.3 um in the standard layout), where every candidate's global route
+overflowed at the mouths of the banks' channels. Both banks keep their
+orientation: turned, their M4 supply straps would run beside the grid's M5
+straps and their signal pins across M4's tracks. TB1's pins face rows, so
+the tap cell hook cuts every row that reaches into its 7 um channel, and the
+strip of port cells ends at IB7's row halo (x 82.74 um) instead of at TB1.
+The tap read select no longer lies at equal distance from both banks.
+
+==========  ================  =========  ===============  ===========
+Macro       Master            x (um)     y (um)           Orientation
+==========  ================  =========  ===============  ===========
+IB0, IB4    fakeram_256x64    2.160      85.872, 5.376    FN
+IB1, IB5    fakeram_256x64    23.868     85.872, 5.376    N
+IB2, IB6    fakeram_256x64    40.662     85.872, 5.376    FN
+IB3, IB7    fakeram_256x64    62.424     85.872, 5.376    N
+TB0         fakeram7_64x256   86.130     81.024           N
+TB1         fakeram7_64x256   127.548    2.160            N
+OB0, OB2    fakeram_256x64    167.994    85.872, 2.160    FN
+OB1, OB3    fakeram_256x64    189.702    85.872, 2.160    N
+==========  ================  =========  ===============  ===========
+
+Pins. Every pin keeps its edge and its place in the order. The clock, the
+resets, ``cfg_phase`` and the AXI4-Lite pins stand on the south edge as in
+the standard layout, within 70 um of ``core_clk``. The stream pins keep their
+order along the west and east edges; their heights are mapped from the
+standard layout's middle band (50.96 to 86.47 um) onto the compact one's
+(50.96 to 79.18 um) and put on M4 tracks at least two tracks apart
+(``flow/layouts/compact_stream_pins.txt``, written by ``make
+compact_stream_pins``). The test pins stand on the north edge between TB0
+and the output buffers, in front of the rows there.
+
+Spare cells. The compact layout holds 34 groups of the same 14 cells. The
+areas of the narrow 15 um bound are taken from a trial placement in the
+compact outline (``make compact_spares``): rectangles around the registers
+of the round stage, the output stage and the register side, from the 10 um
+bins that hold at least 8 of them, grown by 2 um and clipped to the core. The
+core keeps the 25 um bound. The grid's placement samples the rows every
+five sites, and 34 groups then meet both bounds in the spare check.
+
+Grid and timing figures. The power grid keeps the standard layout's straps
+over the rows; sign-off judges the static drop at both grades with 3.0 and
+3.4 mW added to each macro. The repairs aim at the same +15 ps, and the
+compact layout sets its own figures from its gap to sign-off (``make
+hold_gap LAYOUT=compact``): a setup reserve of 60 ps for the hold repairs and
+the power recovery, an input port hold margin of 12 ps after global
+routing, a reserve of 10 ps for the repair on the routed database, and a
+second placement repair that lifts the paths below +15 ps on those paths
+alone.
 
 Clock tree
 ----------

@@ -141,3 +141,30 @@ Run   Record                                               Stage      WNS (ps)  
 28g   Release 2.0                                          route      \-        \-        \-        0      \-
 28h   Release 2.0                                          sign-off   +26.1     0         +14.6     0      18,959
 ====  ===================================================  =========  ========  ========  ========  =====  ======
+
+Release 3.0 adds the compact layout beside the standard one. Runs 31a to
+31f are trial placements and global routes of 2.0's netlist in candidate
+outlines of 6, 8, 10 and 12% below the standard die, judged by the placed
+setup at 625 ps and the global router's overflow over 2.0's reserves (the
+range over the candidates, tracks at the first route and at the end of
+global routing). Runs 31g to 31l are full builds of the compact layout,
+judged by sign-off's slack at 625 ps; 31l is the release's. Slack of the
+trials is the layout tool's placed setup, with the pre-tree skew budget.
+
+====  ===================================================  =========  ==============  ==============  ========  =====
+Run   Record                                               Stage      WNS (ps)        Overflow        Hold      DRC
+                                                                                      (tracks)        (ps)
+====  ===================================================  =========  ==============  ==============  ========  =====
+31a   Release 3.0                                          grt        +10.9 to +14.8  11-23 / 17-88   \-        \-
+31b   Release 3.0                                          grt        \-              3-12 / 13-92    \-        \-
+31c   Release 3.0                                          grt        \-              3-6 / 7-18      \-        \-
+31d   Release 3.0                                          grt        +12.5 to +16.8  1-17 / 14-51    \-        \-
+31e   Release 3.0                                          grt        +12.5 to +24.7  \-              \-        \-
+31f   Release 3.0                                          grt        +14.5 to +24.9  2-6 / 4-28      \-        \-
+31g   Release 3.0                                          sign-off   -6.9            \-              \-        \-
+31h   Release 3.0                                          sign-off   +12.1           \-              +10.3     \-
+31i   Release 3.0                                          sign-off   +32.4           \-              +13.3     \-
+31j   Release 3.0                                          sign-off   +21.6           \-              +10.4     \-
+31k   Release 3.0                                          sign-off   +21.6           \-              +14.4     \-
+31l   Release 3.0                                          sign-off   +21.6           \-              +14.4     0
+====  ===================================================  =========  ==============  ==============  ========  =====
