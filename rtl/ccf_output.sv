@@ -163,29 +163,30 @@ module ccf_output (
 
   // Step the read-out position
   // After a resynchronization the position moves to the new stream's first round once the owed beats
-  // have left, and no credit can arrive before that because the output is priming again.
+  // have left, and no credit can arrive before that because the output is priming again. Every issued
+  // read steps the position, in the cycle of a resynchronization too.
   assign read_slot = (read_row == 5'd0) & (read_chain == 4'd0) & slot_flag[read_round];
-  assign restart_go = restart_pending & (owed_total == 6'd0);
+  assign restart_go = restart_pending & (owed_total == 6'd0) & ~resync;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_round <= '0;
       restart_pending <= 1'b0;
     end
-    else if (resync) begin
-      restart_pending <= 1'b1;
-    end
     else if (restart_go) begin
       read_round <= write_round;
       restart_pending <= 1'b0;
     end
-    else if (issue & (read_chain == 4'd15) & (read_row == 5'd31)) begin
-      read_round <= read_round + 2'd1;
+    else begin
+      if (resync)
+        restart_pending <= 1'b1;
+      if (issue & (read_chain == 4'd15) & (read_row == 5'd31))
+        read_round <= read_round + 2'd1;
     end
   end
 
   // Step the chain
-  assign read_chain_load = rst | (~resync & (restart_go | issue));
+  assign read_chain_load = rst | restart_go | issue;
 
   ccf_clock_gate u_read_chain_gate (
     .clk         (clk),
@@ -204,7 +205,7 @@ module ccf_output (
   end
 
   // Step the row
-  assign read_row_load = rst | (~resync & (restart_go | (issue & (read_chain == 4'd15))));
+  assign read_row_load = rst | restart_go | (issue & (read_chain == 4'd15));
 
   ccf_clock_gate u_read_row_gate (
     .clk         (clk),

@@ -281,7 +281,9 @@ module ccf_sequencer (
       taps_discard <= 1'b0;
     end
     else if (discard_next & (taps_requested | taps_ready)) begin
-      taps_discard <= taps_requested;
+      // A word that returns in this cycle is dropped at once, and a word still in flight when it returns.
+      taps_requested <= taps_requested & ~next_taps_valid;
+      taps_discard <= taps_requested & ~next_taps_valid;
       taps_ready <= 1'b0;
     end
     else if (tap_issue) begin
@@ -297,8 +299,10 @@ module ccf_sequencer (
     end
   end
 
-  // Release the old bank once no written block is left to read its taps
-  assign old_tap_work = ~taps_requested & ~taps_ready & ((next_chain != 4'd0) | written[next_round[0]]);
+  // Release the old bank once every block of the rounds before the one being written has started
+  // A block starts only with its taps in the next-tap register, so from then on no block reads taps of a
+  // round written before the resynchronization, nor of a round written before the last slot start beat.
+  assign old_tap_work = (next_chain != 4'd0) | (next_round != write_round);
 
   always_ff @(posedge clk) begin
     if (rst) begin

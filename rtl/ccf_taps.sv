@@ -215,7 +215,8 @@ module ccf_taps #(
   assign swap_pending = swap_requested | draining | commit_in_flight | (swap_ack & ~swap_err);
 
   // Register the macro controls
-  // Active reads and commands never meet on one macro, since commands are refused while the old bank is read.
+  // Active reads and commands never meet on one macro, since commands are refused until the last block that
+  // uses the old bank has read its taps, also across a resynchronization.
   assign active_read = tap_rd_en & ~core_rst;
 
   // Decode the access of each bank
@@ -333,5 +334,12 @@ module ccf_taps #(
 
   always_ff @(posedge next_taps_clk)
     next_taps <= recoded;
+
+  // Check that no command meets an active read
+  always_ff @(posedge core_clk) begin
+    if (!core_rst)
+      assert ((bank_read & bank_command) == 2'd0)
+      else $error("tap command and active read met on a tap bank");
+  end
 
 endmodule
