@@ -101,14 +101,17 @@ GATE_FAULTS = tap_addr_gate_no_reset tap_addr_wrong_value sram_gate_on_write cfg
 GATE_CHECK = GATE_PROVER='$(GATE_EQUIV_CMD)' scripts/gate_equivalence
 
 .PHONY: gate_equivalence gate_equivalence_cases
-# The RTL of release 2.0 against release 1.4's function: the RTL of its
-# commit with the saturation status patch of that commit applied
+# The RTL against release 1.4's function: the RTL of its commit with the
+# saturation status patch of that commit applied. The RTL's order error
+# mends change that function, so the RTL is taken with them reversed, and
+# the directed tests of tests/order_tb.sv stand for the mends themselves.
 RELEASE_1_4 = f448293
+MENDS_OUT = tests/cases/gating/order_error_mends_out.patch
 gate_equivalence:
 	@mkdir -p $(CHECK_OUT)/gate_equivalence
 	git show $(RELEASE_1_4):eco/rtl.patch > $(CHECK_OUT)/gate_equivalence/rtl_1_4.patch
 	$(GATE_CHECK) --commit $(RELEASE_1_4) --golden-patch $(CHECK_OUT)/gate_equivalence/rtl_1_4.patch \
-	    $(CHECK_OUT)/gate_equivalence
+	    --work-patch $(MENDS_OUT) $(CHECK_OUT)/gate_equivalence
 
 # The gated edit of the frozen RTL must pass, and each fault and a missing
 # commit must fail

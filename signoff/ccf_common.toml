@@ -27,6 +27,12 @@ top = "regs_tb"
 files = ["tests/regs_tb.sv"]
 plusargs = ["+test=all"]
 
+# Order errors at the swap, at owed reads and at a returning tap read
+[[extra_bench]]
+top = "order_tb"
+files = ["tests/order_tb.sv"]
+plusargs = ["+test=all"]
+
 # Asynchronous resets
 [[crossing]]
 scheme = "reset"
