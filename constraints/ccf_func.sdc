@@ -38,8 +38,10 @@ if {![info exists ::env(CCF_SCAN_EN_FREE)] || !$::env(CCF_SCAN_EN_FREE)} {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    # test_mode and scan_en are static in functional operation and are timed
-    # in the shift mode, so the layout flow leaves their own paths untimed here.
+    # No mode times test_mode and scan_en: sign-off holds both at 0 here and
+    # at 1 in the shift mode. Their own paths are cut so that the layout flow
+    # times only the shift paths that it repairs, and the block leaves the
+    # settling time of scan_en to the chip's test controller.
     set_false_path -from [get_ports {test_mode scan_en}]
 
     # scan_out is gated low by scan_en outside scan shift and is timed in
