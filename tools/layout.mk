@@ -10,3 +10,6 @@ export CCF_TREE_OPTIONS = -max_skew 0
 # alone. Without the option the layout tool's repair resizes every cell, for
 # slack and area, also on paths that met.
 export CCF_PLACE_TARGET_OPTIONS = -few_cells
+
+# The routed repair works on the failing paths alone, for the same reason
+export CCF_ECO_TARGET_OPTIONS = $(CCF_PLACE_TARGET_OPTIONS)
