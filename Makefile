@@ -59,7 +59,7 @@ PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config
 CTS_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk $(LAYOUT_FILE) flow/cts.tcl \
     flow/cts_repair.tcl flow/scan_reorder.tcl flow/hold_margins.tcl tools/layout.mk
 ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk $(LAYOUT_FILE) flow/route.tcl flow/strip_fill.tcl flow/route_repair.tcl flow/hold_margins.tcl \
-    flow/route_eco.tcl
+    flow/route_eco.tcl tools/layout.mk
 FINAL_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk $(LAYOUT_FILE) flow/final_rc.tcl
 
 # Rewrite a stage's input hash only when its content changes, so that a

@@ -89,6 +89,12 @@ export CCF_SETUP_RESERVE_PS ?= 31
 export CCF_GRT_HOLD_MARGINS ?= scan 15 sram 28 inputs 20
 export CCF_ECO_SETUP_RESERVE_PS ?= $(CCF_SETUP_RESERVE_PS)
 
+# Setup target of the routed repair, in ps
+# The grade's +15 ps plus the 7.5 ps by which sign-off read setup better than
+# the extracted wires of the routed database at most (SRAM inputs of the
+# standard layout, make hold_gap)
+export CCF_ECO_SETUP_TARGET_PS ?= 23
+
 # Timing repair after global routing
 # The global routing hook repairs setup and hold in two passes, so that the
 # hold pass keeps setup slack in hand, which the step's single pass cannot.

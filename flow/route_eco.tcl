@@ -1,4 +1,4 @@
-# Hold repair on the routed database
+# Setup and hold repair on the routed database
 
 # Extract the routed wires as the final report does
 # The estimate of global routing read hold up to 10 ps better than sign-off
@@ -11,6 +11,23 @@ set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
+
+# Repair setup on the extracted wires
+# After detailed routing the extracted wires read some paths up to 15 ps
+# worse than the estimate that the repair after global routing closed to the
+# target, and sign-off read them up to 7.5 ps better than these wires. The
+# endpoints below the target plus that gap are repaired on their failing
+# paths alone, without taking hold below this stage's margin.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source [file join [file dirname [info script]] route.tcl]
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(CCF_ECO_SETUP_TARGET_PS) -hold_margin 15.5 -repair_tns 100 \
+    {*}$::env(CCF_ECO_TARGET_OPTIONS) -verbose
 
 # Hold margins of this stage
 # The final report read hold up to 2.2 ps better than sign-off at the median
@@ -29,14 +46,6 @@ report_hold_short route_before $eco_margin $eco_margins
 # ones, so each short endpoint gets a delay cell of its own, HB1 for a
 # shortfall under 4 ps and HB2 beyond, where its setup slack keeps the
 # reserve after the cell's delay.
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-source [file join [file dirname [info script]] route.tcl]
-global_route -start_incremental
 set padded 0
 set done [dict create]
 foreach end $::hold_short_ends {
