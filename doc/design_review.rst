@@ -155,9 +155,11 @@ A second review of the plan
        that would have ended the drain, so SWAP_PENDING stays set and tap
        commands get SLVERR with no old block left.
      - minor
-     - The swap state is split into requested and draining. A core reset or
-       resynchronization ends draining, and a requested swap stays requested.
-     - ``swap_reset``
+     - The swap state is split into requested and draining. A core reset
+       ends draining, and so does a resynchronization once every block of the
+       rounds before the one being written has started. A requested swap
+       stays requested.
+     - ``swap_reset``, ``order_tb`` ``swap_drain``
    * - R-15
      - With both resets asserted, the divider can stop ``cfg_clk`` while the
        AXI readys are still high, so a write is accepted and never stored.

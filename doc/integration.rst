@@ -251,13 +251,14 @@ therefore stay low for a few cycles after you release a reset, and your
 masters must wait for them. Note that a reset of one domain leaves the other
 running. A core reset alone keeps the registers and the live taps, and a
 register reset alone does not touch the stream. Only both resets together
-return the tap banks to their power-on state (TB0 active, swap logic idle).
+return the swap state to its power-on state (TB0 active, swap logic idle).
 
 Bring-up
 --------
 
-Both tap banks are undefined at power-on, so you must load taps before the
-first slot. After both resets TB0 is active and TB1 is the shadow.
+Both tap banks are undefined at power-on and after a scan shift, so you must
+load taps before the first slot. After both resets TB0 is active and TB1 is
+the shadow.
 
 1. Release both resets. A write that you offer before the register side has
    left reset waits until it is taken.
@@ -271,11 +272,12 @@ first slot. After both resets TB0 is active and TB1 is the shadow.
    That beat ends resynchronization and takes the swap, so the first slot is
    filtered with the loaded taps.
 
-STATUS.SYNCED shows that the input is in step, and STATUS.PRIMED that the
-output has started, 1008 beats later. Every sample then leaves 126 samples of
-its own chain after it arrived. To change taps later, wait for SWAP_PENDING to
-clear, load the shadow bank in the same way and request a swap, which is taken
-at the next slot start.
+STATUS.SYNCED shows that the input is in step. STATUS.PRIMED is set once the
+1008th beat of the stream has been taken, and the next beat releases output
+beat 0. Every sample then leaves 126 samples of its own chain after it
+arrived. To change taps later, wait for SWAP_PENDING to clear, load the shadow
+bank in the same way and request a swap, which is taken at the next slot
+start.
 
 Power
 -----
@@ -391,7 +393,11 @@ own derate. Use the models of your grade, which are written from the same
 layout at the grade's period. The AXI4-Lite arcs are on ``core_clk``, so the
 chip times them as two-cycle paths, as described under AXI master on
 ``core_clk``. ``test_mode`` and ``scan_en`` have no arcs, because both modes
-hold them by case analysis, and the resets have setup arcs only.
+hold them by case analysis, and the resets have setup arcs only. No mode
+times the paths from ``test_mode`` and ``scan_en``, since the functional mode
+holds both at 0 and the shift mode both at 1, so the block does not bound the
+settling time of ``scan_en`` to its scan flops and clock gates. The chip's
+test controller must let ``scan_en`` settle before it clocks the block.
 
 The view check runs at each grade. It times the interface from that grade's
 models, derated so, with the budgets above, and compares it with flat timing

@@ -123,13 +123,15 @@ beat.
 ``in_ready`` is low only in these cases:
 
 * while the core domain is in reset, from at least one cycle before the core
-  logic takes reset until the cycle after it has left reset;
+  logic takes reset until the cycle after it has left reset, which is at most
+  10 cycles after ``core_rst_n`` rises;
 * while the output owes beats that ``out_ready`` has held back (the output is
-  stalled);
+  stalled), until at most 8 cycles after the last of them has been taken;
 * while taking the next beat would break a buffer guard, which happens only
-  when beats arrive in more than 85% of the cycles over a round;
-* after an order error, until every output beat that was due before the error
-  has been delivered.
+  when the 497 beats that follow a round's last beat arrive in fewer than 588
+  cycles, that is above 84.5% of the cycles;
+* after an order error, until at most 8 cycles after every output beat that
+  was due before the error has been delivered.
 
 A source that offers a beat in 7 of every 10 cycles, or at the down-converter's
 rate of 4096 beats in 5875 cycles, with ``out_ready`` held high, never sees
@@ -158,8 +160,12 @@ reset, and ``out_data``, ``out_chain`` and ``out_slot_start`` hold while
 and while no buffer guard acts, the delay from taking input beat k + 1008 to
 offering output beat k is 5 cycles for every beat, so the end-to-end latency in
 cycles is constant for any input cadence whose period in beats divides 1008.
-Above 85% of the cycles a guard can hold the first beats of a stream back, and
-``in_ready`` then throttles the input.
+When the 497 beats that follow a round's last beat arrive in fewer than 588
+cycles, a guard can hold the first output beats of that round back, and
+``in_ready`` then throttles the input. With ``out_ready`` held high, a due
+beat is then offered at most 16 cycles after the later of its release beat
+and the last output buffer write of its round, which comes 588 cycles after
+the round's last beat is taken.
 
 Filter
 ------
@@ -178,21 +184,22 @@ the block uses. A block uses the bank that was active at its first beat.
 Registers
 ---------
 
-===========  ==============  ======  =======  ==========================================
-Offset       Name            Access  Reset    Fields
-===========  ==============  ======  =======  ==========================================
-``0x000``    ID              RO      see      [31:16] ``0x0CCF``, [15:8] version 2,
-                                     fields   [7:0] TAPS
-``0x004``    CONTROL         WO      0        [0] SWAP, [1] CLEAR_ERROR
-``0x008``    STATUS          RO      0        [0] SWAP_PENDING, [1] ACTIVE_BANK,
-                                              [2] ORDER_ERROR, [3] SYNCED, [4] PRIMED,
-                                              [5] SATURATED, [11:8] SAT_CHAIN
-``0x00C``    TAP_ADDR        RW      0        [5:2] chain, [1:0] gain
-``0x010``    TAP_COMMAND     WO      0        [0] WRITE, [1] READ
-``0x020``    TAP_STAGE0      RW      0        [11:0] tap I, [23:12] tap Q
-...          ...             ...     ...      ...
-``0x03C``    TAP_STAGE7      RW      0        [11:0] tap I, [23:12] tap Q
-===========  ==============  ======  =======  ==========================================
+===========  ==============  ======  ===========  ==========================================
+Offset       Name            Access  Reset        Fields
+===========  ==============  ======  ===========  ==========================================
+``0x000``    ID              RO      see fields   [31:16] ``0x0CCF``, [15:8] version 2,
+                                                  [7:0] TAPS
+``0x004``    CONTROL         WO      0            [0] SWAP, [1] CLEAR_ERROR
+``0x008``    STATUS          RO      0 by both    [0] SWAP_PENDING, [1] ACTIVE_BANK,
+                                     resets,      [2] ORDER_ERROR, [3] SYNCED, [4] PRIMED,
+                                     [11:2] by a  [5] SATURATED, [11:8] SAT_CHAIN
+                                     core reset
+``0x00C``    TAP_ADDR        RW      0            [5:2] chain, [1:0] gain
+``0x010``    TAP_COMMAND     WO      0            [0] WRITE, [1] READ
+``0x020``    TAP_STAGE0      RW      0            [11:0] tap I, [23:12] tap Q
+...          ...             ...     ...          ...
+``0x03C``    TAP_STAGE7      RW      0            [11:0] tap I, [23:12] tap Q
+===========  ==============  ======  ===========  ==========================================
 
 Fields that the table does not name read as 0 and ignore writes. CONTROL and
 TAP_COMMAND read as 0. A write acts only on the bytes whose strobe is high, and
@@ -211,12 +218,19 @@ SATURATED          a computed sample has rounded to a value outside -32768 to
 SAT_CHAIN          the chain of the first block, in computing order, with such
                    a sample since SATURATED was last clear (0 while it is clear)
 SYNCED             the input is in step with the stream
-PRIMED             the output has been primed since the last resynchronization
+PRIMED             set once the 1008th beat of the stream has been taken,
+                   before output beat 0 is released, and cleared by an order
+                   error and by a core reset
 WRITE              writes TAP_STAGE0 to TAP_STAGE7 into the shadow bank word
                    at TAP_ADDR
 READ               copies the shadow bank word at TAP_ADDR into TAP_STAGE0
                    to TAP_STAGE7
 =================  ==========================================================
+
+The STATUS flags are kept in the ``core_clk`` domain. A read of STATUS whose
+address is transferred 6 or more ``core_clk`` cycles after a core event (an
+order error, the end of a resynchronization, a swap taken or completed, a
+saturated block, or PRIMED set) returns the new value.
 
 Saturation status
 -----------------
@@ -237,8 +251,8 @@ cycles), so the flags can be set before the beats that saturated are seen at
 the output. The blocks that the sequencer still computes after an order error
 count too, although their beats never leave the block.
 
-The flags are kept in the ``core_clk`` domain and read through the same path
-as ORDER_ERROR, so STATUS shows them within the same few cycles.
+The flags are read through the same path as ORDER_ERROR, with the same delay
+(section Registers).
 
 Releases 1.0 to 1.3 give version 1 in ID. Version 1 has neither field, and
 STATUS[31:5] read 0 there. Release 1.4 added the status as a change in metal,
@@ -265,16 +279,23 @@ write response of the request is first offered, or later, takes the swap, and
 one taken earlier does not. From that beat on ACTIVE_BANK is the other bank,
 and every block that begins at or after it uses the new bank, while every
 earlier block uses the old one. The banks therefore change exactly at the first
-output beat of the slot. SWAP_PENDING stays set until the last block that uses
-the old bank has read its taps, about 550 cycles after the slot start beat.
-If the blocks that still use the old bank are discarded by a core reset or a
-resynchronization, a taken swap completes at once and SWAP_PENDING clears. A
-requested swap that has not been taken yet stays requested.
+output beat of the slot. SWAP_PENDING stays set until the first tap read from
+the new bank, which follows the last read of the old bank, 552 or 553 cycles
+after the slot start beat at 7 beats in 10 cycles. An order error drops only
+the round being written, so SWAP_PENDING then stays set until every block of
+the earlier rounds that uses the old bank has read its taps, and a taken swap
+completes at once when no such block is left. A core reset drops every block,
+so a taken swap completes at once and SWAP_PENDING clears. A requested swap
+that has not been taken yet stays requested.
 
-Both banks are undefined after power-on. After both resets TB0 is active and
-TB1 is the shadow. You must load the shadow bank and request a swap before the
-first slot, and the swap is then taken at the slot start that ends the first
-resynchronization.
+Both banks are undefined after power-on. They keep their contents through
+every reset, because the macros have no reset and the block makes no access
+to them in reset, except for a word that a tap command in flight at a
+register reset may write (section Requests that meet). A scan shift clocks
+every macro while its controls shift, so both banks are undefined after it,
+as after power-on. After both resets TB0 is active and TB1 is the shadow. You
+must load the shadow bank and request a swap before the first slot, and the
+swap is then taken at the slot start that ends the first resynchronization.
 
 Requests that meet
 ------------------
@@ -290,16 +311,21 @@ Case                                            Outcome
 a read and a write offered in the same cycle,   the write is served first, and
 to the same register or to different ones       the read returns the value
                                                 after the write
+a read that waits behind a write                a write offered as the slave
+                                                becomes idle is served first
+                                                again, so the read waits for
+                                                as long as writes keep coming
 TAP_COMMAND while a tap command is in flight    cannot happen: the second
                                                 write waits for the response
                                                 of the first
 TAP_COMMAND while SWAP_PENDING is set           SLVERR, nothing is done
 TAP_COMMAND with both WRITE and READ set        SLVERR, nothing is done
 TAP_COMMAND while the core domain is in reset   SLVERR, nothing is done
-a tap command in flight when the core reset     either completes before the
-arrives                                         core logic takes reset and is
-                                                answered OKAY, or does nothing
-                                                and is answered SLVERR
+a tap command in flight when the core reset     either is done and answered
+arrives                                         OKAY, if the core took it
+                                                before its logic took reset,
+                                                or does nothing and is
+                                                answered SLVERR
 a tap command in flight when the cfg reset      the response is lost with the
 arrives                                         reset. The shadow word may or
                                                 may not have been written
@@ -331,7 +357,8 @@ an address outside the map                      SLVERR, reads return 0
 ``in_valid`` during resynchronization           taken and discarded
 ``out_ready`` low                               the beat is held, and
                                                 ``in_ready`` falls within a few
-                                                cycles
+                                                cycles and rises as section
+                                                Input stream gives
 an access in the first cycle after a reset      waits: ``in_ready`` and the AXI
 ends                                            ready outputs rise only once
                                                 the logic behind them has left
@@ -343,7 +370,11 @@ Response timing
 
 The slave raises its ready outputs for one ``cfg_clk`` cycle from the edge
 after the first one at which it sees your request, so an address is
-transferred at the second ``cfg_clk`` edge at which you offer it. With
+transferred at the second ``cfg_clk`` edge at which you offer it. The slave
+sees no request while it serves a transaction or is in reset. A request that
+you offer while it is busy is therefore transferred at the second
+``cfg_clk`` edge after the response transfer, and one offered during a
+register reset at most 20 ``core_clk`` cycles after ``cfg_rst_n`` rises. With
 ``s_axi_bready`` and ``s_axi_rready`` held high, the response is transferred
 at the ``cfg_clk`` edge that the table gives, counted from the edge of the
 address transfer. A response held by a low ready waits until it is taken.
@@ -407,7 +438,9 @@ cfg alone                 The AXI ready outputs fall at least one ``cfg_clk``
                           cycle before the register logic takes reset, and rise
                           only after it has left reset. TAP_ADDR and the
                           staging registers clear. The stream and the banks
-                          are not touched.
+                          are not touched, and STATUS keeps every flag,
+                          except that a CONTROL write whose response the
+                          reset cuts off may or may not have taken effect.
 both                      As both of the above. ``cfg_clk`` stops while both
                           are asserted, after the register logic has taken
                           reset. ACTIVE_BANK returns to TB0 and SWAP_PENDING

@@ -72,12 +72,12 @@ buffer sets move, so nothing of this shows at the ports.
 A slot start off row 0, or a beat of the wrong chain, is an order error, so a
 single lost beat is caught at the next beat.
 
-At an order error the sequencer still computes the rounds that are already
-written, because the beats that the output already owes can depend on them,
-and the beats already due are delivered first. ``in_ready`` stays low until
-they have left, because the new stream would otherwise write over them in the
-output buffers. Only a core reset drops the blocks (the sequencer's
-``seq_abort``).
+At an order error the sequencer drops only the round being written. It still
+computes every round whose last beat was taken before the error, because the
+beats that the output already owes can depend on them. The beats already due
+are delivered first, and ``in_ready`` stays low until they have left, because
+the new stream would otherwise write over them in the output buffers. Only a
+core reset drops every block.
 
 Input buffers
 -------------
@@ -122,12 +122,16 @@ Two guards keep the pairs apart:
 First guard
   The read-out never reads round r before its last block has been written.
   The last beat of round r is input beat 512r + 511. From the moment it is
-  taken, the round needs 585 cycles until its last output buffer write: one
-  cycle to write the beat, 576 cycles of reads and 8 pipeline edges. The
-  read-out starts round r at input beat 512r + 1008, which is 497 beats later.
-  At an input share p those beats take 497/p cycles, so the guard holds for p
-  up to 497/585, that is 85% of cycles over a round. Above that, ``in_ready``
-  holds the input back.
+  taken, the round needs 588 cycles before the release beat of its first
+  output beat can be taken without delaying that beat: one cycle to write
+  the beat, one each for the input's round report, the sequencer's written
+  flag and its block start, 576 cycles of reads, 8 pipeline edges to the
+  last output buffer write and one for the read-out's round-complete flag,
+  less the one stage by which the release beat reaches the read-out. The
+  read-out starts round r at input beat 512r + 1008, which is 497 beats
+  later. At an input share p those beats take 497/p cycles, so the guard
+  holds for p up to 497/588, that is 84.5% of cycles. Above that,
+  ``in_ready`` holds the input back.
 
 Second guard
   The read-out has finished round r−1 before the writes of round r+1 begin.
@@ -139,7 +143,7 @@ Second guard
   when ``out_ready`` is low, so ``in_ready`` falls while beats are due and
   undelivered, and fewer than 16 beats are ever waiting.
 
-At 85% a round of input takes 602 cycles against the sequencer's 576, so
+At 84.5% a round of input takes 606 cycles against the sequencer's 576, so
 complete rounds never queue at the sequencer, and at 69.7% the sequencer is
 idle for about 155 cycles of every round (731 cycles of input at 7 beats in
 10 cycles).
@@ -153,7 +157,7 @@ guard's limit, and a larger one reduces the second guard's margin.
 
 An earlier version of the plan used N = 992 (31 rows), which fails on two counts. Once a round
 waits for its last beat (DR-1 in the Thirlmere-CCF design review), 992 leaves
-only 481 beats against 585 cycles, and the first guard then holds only to 82%.
+only 481 beats against 588 cycles, and the first guard then holds only to 82%.
 And since 992 is not a multiple of 7, the latency at 7 beats in 10 cycles is
 992·10/7 = 1417.1 cycles, so it takes two values (DR-2).
 
@@ -165,7 +169,7 @@ read-out. It is exactly constant for any cadence whose period in beats divides
 at 16 in 23). At the down-converter's exact cadence of 4096 beats in 5875
 cycles, 1008 beats take 1445.8 cycles, so the latency varies by one cycle. The
 next multiple of 112, 1120, would leave the second guard 96 beats short, and
-the one before, 896, would hold the first guard only to 66%.
+the one before, 896, would hold the first guard only to 65%.
 
 Output port
 ^^^^^^^^^^^
@@ -219,6 +223,9 @@ is free. Block 0 of round r+1 is read during block 15 of round r only if the
 chain 0 row 0 beat of round r+1 has already been taken, and otherwise as soon
 as it is. Its gain and bank are not known before that beat (R-13). Round r+1
 cannot start until 511 beats after that beat, so the wait never delays a block.
+At an order error a tap word of the dropped round's block 0 is discarded,
+also one that returns in the cycle of the resynchronization, and block 0 is
+read again for the new stream.
 
 Gain and bank tag
 ^^^^^^^^^^^^^^^^^
@@ -254,17 +261,22 @@ requested   a SWAP write while idle         the next chain 0 slot start beat
                                             taken in step, which flips the bank
                                             select (to draining)
 draining    the swap is taken               the first tap read from the new
-                                            bank, or a core reset or
-                                            resynchronization (to idle)
+                                            bank, after an order error the start
+                                            of the last block of the rounds
+                                            before the one being written (at
+                                            once if none is left), or a core
+                                            reset (to idle)
 ==========  ==============================  ====================================
 
-A core reset or a resynchronization drops every block that still uses the old
-bank, so a taken swap completes at once (R-14). A requested swap has not been
-taken yet and stays requested. The bank select and the requested state are
-reset only by a reset of both domains (``both_rst``), so a reset of one domain
-never changes the live taps (DR-6). In normal operation draining lasts until
-the tap read of block 0 of the slot's first round, about 550 cycles after the
-slot start beat.
+A core reset drops every block, so a taken swap completes at once (R-14). An
+order error drops only the round being written. A block of the rounds before
+it starts only once its taps have been read, so the start of the last of them
+frees the old bank. A requested swap has not been taken yet and stays
+requested. The bank select and the requested state are reset only by a reset
+of both domains (``both_rst``), so a reset of one domain never changes the
+live taps (DR-6). In normal operation draining lasts until the tap read of
+block 0 of the slot's first round, 552 or 553 cycles after the slot start
+beat at 7 beats in 10 cycles.
 
 While SWAP_PENDING is set, tap commands are refused with SLVERR, because the
 old blocks still read the shadow macro (DR-10).
@@ -571,9 +583,11 @@ core alone              The input closes, drops its counters and
                         resynchronizes. The sequencer aborts (``seq_abort``),
                         the pipeline control bits clear, the output falls
                         silent and due beats are lost. The tap command logic
-                        resets, a draining swap completes, and a requested swap
-                        and the bank select are kept. ``cfg_clk`` runs on and
-                        the registers are untouched.
+                        refuses new commands, and a command that it has
+                        already taken completes and is answered OKAY. A
+                        draining swap completes, and a requested swap and the
+                        bank select are kept. ``cfg_clk`` runs on and the
+                        registers are untouched.
 register alone          The AXI readys close, then ``ccf_regs`` resets
                         (TAP_ADDR, staging registers, command handshakes). The
                         stream, the banks and the swap state are untouched.
@@ -584,10 +598,11 @@ both                    As both of the above, and ``both_rst`` returns the bank
 
 A tap command that is crossing to the core when a reset arrives ends as the
 Thirlmere-CCF interface gives it in section Requests that meet. With a core
-reset the core either acknowledges before ``core_rst`` rises (OKAY) or answers
-with ``tap_err`` (SLVERR). With a register reset the response is lost, and the
-shadow word may or may not have been written. The core completes its side of
-the handshake when ``tap_req`` falls.
+reset the core completes and acknowledges a command that it took before
+``core_rst`` rose (OKAY), and answers a later one with ``tap_err`` (SLVERR).
+With a register reset the response is lost, and the shadow word may or may
+not have been written. The core completes its side of the handshake when
+``tap_req`` falls.
 
 Minimum length
 ^^^^^^^^^^^^^^
@@ -813,7 +828,8 @@ Signal                            From, to              Meaning
                                                         register
 ``ob_round_written``              sequencer, output     first guard
 ``ob_set_free``                   output, sequencer     second guard
-``seq_abort``                     sequencer, taps       blocks dropped
+``seq_abort``                     sequencer, taps       no block left that reads
+                                                        the old bank
 ``out_stall``, ``drain_done``     output, input         ``in_ready`` conditions
 ================================  ====================  =========================
 

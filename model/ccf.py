@@ -198,7 +198,7 @@ class CcfModel:
         """Take the blocks of a written round in the sequencer's order, chain 0 first.
 
         The round counts as computed at its last beat. The block computes it in
-        the 585 cycles after that beat, even after an order error, so a clear
+        the 588 cycles after that beat, even after an order error, so a clear
         in that time may fall on either side of its blocks.
         """
         for chain in range(CHAINS):
