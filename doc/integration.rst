@@ -7,6 +7,19 @@ grid and scan chains. This page gives what you need to place one, connect it
 and bring it up. The behaviour at the ports is specified in the Thirlmere-CCF
 interface, and the structure behind it in the Thirlmere-CCF specification.
 
+Release 3.1
+-----------
+
+Release 3.1 mends three faults that legal input could reach at an order
+error: a tap command answered OKAY while the old bank was still read, a
+due output beat offered twice and the next one never, and a sequencer that
+stopped until a core reset. The interface gives the outcomes, and 3.1
+keeps them. Both layouts are laid out again from the mended RTL, so every
+mask of both is new, and both are signed off at both grades. Outlines, pins,
+abstracts, ports, clocks, modes, budgets and constraints are 3.0's, and the
+timing models in ``views/`` and ``views/compact/`` are written again from the
+new layouts. ID is unchanged, and software needs no change.
+
 Release 2.0
 -----------
 
@@ -60,9 +73,9 @@ in metal and its views, which are no longer in this release.
 Release 3.0: the compact layout
 -------------------------------
 
-Release 3.0 holds two products from the same RTL and netlist. The standard
-layout is release 2.0's, rebuilt unchanged: its views in ``views/`` and
-everything below this section stand for it. The compact layout is a second
+Release 3.0 holds two products from the same RTL and netlist, and so does
+3.1. The standard layout has release 2.0's outline and pins: its views in
+``views/`` and everything below this section stand for it. The compact layout is a second
 hard macro for slots smaller than the standard outline, 10% smaller in area.
 Both are signed off at both grades, and the function, the ports, the clocks,
 the modes, the budgets, the constraints, the period files and the software
@@ -381,7 +394,7 @@ spare cells, so all 588 are free.
 The compact layout holds 34 groups of the same cells (476 cells), on a grid
 with the same distance rules over its own areas, which a trial placement in
 its outline gave (``flow/layouts/compact_spares.txt``); ``make check_spares
-LAYOUT=compact`` lists them. Release 3.0 uses none of them.
+LAYOUT=compact`` lists them. Releases 3.0 and 3.1 use none of them.
 
 Port timing from the views
 --------------------------

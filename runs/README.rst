@@ -168,3 +168,21 @@ Run   Record                                               Stage      WNS (ps)  
 31k   Release 3.0                                          sign-off   +21.6           \-              +14.4     \-
 31l   Release 3.0                                          sign-off   +21.6           \-              +14.4     0
 ====  ===================================================  =========  ==============  ==============  ========  =====
+
+Release 3.1 mends three faults of the RTL at order errors and lays out both
+layouts again. Runs 37a and 37b are the mended RTL through 3.0's flow, runs
+37c and 37d the same with the setup repair on the routed database, and 37e
+and 37f the release builds of a clean clone (the layouts of 37c and 37d,
+byte for byte), judged by sign-off at 625 ps.
+
+====  ===================================================  =========  ========  ========  ========  =====  ======
+Run   Record                                               Stage      WNS (ps)  TNS (ps)  Hold      DRC    Cells
+                                                                                          (ps)
+====  ===================================================  =========  ========  ========  ========  =====  ======
+37a   Release 3.1                                          sign-off   +23.6     0         +14.4     \-     \-
+37b   Release 3.1                                          sign-off   +13.7     0         +14.3     \-     \-
+37c   Release 3.1                                          sign-off   +29.8     0         +14.4     \-     \-
+37d   Release 3.1                                          sign-off   +33.0     0         +14.3     \-     \-
+37e   Release 3.1                                          sign-off   +29.8     0         +14.4     0      48,577
+37f   Release 3.1                                          sign-off   +33.0     0         +14.3     0      47,629
+====  ===================================================  =========  ========  ========  ========  =====  ======
