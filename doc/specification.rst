@@ -136,12 +136,15 @@ First guard
 Second guard
   The read-out has finished round r−1 before the writes of round r+1 begin.
   Its last read of round r−1 follows input beat 512r − 1 + 1008 = 512r + 1007.
-  The first write of round r+1 follows input beat 512r + 1023 (chain 15, row
-  31 of round r+1) by 13 cycles: one to write the beat, four history reads and
-  8 pipeline edges. The read-out needs one of those cycles for its own read,
-  so the margin is 16 beats plus 12 cycles at every rate. The read-out lags
-  when ``out_ready`` is low, so ``in_ready`` falls while beats are due and
-  undelivered, and fewer than 16 beats are ever waiting.
+  The first write of round r+1 reaches its buffer 17 cycles after input beat
+  512r + 1023 (chain 15, row 31 of round r+1) is taken: one cycle to write the
+  beat, one each for the input's round report, the sequencer's written flag
+  and its block start, five cycles of reads (four of history and the block's
+  first row) and 8 pipeline edges to the write. With ``out_ready`` high the
+  last read of round r−1 reaches its buffer 3 cycles after its release beat
+  is taken, so the margin is 16 beats plus 14 cycles at every rate. The
+  read-out lags when ``out_ready`` is low, so ``in_ready`` falls while beats
+  are due and undelivered, and fewer than 16 beats are ever waiting.
 
 At 84.5% a round of input takes 606 cycles against the sequencer's 576, so
 complete rounds never queue at the sequencer, and at 69.7% the sequencer is

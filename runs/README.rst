@@ -186,3 +186,14 @@ Run   Record                                               Stage      WNS (ps)  
 37e   Release 3.1                                          sign-off   +29.8     0         +14.4     0      48,577
 37f   Release 3.1                                          sign-off   +33.0     0         +14.3     0      47,629
 ====  ===================================================  =========  ========  ========  ========  =====  ======
+
+The record below reads the RTL of release 3.1 in simulation and adds no run
+of the flow.
+
+====  ===================================================  ===========================================
+Run   Record                                               Made by
+====  ===================================================  ===========================================
+41    Second output guard's cycle count                    a probe beside the bench's ``workload``,
+                                                           ``saturation``, ``cadence`` and ``stalls``
+                                                           tests, on the RTL at 709 and 625 ps
+====  ===================================================  ===========================================
